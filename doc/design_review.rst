@@ -1,0 +1,143 @@
+.. ===========================================================================
+.. design_review.rst  Plan review findings and their fixes
+.. ===========================================================================
+
+LUGO-RAKE plan review
+#####################
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by
+reading the plan. Each finding below was worked through as a concrete case.
+The table gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. A run named here is a bench
+run (listed in design.json) or a flow run recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A first cut that counted routing channels as placement area put 0.8 to
+       0.9 mm2 of finger logic into a 0.99 mm2 column, 78 to 87% dense.
+     - high
+     - Macros used through port 0 and placed as face-to-face pairs; regions
+       sized from their own units at 55%; utilization counted over free rows
+       and reported per region.
+     - floorplan_rules per-region utilization on the placed design; placement
+       run record.
+   * - R2
+     - 326 nets to the outer sample banks had to pass a 20 um gap between
+       macro columns, 64 tracks on met2 and met4.
+     - high
+     - One data edge per macro; pairs share an interface strip; read and write
+       buses shared along a column; channels sized at no more than 70% of
+       their tracks.
+     - Global route with zero overflow (runs/); channel widths in the
+       specification's floorplan section.
+   * - R3
+     - Macros flush with the die edge put their side pins against the
+       boundary, where the router cannot reach them.
+     - medium
+     - Every macro at least 20 um from the die edge.
+     - floorplan_rules keep-out rule; detailed route with no unrouted net.
+   * - R4
+     - After an advancing step a chip completes three input samples after the
+       last, in less time than a 22-cycle round with one gather buffer.
+     - high
+     - Early and late at three eighths of a chip (round of N + 1 cycles), two
+       chip buffers, rounds always complete, and the resampler emits any
+       number of outputs in one interval.
+     - capacity run; tracking run.
+   * - R5
+     - A step inside a chip leaves phases 0 to 4 on the old grid and 5 to 7 on
+       the new one, and a 9-bit re-base address misplaces one sample.
+     - medium
+     - The NCO reports the 12-bit position P of its first output on the new
+       grid, and each finger compares each sample's position with it.
+     - tracking run.
+   * - R6
+     - A finger released while it holds a re-base, or moved past the re-base
+       address, keeps it for ever and blocks every later common step.
+     - high
+     - Release drops the re-base; the interlock looks only at assigned
+       fingers; the re-base clears once the early sample passes P, or after
+       512 rounds.
+     - tracking run (release while pending; move in the step's round).
+   * - R7
+     - A finger assigned ahead of the others never writes the symbols before
+       its first, so the combiner stalls or sums stale entries.
+     - high
+     - Each finger has a combining range that starts at its first symbol after
+       a valid estimate.
+     - host run; workload run.
+   * - R8
+     - Fingers spread wider than a deskew region holds, or pointers at the
+       ends of the window, read the oldest chip as the newest.
+     - medium
+     - Legal on-time delay of 8 to 500 chips, a largest spread of
+       (R - 6) x SF chips, refusal with RANGE or SPREAD, no tracker move past
+       the range, whole symbols dropped and counted in a full region.
+     - limits run; host run.
+   * - R9
+     - The decoder holds sym_ready low when DRX starts, and a gate that closes
+       then stops the queue with sym_valid high.
+     - high
+     - A branch closes only when it is idle at its edges; the offered symbol is
+       delivered; deskew and combiner restart empty.
+     - idle run.
+   * - R10
+     - A sample reset loses about 20 samples, so every code runs 5 chips out
+       of phase while symbols keep flowing.
+     - high
+     - The FIFO's read side and the NCO stay on; a lost sample flushes the
+       FIFO, releases every finger out of lock, reports it, and holds
+       sym_valid low until fingers are assigned again.
+     - reset_sample run; idle run.
+   * - S1
+     - After DRX idle or a reset, a finger assigned 400 chips behind the
+       newest sample despreads bank contents from before, opens its range on
+       an estimate from old data and sends its symbols to the decoder.
+     - high
+     - Fresh chips are counted from each resampler start, and a pilot or data
+       symbol that holds a chip older than that is discarded whole.
+     - idle run; reset_core run.
+   * - S2
+     - A symbol dropped by one full region leaves a hole in that finger's
+       range, so the combiner waits for ever, reads an old entry or loses
+       alignment.
+     - high
+     - A drop ends the finger's range at its last stored symbol; a new range
+       opens only after the region has drained; an index that no range holds
+       is sent as a zero symbol.
+     - backpressure run.
+   * - S3
+     - A lost sample lowers sym_valid without a transfer while the decoder
+       still runs, which breaks the stream.
+     - medium
+     - Except in a core reset, the offered symbol stays until taken, and only
+       the rest is flushed; the same applies on entry to DRX idle.
+     - reset_sample run; idle run.
+   * - S4
+     - A finger released and at once reassigned would need two combining
+       ranges in one region.
+     - medium
+     - The old range stays until the combiner has passed it, and the new
+       assignment's symbols are discarded until then.
+     - host run.
+   * - S5
+     - With F just below half a sample and an advancing step, one input
+       interval holds four outputs, and a resampler built for three loses one.
+     - medium
+     - The emit loop has no fixed count, and the next sample waits in the
+       FIFO until the interval's outputs are done.
+     - tracking run; the NCO's own assertion on the emit loop.

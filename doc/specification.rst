@@ -1,0 +1,472 @@
+.. ===========================================================================
+.. specification.rst  LUGO-RAKE block specification
+.. ===========================================================================
+
+LUGO-RAKE specification
+#######################
+
+.. sectnum::
+
+Design
+======
+
+LUGO-RAKE is the finger tracker of a WCDMA receiver, built as one flat block
+(``lugo_rake``) on sky130hd. Two antennas deliver 8-bit I/Q samples at four
+samples per chip (15.36 Msps) in the ``sample_clk`` domain. An asynchronous
+FIFO brings them into the 106 MHz ``clk`` domain. There one timing NCO steers
+two cubic Farrow resamplers, one per antenna, to eight phases per chip. The
+eight phases of each chip are written to eight sample banks, one bank per
+phase, which hold the last 512 chips of both antennas.
+
+NUM_FINGERS finger engines read on-time, early and late samples from the banks
+through a time-division read sequencer. Each finger descrambles the samples,
+despreads the pilot (CPICH, SF 256) on all three taps and the dedicated channel
+(DPCH, SF 4 to 512) on the on-time tap, for both antennas. A shared tracker
+moves each finger in eighth-chip steps, aligns the NCO's grid to a reference
+path by common steps and re-bases every pointer when the grid steps. A shared
+weighting unit multiplies each data symbol by the conjugate of its finger's
+channel estimate and sums the antennas. Four deskew banks align the fingers'
+weighted symbols, and a combiner sums them onto the symbol stream to the
+decoder. Configuration and reports travel as packets on the host link.
+
+Ports, packets, registers and reset behaviour are specified in the LUGO-RAKE
+interface document. This document gives the algorithms, exactly enough for the
+reference model, and the implementation plan.
+
+Data flow and rates
+-------------------
+
+The figures below follow from the clocks and are used throughout. A chip lasts
+260.4 ns, so the core clock gives 27.6 cycles per chip at 3.84 Mcps, and 26.3
+cycles when the sample clock runs 5% fast. A read round takes NUM_FINGERS + 1
+cycles, 17 at the planned 16 fingers and 21 at 20, so every finger despreads
+one chip in each round and keeps up with the chip rate.
+
+The following table lists the units in data-flow order.
+
+==================  =====  ==============================================================
+Module              Count  Function
+==================  =====  ==============================================================
+rx_fifo             1      asynchronous FIFO of 16 words, Gray pointers, restart handshake
+timing_nco          1      phase accumulator, output index, common steps
+farrow_resampler    2      cubic Lagrange Farrow filter for I and Q of one antenna
+phase_writer        1      two chip buffers, one write of all eight banks per chip
+read_sequencer      1      round schedule, bank addresses, capture and broadcast
+finger              N      pointer, code generators, despreading, pending re-base
+tracker             1      early-late decisions, reference path, common steps
+channel_weighting   1      channel estimates and weighting of data symbols
+deskew_buffer       1      four deskew banks, one region per finger, combining ranges
+combiner            1      sum over fingers, output queue
+host_link           1      request parser, registers, replies and reports
+clock_control       1      clock-gate enables of every gated branch
+==================  =====  ==============================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_512x32``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+Clocks, resets and modes
+========================
+
+The block has two clocks, two resets and two modes.
+
+============  ===========================  =================================================
+Name          Value                        Notes
+============  ===========================  =================================================
+clk           9.433 ns (106 MHz)           core domain
+sample_clk    65.104 ns (15.36 MHz)        asynchronous to clk
+shift mode    40.0 ns (25 MHz), both       same ports and clock names
+rst_n         active low                   asynchronous assertion, release through reset_sync
+sample_rst_n  active low                   asynchronous assertion, release through reset_sync
+func          test_mode = 0, scan_en = 0   function
+shift         test_mode = 1, scan_en = 1   scan shift
+============  ===========================  =================================================
+
+Uncertainty is 0.28 ns for setup and 0.05 ns for hold in both modes. Setup is
+signed off at ss_100C_1v60, and hold at ss_100C_1v60 and ff_n40C_1v95, with 5%
+on-chip variation and extracted parasitics.
+
+The only signals that cross between the domains are the FIFO's Gray pointers,
+its two handshake flags, its words (read only while the synchronized pointers
+show them written) and the Gray count of dropped samples. Each crosses through
+``sync_cell`` of two stages.
+
+FIFO and restart handshake
+==========================
+
+The FIFO holds 16 words. The sample side writes a sample when ``rx_valid`` is
+high, it is running and the FIFO is not full. A sample that finds the FIFO full
+is dropped, counted in a 16-bit Gray counter that crosses to the core
+(``SAMPLE_DROPS``), and ends the sample side's run.
+
+Each side has a run flag, ``write_run`` on the sample side and ``read_run`` on
+the core side, and each sees the other's through a synchronizer.
+
+- Sample side. In IDLE, ``write_run`` is 0 and the write pointer is 0. IDLE
+  lasts at least two sample cycles and ends when the synchronized ``read_run``
+  is 0, into OFFER with ``write_run`` at 1. OFFER goes to RUN when the
+  synchronized ``read_run`` is 1. In RUN samples are written. RUN goes back to
+  IDLE on an overflow or when the synchronized ``read_run`` falls. A sample
+  reset enters IDLE.
+- Core side. After a core reset the core side waits for the synchronized
+  ``write_run`` to be 0, then for it to be 1, and then sets ``read_run`` with the
+  read pointer at 0. When the synchronized ``write_run`` falls while
+  ``read_run`` is 1, the core side clears ``read_run`` and the read pointer, and
+  signals a timeline break. It then waits for ``write_run`` to rise again.
+
+Both pointers are therefore empty after either reset, and each side learns of
+the other's restart from the other's run flag.
+
+Timing NCO and resampler
+========================
+
+NCO
+---
+
+The NCO holds a phase register ``phi`` (29 bits unsigned: one integer bit and
+28 fraction bits, in input samples), the 12-bit output index ``k`` and the
+count of samples received since the timeline started. The output index gives
+the bank position of each output: phase ``k[2:0]`` is the bank, and chip
+``k[11:3]`` is the bank address. ``F`` is ``NCO_FREQ``, nominally 0x8000000
+(half a sample), so there are two outputs per input sample and eight per chip.
+
+The NCO runs on every sample read from the FIFO, in DRX idle too, so that the
+chip count holds. For each sample ``s``, in order:
+
+.. code-block:: text
+
+   window = window[1:3], s          # x[n-1], x[n], x[n+1], x[n+2]
+   received = received + 1
+   if received >= 4:
+       while phi < 2**28:           # outputs in the interval [n, n+1)
+           emit output k at mu = phi[27:18]
+           k = k + 1 (mod 4096)
+           phi = phi + F
+       phi = phi - 2**28
+
+A write of ``NCO_FREQ`` takes effect at the next interval. With F as low as
+0.4 of a sample and a common step, one interval can hold four outputs. The
+loop has no fixed count, and the next sample is not read from the FIFO before
+all outputs of the interval are emitted; the FIFO absorbs the wait.
+
+A timeline break sets ``phi``, ``k`` and ``received`` to 0.
+
+Common step
+-----------
+
+A common step adds ``+2^27`` (retarding, direction ``d = -1``) or ``-2^27``
+(advancing, direction ``d = +1``) to ``phi``, and ``phi`` is then limited to 0
+from below. The step takes effect in cycle 4 after the tracker's decision in
+cycle 0, after three register stages of a balanced fanout tree. In the same
+cycle every assigned finger registers a pending re-base with direction ``d``.
+The NCO registers the position ``P``, the index ``k`` of the first output whose
+phase includes the step, and sends it to the fingers through the same kind of
+tree, where it arrives by cycle 7. An advancing step puts two outputs
+half a sample closer together, so that the sample at a given instant moves one
+position later in the banks, and a retarding step does the opposite. The
+fingers' re-base keeps each of them on its own path.
+
+Farrow resampler
+----------------
+
+Each of the four channels (I and Q of two antennas) is filtered alike. The
+inputs are the window ``xm1, x0, x1, x2`` (8-bit signed) and ``m = mu``, a
+10-bit unsigned fraction. All operations are exact integer operations, and
+``>>>`` is an arithmetic shift right (rounding to minus infinity).
+
+.. code-block:: text
+
+   c3 = -xm1 + 3*x0 - 3*x1 + x2
+   c2 = 3*xm1 - 6*x0 + 3*x1
+   c1 = -2*xm1 - 3*x0 + 6*x1 - x2
+   c0 = 6*x0
+   v2 = c2 + ((c3 * m) >>> 10)
+   v1 = c1 + ((v2 * m) >>> 10)
+   v0 = c0 + ((v1 * m) >>> 10)
+   y  = sat8((v0 * 171 + 512) >>> 10)     # v0 / 6, rounded; sat8 limits to -128..127
+
+These are the cubic Lagrange coefficients times six, evaluated by Horner's
+rule. The output word of index ``k`` is {ant1 Q, ant1 I, ant0 Q, ant0 I}, the
+same order as the rx word. The datapath is pipelined over five cycles.
+
+Run control and fresh samples
+-----------------------------
+
+The resampler starts when ``CTRL.RUN`` rises and again at each timeline break
+while RUN is 1. It stops, at a chip boundary, when RUN falls. After a start,
+an output is written to the banks only if it belongs to a chip whose phase-0
+output was emitted at a sample with at least four samples received since the
+start, so that every filter window holds new samples and every written chip is
+complete.
+
+The fresh count is the number of chips written since the start, saturating at
+512, and it is 0 after a core reset, a timeline break or a stop. A chip read by
+a finger is fresh when ``D + 1 < fresh``, where ``D`` is the finger's on-time
+delay in chips (see Read rounds). A pilot or data symbol that holds a chip
+that is not fresh is discarded whole: it is not used for the channel estimate,
+the tracker or the deskew buffer. Samples left in the banks from before DRX
+idle, a core reset or a timeline break are therefore never despread into a
+symbol.
+
+Sample banks and read rounds
+============================
+
+Chip buffers and writes
+-----------------------
+
+``phase_writer`` gathers the eight outputs of one chip in one of two chip
+buffers. When phase 7 arrives the chip is complete and waits for the write slot
+of the next round. It writes all eight banks in one cycle, phase ``f`` to bank
+``f`` at address ``c = k[11:3]``. Two buffers let one chip wait while the next
+is gathered, since after an advancing step a chip can complete three input
+samples after the previous one (about 19 cycles).
+
+Read rounds
+-----------
+
+Each written chip starts one round of ``read_sequencer``. A round has one write
+slot and then one read slot for each finger, NUM_FINGERS + 1 cycles in all. A
+round always completes, and the next one starts as soon as both the round and
+the next chip are ready. In the write slot the completed chip ``W`` is written.
+In the slot of finger ``i`` the finger's three samples are read from three
+different banks through port 0.
+
+A finger pointer ``p`` has 12 bits, chip ``c = p[11:3]`` and phase
+``f = p[2:0]``. The on-time sample is at ``p``, the early sample at ``p - 3``
+and the late sample at ``p + 3`` (three eighths of a chip each way), all modulo
+4096, so the three lie in three different banks. The on-time delay of the
+finger is ``D = (W - c) mod 512``, with ``W`` the chip written in the round.
+
+SRAM read data arrives after the falling edge. Each bank's read word is
+captured at the next rising edge in registers placed within 100 um of the bank's
+output pins. The three selected words then travel to the fingers through
+register stages of at most 1.2 mm of wire each. Every finger takes the words
+tagged with its own slot.
+
+Legal range
+-----------
+
+An on-time pointer is legal when ``8 <= D <= 500``. The early sample is then at
+most 502 chips old, clear of the chip that the next write slot overwrites
+(512 chips old). An assignment with an illegal pointer is refused with RANGE.
+A tracker move that would leave the legal range is not made and is reported
+(RANGE report). A re-base may take a pointer one position beyond the range,
+which the 502-chip margin allows.
+
+Finger
+======
+
+Assignment and state
+--------------------
+
+An assignment loads the pointer, the code generator states, the chip-in-frame
+counter, the DPCH symbol index and the OVSF code from the staging registers.
+The finger starts with the next round. In each round it despreads the chip at
+its pointer, then advances the pointer by one chip (``p = p + 8``) plus any move
+due, and its chip-in-frame counter by one (from 38399 to 0).
+
+Scrambling code
+---------------
+
+Each finger has two 18-bit shift registers, ``x`` and ``y``, with bit ``j``
+holding element ``i + j`` of the sequence. At each chip
+
+.. code-block:: text
+
+   zi = x[0] ^ y[0]
+   zq = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11]
+        ^ y[12] ^ y[13] ^ y[14] ^ y[15]
+   x  = {x[7] ^ x[0], x[17:1]}
+   y  = {y[10] ^ y[7] ^ y[5] ^ y[0], y[17:1]}
+
+and after chip 38399 of a frame ``x`` is reloaded from ``X_FRAME`` and ``y`` is
+set to all ones. The code values are ``cI = 1 - 2*zi`` and ``cQ = 1 - 2*zq``.
+These are the downlink scrambling code's generators and its Q-branch masks for
+the shift of 131072 chips. The host computes the states for a code number and
+chip.
+
+Descrambling and despreading
+----------------------------
+
+For each tap (early, on-time, late) and antenna, with the 8-bit sample
+``(I, Q)``,
+
+.. code-block:: text
+
+   dI = cI*I + cQ*Q
+   dQ = cI*Q - cQ*I                     # 9-bit signed
+
+The pilot sums accumulate ``dI`` and ``dQ`` over the 256 chips of a CPICH
+symbol, which starts at every chip-in-frame that is a multiple of 256, on all
+three taps of both antennas (12 sums of 18 bits). The data sums accumulate
+``ovsf * dI`` and ``ovsf * dQ`` of the on-time tap over the SF chips of a DPCH
+symbol, which starts at every chip-in-frame that is a multiple of SF, for both
+antennas (4 sums of 19 bits). The OVSF value of chip-in-frame ``t`` is
+
+.. code-block:: text
+
+   ovsf = 1 - 2 * parity((t mod SF) & bitreverse(OVSF, SF_LOG2))
+
+where ``bitreverse`` reverses the SF_LOG2 low bits of the code number.
+
+A symbol is complete when the finger despread every chip of it. The first
+symbol after an assignment is complete only if the assignment starts at its
+first chip. An incomplete or stale symbol is discarded. The DPCH symbol index
+starts at ``SYMBOL`` and counts up by one at the end of each DPCH symbol,
+modulo 2^16.
+
+When a pilot symbol and a DPCH symbol end on the same chip, the pilot symbol is
+handled first, so the data symbol is weighted with the estimate that includes
+that pilot symbol.
+
+Pending re-base
+---------------
+
+A pending re-base holds a direction ``d`` and the position ``P``. While it is
+pending, each of the three sample positions ``s`` is read at ``s + d`` if
+``(s + d - P) mod 4096 < 64`` (at or just after ``P``) and at ``s`` otherwise.
+When the early sample's re-based position is at or after ``P``, the re-base is
+committed after that chip (``p = p + d``) and cleared. It is also committed and
+cleared after 512 rounds, and dropped when the finger is released. The
+64-position window holds because every finger reads at least 8 chips behind the
+newest and moves at most one position in a round, so its samples reach ``P``
+from behind and pass it by less than 64 positions before the early sample does.
+
+Tracker
+=======
+
+The tracker is shared and handles each finger's valid pilot symbols in turn.
+For each tap ``T`` of early, on-time and late, the energy is
+
+.. code-block:: text
+
+   e_T = sum over antennas of (TI >>> 6)^2 + (TQ >>> 6)^2
+
+It accumulates ``acc_d = acc_d + e_E - e_L`` and ``acc_o = acc_o + e_O`` per
+finger, over 2^K valid pilot symbols (``TRACK_CFG.WINDOW``). At the end of the
+window, with ``TS = TRACK_CFG.THRESHOLD``,
+
+- if ``acc_d > acc_o >> TS`` the finger moves one position earlier (``-1``),
+- if ``-acc_d > acc_o >> TS`` it moves one position later (``+1``),
+- otherwise it does not move,
+
+and both sums restart. ``acc_o`` of the window is kept as the finger's
+strength. A move is made only while ``CTRL.TRACK`` is 1, and only if the moved
+pointer stays in the legal range. A move decided on the pilot symbol that ends
+with chip-in-frame ``t`` takes effect at the first chip of the pilot symbol
+after the next one (chip-in-frame ``t + 257``).
+
+Reference path and common steps
+-------------------------------
+
+The reference is one assigned finger with a valid estimate. In mode strongest
+(``CTRL.REF_MODE`` = 0) it is the finger with the largest strength, the lowest
+index on a tie. In mode earliest it is the finger with the smallest path offset
+``(p - 8 * (t mod 512)) mod 4096``, compared with the current reference as a
+signed 12-bit difference, where ``t`` is the finger's chip-in-frame. The choice
+is revised at every decision.
+
+After each decision of the reference finger, while ``CTRL.STEP`` is 1 and no
+assigned finger holds a pending re-base, the tracker makes a common step when
+the reference's on-time phase ``f`` (after its own move) is not 0: retarding for
+``f`` of 1 to 3, advancing for ``f`` of 4 to 7. The re-base of every finger then
+moves each pointer by ``d``, so the reference's phase moves one position toward
+0 while every finger stays on its own path. Steps are counted in ``STEPS``.
+
+Channel weighting
+=================
+
+For each finger and antenna the channel estimate ``h`` (19-bit complex) is
+taken from the on-time pilot sum ``O``, rotated by the pilot's phase:
+
+.. code-block:: text
+
+   r = (OI + OQ) + j (OQ - OI)          # O * (1 - j)
+   first valid pilot symbol after the assignment:  h = r
+   later:  hI = hI + ((rI - hI) >>> kf),  hQ = hQ + ((rQ - hQ) >>> kf)
+
+with ``kf = WEIGHT_CFG.FILTER``. The estimate is valid from the first valid
+pilot symbol. A data symbol ``D`` that ends while the estimate is not valid is
+discarded. Otherwise, with ``g = h >>> 9`` (10-bit complex) and
+``ws = WEIGHT_CFG.SHIFT``,
+
+.. code-block:: text
+
+   yI = sum over antennas of gI*DI + gQ*DQ
+   yQ = sum over antennas of gI*DQ - gQ*DI
+   symbol = {sat16(yQ >>> ws), sat16(yI >>> ws)}
+
+Deskew and combining
+====================
+
+Weighted symbols reach the deskew buffer in the order in which their
+fingers despread their last chips, and in finger index order among symbols
+that end in the same round.
+
+Regions
+-------
+
+The four deskew banks hold 2048 entries. Finger ``f`` has a region of
+``R = floor(512 / ceil(N / 4))`` entries in bank ``f mod 4``, starting at
+address ``(f div 4) * R``, used as a circular queue of weighted symbols. R is
+128 at 16 fingers and 102 at 20, above the 96 that the requirements set.
+
+Combining range
+---------------
+
+Each finger has at most one combining range, from a start index to an end
+index. Its region state is IDLE, OPEN or CLOSED.
+
+- IDLE. The next weighted symbol ``j`` from the finger opens a range with
+  start ``j`` if the region is empty, unless the combiner is active and ``j`` is
+  before its next index ``J`` (signed 16-bit difference), in which case the
+  symbol is discarded. If the combiner is not active, it becomes active with
+  ``J = j``.
+- OPEN. A symbol is stored. If the region is full the symbol is dropped and
+  counted (``DESKEW_DROPS``, DROP report), and the range ends at the last stored
+  symbol (CLOSED). A release also ends the range at the last stored symbol.
+- CLOSED. Symbols from the finger are discarded. The state returns to IDLE
+  when the region is empty and the combiner has passed the end index. A new
+  assignment of the finger therefore starts combining only after its old range
+  has been combined.
+
+Combiner
+--------
+
+While active, the combiner forms symbol ``J``. The participants are the
+fingers whose range holds ``J``. It waits until every participant has stored
+``J``, takes each participant's entry, sums the I parts and the Q parts and
+limits each sum to 16 bits, and queues the symbol. If no range holds ``J`` but
+some range starts after ``J``, it queues a zero symbol. If no range exists and
+no symbol is stored, the combiner becomes inactive. ``J`` then counts up by one.
+
+The output queue holds four symbols. A full queue stops the combiner, and
+full regions then drop symbols as above.
+
+A timeline break closes every range, empties every region and the queue but for
+the symbol on offer, counts the removed symbols in ``FLUSHED`` and makes the
+combiner inactive. The symbol on offer stays until the decoder takes it.
+
+Clock gating and DRX idle
+=========================
+
+The clock enters on the north edge and runs as a trunk to the die centre, where
+the root clock gates stand. There is one gate for each finger, one for the
+resampler, phase writer and read sequencer together, one for the tracker, one
+for the weighting unit and one for the deskew buffer and combiner. The FIFO's
+read side, the NCO, the host link, ``clock_control`` and the reset synchronizers
+are on the always-on branch. The register file is written through its own
+enable-gated clocks.
+
+``clock_control`` opens a branch when its unit has work and closes it only when
+the unit is idle at its edges: no finger assigned or result waiting, no common
+step in flight, no symbol stored or queued. The gates are
+``sky130_fd_sc_hd__sdlclkp`` with the scan enable on SCE, so that every branch
+runs during shift.
+
+In DRX idle standard-cell power must be at most 15% of full load.
+
+Size
+====
+
+NUM_FINGERS is the sizing parameter, 16 by plan and 8 to 20 accepted. It is set
+at the first synthesis to come nearest 90,000 cells.
