@@ -1,0 +1,96 @@
+# ============================================================================
+# Makefile
+# Build targets of the lugo_rake block
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+include tools/tools.mk
+
+BUILD       := build
+TECH_DIR    := $(BUILD)/tech
+SYNTH_DIR   ?= $(BUILD)/synth
+SIGNOFF_DIR := $(BUILD)/signoff
+DESIGN_JSON ?= design.json
+CONFIG      ?= signoff/lugo_rake.toml
+SYNTH_SDC   := constraints/func.sdc
+
+.PHONY: all tech synth layout check-early signoff
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# build/ outlives checkouts, so file dates say nothing there. A stage runs again
+# only when the digest of its inputs (and of the tool's version) differs from
+# the one in its stamp, or when its outputs no longer match their own digests.
+#   $(call staged,STAMP,INPUTS,VERSION_COMMAND,OUTPUTS,COMMAND)
+define staged
+want=$$( { sha256sum $(2); $(3); } | sha256sum | cut -c1-64 ); \
+have=$$(cat $(1) 2>/dev/null || true); \
+if [ "$$want" = "$$have" ] && sha256sum --status -c $(1).outputs 2>/dev/null; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(1) $(1).outputs; \
+  $(5); \
+  sha256sum $(4) > $(1).outputs; \
+  echo "$$want" > $(1); \
+fi
+endef
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+TECH_GENERATOR := flow/tech/generate.tcl
+TECH_OUTPUTS    = $(filter-out %.stamp %.outputs,$(wildcard $(TECH_DIR)/*))
+
+tech:
+	@mkdir -p $(TECH_DIR)
+	@kit_files=$$(tclsh $(TECH_GENERATOR) --inputs); \
+	$(call staged,$(TECH_DIR)/.stamp,$(TECH_GENERATOR) $$kit_files,tclsh <<< 'puts [info patchlevel]',$(TECH_DIR)/*.txt $(TECH_DIR)/*.tcl $(TECH_DIR)/*.lef $(TECH_DIR)/*.lib,tclsh $(TECH_GENERATOR) $(TECH_DIR))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+design_list = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) $(1)))
+SYNTH_INPUTS = $(SYNTHESIS_SCRIPT) tools/tools.mk $(DESIGN_JSON) $(call design_list,files) \
+               $(foreach dir,$(call design_list,inc),$(wildcard $(dir)/*)) \
+               $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(TECH_OUTPUTS)
+
+synth: tech
+	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@$(call staged,$(SYNTH_DIR)/.stamp,$(SYNTH_INPUTS),$(SYNTHESIS) --version,$(SYNTH_DIR)/lugo_rake.v,$(call run_synthesis,$(DESIGN_JSON),$(SYNTH_SDC),$(TECH_DIR),$(SYNTH_DIR)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+	@cat $(SYNTH_DIR)/results.txt
+
+$(SYNTH_DIR)/lugo_rake.v: synth ;
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The layout stages live in flow/stages.mk, which adds its targets to
+# LAYOUT_TARGETS and may point EARLY_INPUT at the placed design.
+LAYOUT_TARGETS :=
+EARLY_INPUT    := $(SYNTH_DIR)/lugo_rake.v
+-include flow/stages.mk
+
+layout: synth $(LAYOUT_TARGETS)
+
+# A stage writes its DEF beside its database.
+%.def: %.odb ;
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+check-early: synth $(EARLY_INPUT)
+	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(SIGNOFF_DIR)/early
+
+signoff: layout
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/lugo_rake

@@ -1,0 +1,81 @@
+# ============================================================================
+# lugo_rake.toml
+# Sign-off configuration of the lugo_rake block
+# ============================================================================
+
+include = "signoff/lugo_rake.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/lugo_rake.v"
+def = "build/layout/final/lugo_rake.def"
+gds = "build/layout/final/lugo_rake.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view limits address and mask pins to 0.04 ns of slew, which no cell of the kit meets; the SDC holds them to its own limit"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# rx_data and rx_valid are timed on sample_clk and go straight into registers of
+# the sample side, so they are no crossing and stay out of these entries.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_rx_fifo.drop_gray"]
+reason = "Gray-coded FIFO pointers and drop count, each into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_run", "u_rx_fifo.read_run"]
+reason = "run flags of the FIFO's restart handshake, each into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "sample_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "sample_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow; the RTL leaves scan_in unread and scan_out low"
