@@ -135,7 +135,9 @@ A read reply with status 0 is followed by ``count`` data words. A read reply
 with a non-zero status has no data words. Registers in a read or write are
 handled in address order. A write applies every word whose address is writable
 and whose value is accepted, and its status is the first non-zero code met.
-A read of any unmapped address gives status 3 and no data.
+A read of any unmapped address gives status 3 and no data. Addresses do not
+wrap: a read or write that runs past 0xFFFF meets an unmapped address. A write
+reply is the header word alone. CMD reads as 0.
 
 The following table lists the status codes.
 
@@ -170,7 +172,10 @@ Bits     Field     Meaning
                    DROP: DESKEW_DROPS; FLUSH: symbols flushed
 =======  ========  ===============================================
 
-One LOST report is sent for each timeline break. One RANGE report is sent for
+Reports raised in the same cycle are queued in the order LOST, RANGE, DROP,
+FLUSH. The queue's eight entries include the report on offer. DROP and LOST
+reports carry the counter value after the event is counted. One LOST report is
+sent for each timeline break. One RANGE report is sent for
 each tracker move that is not made. One DROP report is sent for each symbol
 dropped by a full deskew region. One FLUSH report is sent when a timeline break
 flushes the symbol path, with the number of symbols removed.
@@ -190,7 +195,7 @@ Address  Name          Type  Reset        Fields
                                           2 STEP (common steps), 3 REF_MODE (0 strongest,
                                           1 earliest)
 0x0002   NCO_FREQ      RW    0x8000000    27:0 output interval F in units of 2^-28 input
-                                          samples; legal 0x4000000 to 0xBFFFFFF
+                                          samples; legal 0x7800000 to 0x87FFFFF
 0x0003   DPCH          RW    0x8          3:0 SF_LOG2, legal 2 to 9 (SF 4 to 512)
 0x0004   TRACK_CFG     RW    0x32         2:0 WINDOW K (2^K pilot symbols per decision,
                                           legal 0 to 4), 6:4 THRESHOLD TS
@@ -245,16 +250,18 @@ checked in this order, and the first failing check gives the status.
    is ``WRITE_CHIP[8:0]`` when the CMD word is taken, or the status is RANGE.
 4. ``FRAME_CHIP`` must be below 38400 and ``OVSF`` below SF, or the status is
    BAD_VALUE.
-5. The progress ``Q = SYMBOL * SF + FRAME_CHIP mod SF`` (modulo 2^25) must lie
-   within ``(R - 6) * SF`` chips of the progress of every assigned finger, as a
-   signed 25-bit difference, where R is the deskew region size, or the status is
-   SPREAD.
+5. The progress ``Q = SYMBOL * SF + FRAME_CHIP mod SF`` must lie within
+   ``(R - 6) * SF`` chips (inclusive) of the progress of every assigned finger,
+   as a signed difference modulo ``2^16 * SF``, where R is the deskew region
+   size, or the status is SPREAD.
 
-A rejected assignment changes nothing. A CMD write with op 2 releases finger
+The checks take about NUM_FINGERS + 9 cycles, during which ``host_in_ready``
+is low. A rejected assignment changes nothing. A CMD write with op 2 releases finger
 f: it stops despreading at once, its pending move and re-base are dropped, and
 its combining range ends at its last stored symbol. Releasing an unassigned
-finger is allowed and changes nothing. A CMD write with op 0 or 3 gives
-BAD_VALUE.
+finger is allowed and changes nothing. A CMD write with op 0 or 3, or with a
+finger at or above NUM_FINGERS, gives BAD_VALUE. A DPCH write while fingers are
+assigned gives BUSY before its value is checked.
 
 Requests that meet
 ------------------
@@ -305,7 +312,8 @@ breaks the timeline. The block then
 2. marks every assigned finger out of lock and releases it,
 3. counts the break in ``LOST_COUNT`` and sends a LOST report,
 4. removes every stored symbol that is not yet offered, counts them in
-   ``FLUSHED`` and sends a FLUSH report,
+   ``FLUSHED`` (region entries, queued symbols behind the offered one, and a
+   symbol being summed) and sends a FLUSH report, with a count of 0 too,
 5. keeps ``sym_valid`` low after the offered symbol, if any, has been taken,
    until the host assigns fingers again and they produce symbols.
 

@@ -114,7 +114,15 @@ the core side, and each sees the other's through a synchronizer.
   signals a timeline break. It then waits for ``write_run`` to rise again.
 
 Both pointers are therefore empty after either reset, and each side learns of
-the other's restart from the other's run flag.
+the other's restart from the other's run flag. Two details close races that a
+short reset would otherwise open. After a core reset the core side ignores the
+synchronized ``write_run`` for two cycles, so that its wait for 0 sees the
+sample side and not the synchronizer's reset value. OFFER returns to IDLE if
+the synchronized ``read_run`` does not rise within 16 sample cycles, so that a
+core reset during OFFER cannot leave both sides waiting.
+
+``SAMPLE_DROPS`` is kept on the core side from the synchronized Gray count. A
+core reset clears it and a sample reset does not.
 
 Timing NCO and resampler
 ========================
@@ -143,8 +151,11 @@ chip count holds. For each sample ``s``, in order:
            phi = phi + F
        phi = phi - 2**28
 
-A write of ``NCO_FREQ`` takes effect at the next interval. With F as low as
-0.4 of a sample and a common step, one interval can hold four outputs. The
+A write of ``NCO_FREQ`` takes effect at the next interval. Its legal range,
+0.469 to 0.531 of a sample (6.25% either way), keeps every chip at least 3.75
+input samples long, so that a chip never completes faster than a round even
+with the sample clock 5% fast. With F just below half a sample and an
+advancing step, one interval can hold four outputs. The
 loop has no fixed count, and the next sample is not read from the FIFO before
 all outputs of the interval are emitted; the FIFO absorbs the wait.
 
@@ -416,14 +427,22 @@ Combining range
 Each finger has at most one combining range, from a start index to an end
 index. Its region state is IDLE, OPEN or CLOSED.
 
-- IDLE. The next weighted symbol ``j`` from the finger opens a range with
-  start ``j`` if the region is empty, unless the combiner is active and ``j`` is
-  before its next index ``J`` (signed 16-bit difference), in which case the
-  symbol is discarded. If the combiner is not active, it becomes active with
-  ``J = j``.
-- OPEN. A symbol is stored. If the region is full the symbol is dropped and
-  counted (``DESKEW_DROPS``, DROP report), and the range ends at the last stored
-  symbol (CLOSED). A release also ends the range at the last stored symbol.
+- IDLE. The next weighted symbol ``j`` from an assigned finger opens a range
+  if the region is empty. If the combiner is not active, the range starts at
+  ``j``, the symbol is stored and the combiner becomes active with ``J = j``.
+  If ``j`` is at or after the combiner's next index ``J`` (signed 16-bit
+  difference), the range starts at ``j`` and the symbol is stored. If ``j`` is
+  before ``J``, the range starts at ``J`` with nothing stored and the symbol is
+  discarded, so that a finger on a later path joins a running stream. The
+  combiner then waits for it once, by its lag, which the spread check bounds.
+- OPEN. A symbol with the next expected index (the range start, then one more
+  than the last stored) is stored. A symbol before the expected index is
+  discarded. A symbol after it would leave a hole, so the range ends at the
+  last stored symbol (CLOSED) and the symbol is discarded. If the region is
+  full the symbol is dropped and counted (``DESKEW_DROPS``, DROP report), and
+  the range ends at the last stored symbol (CLOSED). A release also ends the
+  range at the last stored symbol. Symbols from an unassigned finger are
+  discarded.
 - CLOSED. Symbols from the finger are discarded. The state returns to IDLE
   when the region is empty and the combiner has passed the end index. A new
   assignment of the finger therefore starts combining only after its old range
