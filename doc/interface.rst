@@ -83,9 +83,10 @@ order with no index skipped while any combining range is open. An index that no
 finger's range holds, between ranges, is delivered as a zero symbol. When no
 range is open and no symbol is stored, ``sym_valid`` is low.
 
-An offered symbol is always delivered. A timeline break, or the host releasing
-every finger, removes the symbols that are not yet offered, but the symbol on
-``sym_data`` with ``sym_valid`` high stays until the decoder takes it.
+An offered symbol is always delivered. A timeline break removes the symbols
+that are not yet offered, but the symbol on ``sym_data`` with ``sym_valid`` high
+stays until the decoder takes it. Releasing fingers removes nothing: the
+symbols that they stored are combined and delivered.
 
 Host link
 =========

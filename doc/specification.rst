@@ -165,8 +165,13 @@ Common step
 -----------
 
 A common step adds ``+2^27`` (retarding, direction ``d = -1``) or ``-2^27``
-(advancing, direction ``d = +1``) to ``phi``, and ``phi`` is then limited to 0
-from below. The step takes effect in cycle 4 after the tracker's decision in
+(advancing, direction ``d = +1``) to the position of the next output. The
+position counts from the start of the interval whose window the resamplers
+hold. While the NCO waits for the next sample that is the interval just
+processed, so an advancing step with ``phi`` below ``2^27`` opens that
+interval again (``phi = phi + 2^28 - 2^27``) and its outputs are emitted
+before the next sample is read. A position before the start of the held
+interval is limited to that start. The step takes effect in cycle 4 after the tracker's decision in
 cycle 0, after three register stages of a balanced fanout tree. In the same
 cycle every assigned finger registers a pending re-base with direction ``d``.
 The NCO registers the position ``P``, the index ``k`` of the first output whose
@@ -361,7 +366,9 @@ window, with ``TS = TRACK_CFG.THRESHOLD``,
 - otherwise it does not move,
 
 and both sums restart. ``acc_o`` of the window is kept as the finger's
-strength. A move is made only while ``CTRL.TRACK`` is 1, and only if the moved
+strength. After a move is decided, the finger's next valid pilot symbol was
+despread at the old position, so it is not accumulated, and the next window
+starts with the pilot symbol in which the move takes effect. A move is made only while ``CTRL.TRACK`` is 1, and only if the moved
 pointer stays in the legal range. A move decided on the pilot symbol that ends
 with chip-in-frame ``t`` takes effect at the first chip of the pilot symbol
 after the next one (chip-in-frame ``t + 257``).
@@ -370,8 +377,10 @@ Reference path and common steps
 -------------------------------
 
 The reference is one assigned finger with a valid estimate. In mode strongest
-(``CTRL.REF_MODE`` = 0) it is the finger with the largest strength, the lowest
-index on a tie. In mode earliest it is the finger with the smallest path offset
+(``CTRL.REF_MODE`` = 0) a finger becomes the reference at its decision when
+there is no reference, or when its strength exceeds the reference's strength
+by more than one eighth (``strength > ref + (ref >> 3)``). The margin stops
+two paths of equal strength from taking turns. In mode earliest it is the finger with the smallest path offset
 ``(p - 8 * (t mod 512)) mod 4096``, compared with the current reference as a
 signed 12-bit difference, where ``t`` is the finger's chip-in-frame. The choice
 is revised at every decision.
