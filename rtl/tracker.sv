@@ -319,6 +319,8 @@ module tracker #(
   logic [3:0]            work_count;
   logic [27:0]           work_difference;
   logic [26:0]           work_ontime;
+  logic                  work_skip;
+  logic [NUM_FINGERS-1:0] settle;
 
   assign window_restart = energy_first || (window_count[energy_finger] == 4'd0);
 
@@ -333,6 +335,7 @@ module tracker #(
   always_ff @(posedge clk) begin
     if (energy_valid && !energy_antenna) begin
       work_finger <= energy_finger;
+      work_skip <= settle[energy_finger] && !energy_first;
       work_count <= energy_first ? 4'd0 : window_count[energy_finger];
       work_difference <= (window_restart ? 28'd0 : window_difference[energy_finger]) + {{5{energy_difference[22]}}, energy_difference};
       work_ontime <= (window_restart ? 27'd0 : window_ontime[energy_finger]) + {5'd0, energy_ontime};
@@ -406,7 +409,7 @@ module tracker #(
   logic [15:0] new_strength;
 
   assign window_limit = (window_k > 3'd4) ? 4'd15 : 4'((5'd1 << window_k) - 5'd1);
-  assign window_end = work_done && (work_count >= window_limit);
+  assign window_end = work_done && !work_skip && (work_count >= window_limit);
 
   assign ontime_scaled = work_ontime >> threshold;
   assign difference_wide = {work_difference[27], work_difference};
@@ -424,7 +427,25 @@ module tracker #(
     if (work_done) begin
       window_difference[work_finger] <= work_difference;
       window_ontime[work_finger] <= work_ontime;
-      window_count[work_finger] <= window_end ? 4'd0 : work_count + 4'd1;
+      window_count[work_finger] <= (window_end || work_skip) ? 4'd0 : work_count + 4'd1;
+    end
+  end
+
+  // The pilot symbol after a move was despread at the old position, so it
+  // is left out and the next window starts after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      for (int f = 0; f < NUM_FINGERS; f++) begin
+        if (make_move && (work_finger == INDEX_BITS'(f))) begin
+          settle[f] <= 1'b1;
+        end else if (energy_valid && !energy_antenna && energy_first && (energy_finger == INDEX_BITS'(f))) begin
+          settle[f] <= 1'b0;
+        end else if (work_done && work_skip && (work_finger == INDEX_BITS'(f))) begin
+          settle[f] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -483,7 +504,8 @@ module tracker #(
   // Decision stage: compare with the reference. Decisions come at most every
   // second cycle, so the reference revised by the previous one is in place.
   assign offset_difference = finger_offset - reference_offset;
-  assign stronger = (new_strength > reference_strength) || ((new_strength == reference_strength) && (work_finger < reference_q));
+  // A margin of one eighth keeps two paths of equal strength from taking turns
+  assign stronger = {1'b0, new_strength} > ({1'b0, reference_strength} + {4'd0, reference_strength[15:3]});
   assign earlier_path = offset_difference[11] || ((offset_difference == 12'd0) && (work_finger < reference_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -553,8 +575,8 @@ module tracker #(
     end
   end
 
-  // A step counts as pending until the fingers show their re-base, which
-  // they register four cycles after step_valid.
+  // Further steps wait seven cycles after step_valid, until the step tree has
+  // brought the re-base to the fingers and their pending flags show it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
