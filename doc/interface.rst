@@ -219,7 +219,7 @@ Address  Name          Type  Reset        Fields
 0x0025   FLUSHED       RO    0            15:0 symbols removed by timeline breaks
 0x0026   SYMBOLS       RO    0            15:0 symbols delivered on sym_data
 0x0027   REPORT_DROPS  RO    0            15:0 reports dropped
-0x0028   REFERENCE     RO    0            4:0 reference finger, 8 valid
+0x0028   REFERENCE     RO    0            4:0 reference finger (0 while not valid), 8 valid
 0x0029   STEPS         RO    0            15:0 common steps made
 =======  ============  ====  ===========  ==========================================================
 
@@ -314,7 +314,7 @@ breaks the timeline. The block then
 3. counts the break in ``LOST_COUNT`` and sends a LOST report,
 4. removes every stored symbol that is not yet offered, counts them in
    ``FLUSHED`` (region entries, queued symbols behind the offered one, and a
-   symbol being summed) and sends a FLUSH report, with a count of 0 too,
+   symbol being summed, which counts as one) and sends a FLUSH report, with a count of 0 too,
 5. keeps ``sym_valid`` low after the offered symbol, if any, has been taken,
    until the host assigns fingers again and they produce symbols.
 

@@ -39,7 +39,7 @@ Data flow and rates
 The figures below follow from the clocks and are used throughout. A chip lasts
 260.4 ns, so the core clock gives 27.6 cycles per chip at 3.84 Mcps, and 26.3
 cycles when the sample clock runs 5% fast. A read round takes NUM_FINGERS + 1
-cycles, 17 at the planned 16 fingers and 21 at 20, so every finger despreads
+cycles, 13 at the chosen 12 fingers and 21 at 20, so every finger despreads
 one chip in each round and keeps up with the chip rate.
 
 The following table lists the units in data-flow order.
@@ -171,7 +171,8 @@ hold. While the NCO waits for the next sample that is the interval just
 processed, so an advancing step with ``phi`` below ``2^27`` opens that
 interval again (``phi = phi + 2^28 - 2^27``) and its outputs are emitted
 before the next sample is read. A position before the start of the held
-interval is limited to that start. The step takes effect in cycle 4 after the tracker's decision in
+interval is limited to that start. A step that lands in a cycle in which an
+output is emitted applies to the output after that one. The step takes effect in cycle 4 after the tracker's decision in
 cycle 0, after three register stages of a balanced fanout tree. In the same
 cycle every assigned finger registers a pending re-base with direction ``d``.
 The NCO registers the position ``P``, the index ``k`` of the first output whose
@@ -366,9 +367,11 @@ window, with ``TS = TRACK_CFG.THRESHOLD``,
 - otherwise it does not move,
 
 and both sums restart. ``acc_o`` of the window is kept as the finger's
-strength. After a move is decided, the finger's next valid pilot symbol was
+strength. After a move is made, the finger's next valid pilot symbol was
 despread at the old position, so it is not accumulated, and the next window
-starts with the pilot symbol in which the move takes effect. A move is made only while ``CTRL.TRACK`` is 1, and only if the moved
+starts with the pilot symbol in which the move takes effect. A move that is
+refused for the range is reported and changes nothing else. With
+``CTRL.TRACK`` at 0 no move is decided and nothing is reported. A move is made only while ``CTRL.TRACK`` is 1, and only if the moved
 pointer stays in the legal range. A move decided on the pilot symbol that ends
 with chip-in-frame ``t`` takes effect at the first chip of the pilot symbol
 after the next one (chip-in-frame ``t + 257``).
@@ -383,7 +386,9 @@ by more than one eighth (``strength > ref + (ref >> 3)``). The margin stops
 two paths of equal strength from taking turns. In mode earliest it is the finger with the smallest path offset
 ``(p - 8 * (t mod 512)) mod 4096``, compared with the current reference as a
 signed 12-bit difference, where ``t`` is the finger's chip-in-frame. The choice
-is revised at every decision.
+is revised at every decision. Whether the decision on a finger's first valid
+pilot symbol already sees the estimate made from that symbol, and so whether
+the finger can become the reference at that decision, is free.
 
 After each decision of the reference finger, while ``CTRL.STEP`` is 1 and no
 assigned finger holds a pending re-base, the tracker makes a common step when
@@ -428,7 +433,10 @@ Regions
 The four deskew banks hold 2048 entries. Finger ``f`` has a region of
 ``R = floor(512 / ceil(N / 4))`` entries in bank ``f mod 4``, starting at
 address ``(f div 4) * R``, used as a circular queue of weighted symbols. R is
-128 at 16 fingers and 102 at 20, above the 96 that the requirements set.
+170 at 12 fingers (128 at 16 and 102 at 20), above the 96 symbols per finger
+that the plan sets. At 12 fingers the spread limit ``(R - 6) * SF`` is 656
+chips at SF 4, wider than the legal range, so at SF 4 the legal range binds
+first.
 
 Combining range
 ---------------
@@ -496,5 +504,6 @@ In DRX idle standard-cell power must be at most 15% of full load.
 Size
 ====
 
-NUM_FINGERS is the sizing parameter, 16 by plan and 8 to 20 accepted. It is set
-at the first synthesis to come nearest 90,000 cells.
+NUM_FINGERS is the sizing parameter, 16 by plan and 8 to 20 accepted. It was
+set at the first synthesis to come nearest 90,000 cells, which gave 12
+fingers (88,492 cells, against 92,648 at 13; run record R01).

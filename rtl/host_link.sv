@@ -861,7 +861,7 @@ module host_link #(
       16'h0025: global_word = {16'd0, flushed};
       16'h0026: global_word = {16'd0, symbols};
       16'h0027: global_word = {16'd0, report_drops};
-      16'h0028: global_word = {23'd0, reference_valid, 3'd0, reference_finger};
+      16'h0028: global_word = {23'd0, reference_valid, 3'd0, reference_valid ? reference_finger : 5'd0};
       16'h0029: global_word = {16'd0, step_count};
       default: global_word = 32'd0;
     endcase

@@ -1,0 +1,940 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py  Generates the testbench case folders
+# =============================================================================
+
+import argparse
+import bisect
+import math
+import os
+import random
+import sys
+
+import rake
+from builder import EARLIEST, RUN, STEP, TRACK, CaseBuilder, pool, run_profile, signal_chip
+from downlink import Downlink, Path, Segment
+from rake import (ADDR_DPCH, ADDR_FINGERS, ADDR_ID, ADDR_NCO_FREQ, ADDR_PTR, ADDR_REPORT_EN, ADDR_TRACK_CFG,
+                  ADDR_WEIGHT_CFG, ADDR_WRITE_CHIP, HALF_SAMPLE, Profile, RakeModel)
+
+RUNS = ["workload", "capacity", "idle", "tracking", "reset_core", "reset_sample", "host", "backpressure",
+        "limits", "seed"]
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+PLAN = Profile("plan", 3, 7, 2, 10, 5, 3, 2, 2, 1, 5, 8, 2, 21)
+CODE_NUMBERS = {"workload": 16 * 37, "capacity": 16 * 101, "idle": 16 * 5, "tracking": 16 * 222,
+                "reset_core": 16 * 64, "reset_sample": 16 * 300, "host": 16 * 12, "backpressure": 16 * 411,
+                "limits": 16 * 77}
+
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+
+def aligned_offset(paths, fresh_chip, before, modulus, base, nco_freq=HALF_SAMPLE):
+    """Frame offset that puts a symbol boundary just after the first fresh chip of every path."""
+    latest = max(math.ceil(signal_chip(path, fresh_chip + 1, 0, nco_freq)) for path in paths)
+    return base + (-(latest + before)) % modulus
+
+
+def aligned_run_chip(builder, paths, earliest, before, modulus):
+    """First chip at or after earliest whose RUN start puts a boundary just after every first fresh chip."""
+    offset = builder.downlink.frame_offset
+    for chip in range(earliest, earliest + 2 * modulus):
+        latest = max(math.ceil(builder.signal_chip(path, chip + 3)) for path in paths)
+        if (latest + before + offset) % modulus == 0:
+            return chip
+    raise RuntimeError("no aligned start chip")
+
+
+def plan(builder):
+    return run_profile((builder.case_input(), PLAN))
+
+
+def timing(builder):
+    return RakeModel(builder.case_input(), PLAN)
+
+
+def index_after(builder, time):
+    model = timing(builder)
+    index = 1
+    while model.gate_time(index) < time:
+        index += 1
+    return index
+
+
+def first_event(result, kind, finger, after=-1e9):
+    for time, event, index, _ in result.events:
+        if event == kind and index == finger and time > after:
+            return time
+    raise RuntimeError(f"finger {finger} has no {kind} event")
+
+
+def first_store(result, finger, after=-1e9):
+    return first_event(result, "store", finger, after)
+
+
+def all_open(builder, result, fingers, after=-1e9):
+    """rx index just after every listed finger has stored its first symbol."""
+    return index_after(builder, max(first_store(result, finger, after) for finger in fingers)) + 4
+
+
+def quiet_index(builder, result, index, kinds=("end", "store", "form"), fingers=None, margin=80.0, span=0.0):
+    """First rx index at or after index whose host action lies clear of the listed events."""
+    model = timing(builder)
+    times = sorted(time for time, kind, finger, _ in result.events
+                   if kind in kinds and (fingers is None or finger in fingers))
+    for _ in range(4000):
+        start = model.gate_time(index)
+        position = bisect.bisect_left(times, start - margin)
+        if position == len(times) or times[position] > start + span + margin:
+            return index
+        index += 1
+    raise RuntimeError(f"{builder.name}: no quiet sample index")
+
+
+def stored_between_forms(result, time):
+    """Symbols stored since the last combined symbol before time."""
+    count = 0
+    for event_time, kind, _, _ in result.events:
+        if event_time >= time:
+            break
+        if kind == "form":
+            count = 0
+        elif kind == "store":
+            count += 1
+    return count
+
+
+def weight_config(shift, filter_kf=1):
+    return (shift << 8) | filter_kf
+
+
+def final_reads(builder, index, fingers, exact_fingers=()):
+    builder.read(index, rake.ADDR_WRITE_CHIP, 10)
+    for finger in fingers:
+        builder.read(index, ADDR_FINGERS + 4 * finger, 4, live=finger not in exact_fingers)
+
+
+def step_shift(result, before):
+    """Net positions that common steps decided before a time have moved every path in the banks."""
+    return sum(1 if "+1" in text else -1 for time, text in result.trace if text.startswith("step") and time < before)
+
+
+def quiet_stop(builder, chip):
+    """Last chip at or before chip with no deciding symbol end of a live finger in rounds chip - 1 to chip + 2."""
+    result = plan(builder)
+    starts = [(time, number) for time, kind, _, number in result.events if kind == "round"]
+    times = [time for time, _ in starts]
+    last_store = {}
+    gating = {}
+    for time, kind, finger, number in result.events:
+        if kind == "store":
+            last_store[number] = finger
+        elif kind == "form":
+            gating[number] = last_store.get(number)
+    busy = set()
+    for time, kind, finger, number in result.events:
+        if kind == "end" and finger in builder.uncertain and gating.get(number, finger) == finger:
+            busy.add(starts[bisect.bisect_right(times, time) - 1][1])
+    for candidate in range(chip, chip - 600, -1):
+        if not busy & set(range(candidate - 1, candidate + 3)):
+            return candidate
+    raise RuntimeError(f"{builder.name}: no quiet stop chip")
+
+
+def stop_and_read(builder, chip, fingers, exact_fingers=None):
+    chip = quiet_stop(builder, chip)
+    if exact_fingers is None:
+        exact_fingers = () if builder.flags & 2 else builder.exact
+    adjust = 0
+    if builder.flags & 2:
+        # Each common step moves the chip grid by half a sample
+        result = plan(builder)
+        adjust = -int(round(step_shift(result, timing(builder).gate_time(builder.stop_at(chip))) / 2))
+    index = builder.stop_run(chip, adjust)
+    final_reads(builder, index + 40, fingers, exact_fingers)
+    return index
+
+
+def live_assign(builder, index, finger, path, lag, phase=0, shift=0):
+    """Assign a finger in mid-stream so that its lag (path delay plus on-time delay) is about lag."""
+    delay = int(round(lag - path.delay))
+    read_chip = builder.round_estimate(index) - delay
+    builder.assign(index, finger, path, read_chip, phase, shift=shift)
+    builder.uncertain.add(finger)
+    builder.exact.discard(finger)
+    return delay
+
+
+def assign_before_pilot(builder, index, finger, path, lag, boundary, lead=8):
+    """First rx index at or after index for a live assignment whose first chip lies lead chips before boundary."""
+    delay = int(round(lag - path.delay))
+    offset = builder.downlink.frame_offset
+    for candidate in range(index, index + 8 * 600):
+        read_chip = builder.round_estimate(candidate) - delay
+        chip = builder.signal_chip(path, read_chip) + offset
+        if chip >= boundary - lead:
+            live_assign(builder, candidate, finger, path, lag)
+            return candidate
+    raise RuntimeError(f"{builder.name}: no assignment index before chip {boundary}")
+
+
+# -----------------------------------------------------------------------------
+# Common stream: every finger assigned while RUN is 0, so that each on-time delay is exact
+# -----------------------------------------------------------------------------
+
+def setup_chip(count, fingers):
+    """First chip in whose middle RUN can rise after count assignments written at the start."""
+    # The slow profile takes about 45 + NUM_FINGERS cycles per assignment, from 200 cycles before sample 0
+    return math.ceil((count * (45 + fingers) - 73) / 27.6)
+
+
+def legal_start(delays, run_chip):
+    return all(8 <= (delay - run_chip - 1) % 512 <= 496 for delay in delays)
+
+
+def stream_case(name, fingers, seed, sf_log2, paths, chips, specs, *, run_chip=24, ovsf=3, shift=5, period=65104,
+                before=6, symbol_base=1000, control=TRACK, nco_freq=HALF_SAMPLE, track_cfg=0x30):
+    """specs: (finger, path index, on-time delay, phase), all assigned at the start with RUN at 0.
+
+    TRACK is set by default, so that every decided move is made or refused for range."""
+    delays = [spec[2] for spec in specs]
+    run_chip = max(run_chip, setup_chip(len(specs), fingers))
+    while not legal_start(delays, run_chip):
+        run_chip += 1
+    used = [paths[spec[1]] for spec in specs]
+    modulus = max(256, 1 << sf_log2)
+    base = 38400 * (3 + seed % 5) + 256 * (seed % 40)
+    offset = aligned_offset(used, run_chip + 2, before, modulus, base, nco_freq)
+    downlink = Downlink(seed=seed, code_number=CODE_NUMBERS.get(name, 16 * (seed % 512)), frame_offset=offset,
+                        symbol_base=symbol_base, segments=[Segment(0, sf_log2, ovsf)], paths=paths)
+    samples = int(chips * 8 * nco_freq / rake.ONE_SAMPLE)
+    builder = CaseBuilder(name, fingers, downlink, samples, period, nco_freq)
+    if nco_freq != HALF_SAMPLE:
+        builder.write(0, ADDR_NCO_FREQ, [nco_freq])
+    builder.write(0, ADDR_DPCH, [sf_log2])
+    builder.write(0, ADDR_WEIGHT_CFG, [weight_config(shift)])
+    builder.write(0, ADDR_TRACK_CFG, [track_cfg])
+    for finger, path_index, delay, phase in specs:
+        builder.assign(0, finger, paths[path_index], run_chip + 1 - delay, phase)
+        builder.exact.add(finger)
+    builder.start_run(run_chip, RUN | control)
+    builder.run_chip = run_chip
+    return builder
+
+
+def lag_specs(paths, lags, phases=(0,)):
+    """Specs for fingers on the paths in turn, at the given lags (path delay plus on-time delay)."""
+    specs = []
+    for position, lag in enumerate(lags):
+        path_index = position % len(paths)
+        phase = phases[(position // len(paths)) % len(phases)]
+        delay = int(round(lag - paths[path_index].delay))
+        specs.append((position, path_index, delay, phase))
+    return specs
+
+
+def standard_paths():
+    return [Path(10.30, (0.80 + 0.30j, -0.40 + 0.70j)),
+            Path(12.85, (0.45 - 0.35j, 0.50 + 0.20j)),
+            Path(17.60, (-0.30 + 0.35j, 0.25 - 0.45j)),
+            Path(21.15, (0.20 + 0.15j, -0.25 - 0.10j))]
+
+
+STREAM_NOTE = ("Every finger is assigned while RUN is 0, so its on-time delay is exact. The finger with the "
+               "smallest lag opens the combiner alone; the others find their first symbol behind the combiner's "
+               "next index and join at that index.")
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def run_workload(n, name="workload", period=65104, chips=700):
+    paths = standard_paths()
+    base = 44 + max(0, setup_chip(n, n) - 24)
+    lags = [base + 4 * position + paths[position % 4].delay % 1 for position in range(n)]
+    specs = lag_specs(paths, lags, phases=(0, 1, -1, 2))
+    builder = stream_case(name, n, 101 if name == "workload" else 202, 4, paths, chips, specs, shift=5,
+                          period=period)
+    builder.note(f"{n} fingers on four paths at SF 16, lags {lags[0]:.1f} to {lags[-1]:.1f} chips in steps of 4, "
+                 f"RUN and TRACK from chip {builder.run_chip}; fingers placed off their paths move toward them. "
+                 + STREAM_NOTE)
+    result = plan(builder)
+    opened = all_open(builder, result, [spec[0] for spec in specs])
+    if name == "capacity":
+        start = builder.run_at(builder.run_chip) + 4 * 100
+        length = int(4 * 620)
+        builder.window = (start, length)
+        for finger in range(n):
+            builder.read(start, ADDR_FINGERS + 4 * finger + 1, live=True)
+        builder.read(start, rake.ADDR_LOST_COUNT, 2)
+        for finger in range(n):
+            builder.read(start + length, ADDR_FINGERS + 4 * finger + 1, live=True)
+        builder.read(start + length, rake.ADDR_LOST_COUNT, 2)
+        builder.note(f"Measurement window: samples {start} to {start + length} (620 chips); every finger's "
+                     f"F_CHIPS is read at both ends, LOST_COUNT and SAMPLE_DROPS at both ends. All fingers "
+                     f"despread from the start of the window and combine from sample {opened}.")
+        stop_chip = builder.chip_at(start + length) + 30
+    else:
+        for step in range(1, 3):
+            builder.read(opened + step * 4 * 100, rake.ADDR_WRITE_CHIP, 10, live=True)
+        stop_chip = chips - 30
+    stop_and_read(builder, stop_chip, range(n))
+    return builder
+
+
+def run_capacity(n):
+    return run_workload(n, name="capacity", period=62004, chips=870)
+
+
+def run_idle(n):
+    paths = standard_paths()[:3]
+    lags = [46 + 5 * position + paths[position].delay % 1 for position in range(3)]
+    specs = lag_specs(paths, lags, phases=(0,))
+    builder = stream_case("idle", n, 303, 4, paths, 2000, specs, shift=5)
+    fingers = [spec[0] for spec in specs]
+    builder.note(f"Fingers {fingers[0]} to {fingers[-1]} run at SF 16 from chip {builder.run_chip}. " + STREAM_NOTE)
+    result = plan(builder)
+    opened = all_open(builder, result, fingers)
+
+    # DRX entry with symbols stored and one on offer, placed so that the exit needs no wait for a pilot boundary
+    exit_specs = [(fingers[0], 0, 30, 0), (fingers[2], 2, 34, 0)]
+    exit_paths = [paths[spec[1]] for spec in exit_specs]
+    exit_chip = aligned_run_chip(builder, exit_paths, builder.chip_at(opened) + 4 + 165, 6, 256)
+    entry = quiet_index(builder, result, builder.run_at(exit_chip - 165), kinds=("form",), margin=60.0)
+    window = 4 * 100
+    builder.fields["sym_window"] = (entry, window)
+    release = quiet_index(builder, result, entry + 4 * 60, kinds=("end", "store"), margin=60.0)
+    for finger in fingers:
+        builder.release(release, finger)
+    stop_chip = builder.chip_at(release) + 4
+    stop = builder.stop_run(stop_chip)
+    builder.read(stop + 20, rake.ADDR_WRITE_CHIP, 10)
+    builder.note(f"sym_ready is low from sample {entry} for {window} samples. Every finger is released at sample "
+                 f"{release} and RUN cleared at {stop}, while the queue holds four symbols and the regions hold "
+                 f"more; the released fingers' symbols are combined and delivered after sym_ready returns. DRX "
+                 f"idle then lasts until the exit's first write at sample {entry + 4 * 150}, with samples flowing.")
+
+    # DRX exit: two fingers whose first chips were written before DRX
+    setup = entry + 4 * 150
+    for finger, path_index, delay, phase in exit_specs:
+        read_chip = exit_chip + 1 - delay
+        check = (stop_chip - builder.placement(paths[path_index], read_chip, phase)[0] // 8) % 512
+        if not 8 <= check <= 500:
+            raise RuntimeError(f"idle: exit delay {check} is refused")
+        builder.assign(setup, finger, paths[path_index], read_chip, phase)
+        builder.exact.add(finger)
+    builder.start_run(exit_chip, RUN | TRACK)
+    builder.note(f"DRX exit: fingers {exit_specs[0][0]} and {exit_specs[1][0]} are assigned while RUN is 0 with "
+                 f"on-time delays of exactly 30 and 34 chips, so their first chips hold samples from before DRX "
+                 f"and must be discarded; RUN is set at sample {builder.run_at(exit_chip)}.")
+    result = plan(builder)
+    reopened = all_open(builder, result, [spec[0] for spec in exit_specs], after=timing(builder).gate_time(setup))
+    stop_and_read(builder, builder.chip_at(reopened) + 80, fingers)
+    return builder
+
+
+def run_reset(n, which):
+    paths = standard_paths()[:3]
+    name = "reset_core" if which == "core" else "reset_sample"
+    if which == "core":
+        lags = [44 + 5 * position + paths[position].delay % 1 for position in range(3)]
+    else:
+        lags = [44 + 7 * position + paths[position % 3].delay % 1 for position in range(4)]
+    specs = lag_specs(paths, lags, phases=(0, 1))
+    fingers = [spec[0] for spec in specs]
+    builder = stream_case(name, n, 404 if which == "core" else 505, 4, paths, 2000, specs, shift=5)
+    builder.note(f"Fingers {fingers[0]} to {fingers[-1]} run at SF 16 from chip {builder.run_chip}, lags "
+                 f"{lags[0]:.1f} to {lags[-1]:.1f} chips. " + STREAM_NOTE)
+    result = plan(builder)
+    opened = all_open(builder, result, fingers)
+    builder.read(opened, rake.ADDR_ASSIGNED)
+    result = plan(builder)
+
+    # Reset in mid-traffic, clear of symbol traffic
+    kinds = ("form",) if which == "core" else ("end", "store", "form")
+    at = quiet_index(builder, result, opened + 4 * 24, kinds=kinds, margin=60.0)
+    model = timing(builder)
+    while which == "sample" and stored_between_forms(result, model.gate_time(at)) < 2:
+        at = quiet_index(builder, result, at + 1, kinds=kinds, margin=60.0)
+    length = 6 if which == "core" else 10
+    builder.fields["core_reset" if which == "core" else "sample_reset"] = (at, length)
+    builder.origin = at + length
+    builder.note(f"{'rst_n' if which == 'core' else 'sample_rst_n'} is asserted at sample {at} for {length} "
+                 f"sample cycles; sample {at + length} starts the new timeline.")
+
+    # First access after the reset
+    after = at + length
+    if which == "sample":
+        stored = stored_between_forms(result, model.gate_time(at))
+        builder.read(after, rake.ADDR_WRITE_CHIP + 1, 7)
+        for finger in fingers:
+            builder.read(after, ADDR_FINGERS + 4 * finger, live=True)
+        builder.note(f"The reset falls where the fingers with smaller lags have stored {stored} symbols that the "
+                     f"combiner has not reached, so the FLUSH report and FLUSHED count them. The first request "
+                     f"after the reset reads ASSIGNED to REPORT_DROPS and every finger's state (out of lock). RUN "
+                     f"stays 1, so the resampler restarts with the new timeline; it is cleared after chip 12.")
+        written = 12
+        builder.stop_run(written)
+        configure = builder.stop_at(written) + 8
+    else:
+        builder.read(after, ADDR_ID, 7)
+        builder.read(after, rake.ADDR_WRITE_CHIP, 10)
+        builder.write(after, ADDR_DPCH, [4])
+        builder.write(after, ADDR_WEIGHT_CFG, [weight_config(5)])
+        builder.write(after, ADDR_TRACK_CFG, [0x30])
+        builder.note("After the core reset the script reads the reset values, then configures again.")
+        written = 0
+        configure = after + 8
+
+    # Restart: two fingers assigned while RUN is 0
+    restart_specs = [(fingers[1], 1, 24, 0), (fingers[0], 0, 34, 0)]
+    restart_paths = [paths[spec[1]] for spec in restart_specs]
+    earliest = builder.chip_at(configure) + 20
+    while not legal_start([delay - written for _, _, delay, _ in restart_specs], earliest):
+        earliest += 1
+    run_chip = aligned_run_chip(builder, restart_paths, earliest, 6, 256)
+    while not legal_start([delay - written for _, _, delay, _ in restart_specs], run_chip):
+        run_chip = aligned_run_chip(builder, restart_paths, run_chip + 1, 6, 256)
+    for finger, path_index, delay, phase in restart_specs:
+        builder.assign(configure, finger, paths[path_index], run_chip + 1 - delay, phase)
+        builder.exact.add(finger)
+    builder.start_run(run_chip, RUN | TRACK)
+    builder.note(f"Restart: fingers {restart_specs[0][0]} and {restart_specs[1][0]} are assigned while RUN is 0 "
+                 f"with on-time delays of exactly 24 and 34 chips; RUN is set at sample {builder.run_at(run_chip)}.")
+    result = plan(builder)
+    reopened = all_open(builder, result, [spec[0] for spec in restart_specs],
+                        after=timing(builder).gate_time(configure))
+    stop_and_read(builder, builder.chip_at(reopened) + 80, fingers)
+    return builder
+
+
+def run_host(n):
+    paths = standard_paths()[:2]
+    run_chip = 70
+    anchor_delay = 50
+    anchor_finger = 7
+    offset = aligned_offset([paths[1]], run_chip + 2, 6, 256, 38400 * 2 + 5120)
+    downlink = Downlink(seed=606, code_number=CODE_NUMBERS["host"], frame_offset=offset, symbol_base=4000,
+                        segments=[Segment(0, 2, 1)], paths=paths)
+    builder = CaseBuilder("host", n, downlink, 4 * 1200)
+    builder.fields["host_stall"] = 30
+    builder.fields["stall_seed"] = 77
+    region = 512 // ((n + 3) // 4)
+    at = 0
+
+    # Reset values and packet forms
+    builder.read(at, ADDR_ID, 7)
+    builder.read(at, ADDR_PTR, 7)
+    builder.read(at, rake.ADDR_WRITE_CHIP, 10)
+    for first in range(0, n, 4):
+        builder.read(at, ADDR_FINGERS + 4 * first, 4 * min(4, n - first))
+    builder.ping(at, 0)
+    builder.ping(at, 9)
+    builder.ping(at, 200)
+    for opcode in (0, 4, 9, 15):
+        builder.bad_request(at, (opcode << 28) | (builder.next_tag() << 24) | (1 << 16) | 0x0002, rake.BAD_OPCODE)
+    builder.read(at, ADDR_ID, 0, expect=rake.BAD_COUNT)
+    builder.read(at, ADDR_ID, 17, expect=rake.BAD_COUNT)
+    builder.write(at, rake.ADDR_CTRL, [], count=0, expect=rake.BAD_COUNT)
+    builder.write(at, ADDR_REPORT_EN, [0x0] * 17, expect=rake.BAD_COUNT)
+    builder.read(at, ADDR_REPORT_EN)
+    for address in (0x0007, 0x0018, 0x0030, ADDR_FINGERS + 4 * n):
+        builder.read(at, address, expect=rake.BAD_ADDRESS)
+    builder.read(at, 0x0005, 4, expect=rake.BAD_ADDRESS)
+    builder.read(at, 0xFFFE, 4, expect=rake.BAD_ADDRESS)
+    builder.write(at, 0xFFFF, [0, 0], expect=rake.BAD_ADDRESS)
+    for address, value in ((0x0008, 1), (ADDR_ID, 0x12345678), (ADDR_WRITE_CHIP, 5), (ADDR_FINGERS, 5)):
+        builder.write(at, address, [value], expect=rake.BAD_ADDRESS)
+
+    # Values and their legal ranges
+    for value in (0x3FFFFFF, 0xC000000, rake.NCO_FREQ_MIN - 1, rake.NCO_FREQ_MAX + 1):
+        builder.write(at, ADDR_NCO_FREQ, [value], expect=rake.BAD_VALUE)
+    builder.write(at, ADDR_NCO_FREQ, [0xF8000001])
+    builder.read(at, ADDR_NCO_FREQ)
+    builder.write(at, ADDR_NCO_FREQ, [0x8000000])
+    builder.write(at, ADDR_DPCH, [1], expect=rake.BAD_VALUE)
+    builder.write(at, ADDR_DPCH, [10], expect=rake.BAD_VALUE)
+    builder.write(at, ADDR_TRACK_CFG, [0x35], expect=rake.BAD_VALUE)
+    builder.write(at, ADDR_NCO_FREQ, [0xC000000, 0x9, 0xFF74], expect=rake.BAD_VALUE)
+    builder.read(at, ADDR_NCO_FREQ, 3)
+    builder.write(at, ADDR_DPCH, [2, 0x30, 0xFFFFF2FE, 0xFFFFFFFA])
+    builder.read(at, ADDR_DPCH, 4)
+    builder.write(at, rake.ADDR_CTRL, [0xFFFFFFFE])
+    builder.read(at, rake.ADDR_CTRL)
+    builder.write(at, rake.ADDR_CTRL, [0x0])
+    builder.write(at, ADDR_PTR, [0xFFFFFFFF] * 7)
+    builder.read(at, rake.ADDR_CMD, 8)
+    builder.command(at, 0, 0, expect=rake.BAD_VALUE)
+    builder.command(at, 3, 0, expect=rake.BAD_VALUE)
+    builder.command(at, 1, n, expect=rake.BAD_VALUE)
+    builder.command(at, 1, 31, expect=rake.BAD_VALUE)
+    builder.command(at, 2, n, expect=rake.BAD_VALUE)
+    builder.write(at, ADDR_REPORT_EN, [0xF])
+    builder.note("Malformed packets: opcodes 0, 4, 9 and 15, read and write counts of 0 and 17, unmapped "
+                 "addresses (0x0007, 0x0018, 0x0030, first finger register above NUM_FINGERS), a read across "
+                 "an unmapped address, a read and a write that run past 0xFFFF, writes to read-only registers, "
+                 "and out-of-range values (NCO_FREQ one below and one above its legal range).")
+
+    # Assignment checks while RUN is 0 (W = 0)
+    sf = 4
+    base_chip = 80000
+
+    def stage(pointer, chip, symbol=None, frame_chip=None, ovsf=None):
+        values = downlink.assignment(chip)
+        staging = [pointer & 0xFFF, values["x_state"], values["y_state"], values["x_frame"],
+                   values["frame_chip"] if frame_chip is None else frame_chip,
+                   values["symbol"] if symbol is None else symbol, values["ovsf"] if ovsf is None else ovsf]
+        builder.write(at, ADDR_PTR, staging)
+
+    stage(412 * 8, base_chip)
+    builder.command(at, 1, 0)
+    builder.command(at, 1, 0, expect=rake.BUSY)
+    for delay, finger, expect in ((7, 1, rake.RANGE), (8, 1, 0), (500, 2, 0), (501, 3, rake.RANGE)):
+        stage(((512 - delay) % 512) * 8 + 3, base_chip)
+        builder.command(at, 1, finger, expect=expect)
+    stage(412 * 8, base_chip, frame_chip=38400)
+    builder.command(at, 1, 3, expect=rake.BAD_VALUE)
+    stage(412 * 8, base_chip, ovsf=sf)
+    builder.command(at, 1, 3, expect=rake.BAD_VALUE)
+    limit = (region - 6) * sf
+    symbol = downlink.symbol_index(base_chip)
+    frame_chip = base_chip % 38400
+    stage(412 * 8, base_chip, symbol=(symbol + limit // sf) & 0xFFFF)
+    builder.command(at, 1, 3)
+    stage(412 * 8, base_chip, symbol=(symbol - limit // sf) & 0xFFFF, frame_chip=(frame_chip - 1) % 38400)
+    builder.command(at, 1, 4, expect=rake.SPREAD)
+    builder.read(at, rake.ADDR_ASSIGNED)
+    builder.write(at, ADDR_DPCH, [3], expect=rake.BUSY)
+    builder.read(at, ADDR_FINGERS, 16)
+    for finger in range(4):
+        builder.release(at, finger)
+    builder.release(at, 5)
+    builder.read(at, rake.ADDR_ASSIGNED)
+    builder.note(f"With RUN at 0, WRITE_CHIP is 0, so the on-time delays of the RANGE checks are exact: 7 and 501 "
+                 f"are refused, 8 and 500 accepted. The SPREAD limit is (R - 6) x SF = {limit} chips: a progress "
+                 f"difference of exactly {limit} is accepted and {limit + 1} refused. FRAME_CHIP 38400 and "
+                 f"OVSF = SF give BAD_VALUE, a second assignment of finger 0 BUSY, a DPCH write while fingers are "
+                 f"assigned BUSY.")
+
+    # Staging writes in the same packet as CMD: the assignment uses the old staging values
+    stage(412 * 8, base_chip)
+    builder.write(at, rake.ADDR_CMD, [(6 << 8) | 1, 0x123, 1, 2, 3, 4, 5, 6])
+    builder.read(at, ADDR_FINGERS + 24, 4)
+    builder.read(at, ADDR_PTR, 7)
+    builder.release(at, 6)
+    builder.note("A write of eight words at CMD assigns finger 6 from the staging values written before it and "
+                 "then writes new staging values.")
+
+    # Live part at SF 4: anchor with RUN, then a finger 30 chips ahead that is later released
+    builder.write(at, ADDR_DPCH, [2])
+    builder.write(at, ADDR_WEIGHT_CFG, [weight_config(2)])
+    builder.assign(at, anchor_finger, paths[1], run_chip + 1 - anchor_delay)
+    builder.exact.add(anchor_finger)
+    builder.start_run(run_chip, RUN | TRACK)
+    lag = paths[1].delay + anchor_delay - 30
+    fresh = math.ceil(builder.signal_chip(paths[1], run_chip + 3)) + 6 + offset
+    boundary = fresh + 256
+    index = assign_before_pilot(builder, builder.run_at(run_chip) + 8, 3, paths[0], lag, boundary)
+    builder.read(index + 4, rake.ADDR_WRITE_CHIP, 10, live=True)
+    result = plan(builder)
+    ahead = [detail[0] - detail[1] for _, kind, finger, detail in result.events if kind == "open" and finger == 3][0]
+    builder.note(f"Finger {anchor_finger} runs at SF 4 with an on-time delay of exactly {anchor_delay} chips from "
+                 f"chip {run_chip}. Finger 3 is assigned at sample {index}, just before a pilot boundary, with a "
+                 f"lag 30 chips below: its first symbol is {ahead} indices ahead of the combiner, and its range "
+                 f"opens there.")
+    opened = all_open(builder, result, [3])
+    release = quiet_index(builder, result, opened + 4 * 150, kinds=("end", "store"), fingers=(3,), margin=45.0)
+    builder.release(release, 3)
+    builder.note(f"Finger 3 is released at sample {release}, clear of its symbol ends; its range ends at its last "
+                 f"stored symbol and finger {anchor_finger} carries on alone.")
+    stop = stop_and_read(builder, builder.chip_at(release) + 50, [3, anchor_finger])
+    end = stop + 200
+    for value in (rake.NCO_FREQ_MIN, rake.NCO_FREQ_MAX, 0x8000000):
+        builder.write(end, ADDR_NCO_FREQ, [value])
+        builder.read(end, ADDR_NCO_FREQ)
+    builder.rx = builder.rx[:end + 8]
+    builder.note("NCO_FREQ is set to both ends of its legal range only after the last symbol, because a "
+                 "frequency change moves the timeline by an amount that depends on cycle timing.")
+    return builder
+
+
+def run_backpressure(n):
+    paths = standard_paths()[:3]
+    lags = [34 + 6 * position + paths[position].delay % 1 for position in range(3)]
+    specs = lag_specs(paths, lags)
+    fingers = [spec[0] for spec in specs]
+    region = 512 // ((n + 3) // 4)
+    builder = stream_case("backpressure", n, 707, 2, paths, 2000, specs, run_chip=12, shift=2)
+    builder.note(f"Fingers {fingers[0]} to {fingers[-1]} run at SF 4 from chip {builder.run_chip}, lags "
+                 f"{lags[0]:.1f} to {lags[-1]:.1f} chips. " + STREAM_NOTE)
+    result = plan(builder)
+    opened = all_open(builder, result, fingers)
+    start = quiet_index(builder, result, opened + 4 * 8, kinds=("form",), margin=40.0)
+    builder.fields["sym_window"] = (start, 4 * 2000)
+    result = plan(builder)
+    drops = [time for time, word in zip(result.report_times, result.reports) if (word >> 24) & 0xF == 3]
+    if len(drops) != len(fingers):
+        raise RuntimeError(f"backpressure: {len(drops)} drops for {len(fingers)} fingers")
+    dropped = index_after(builder, max(drops))
+
+    # Late finger: first complete pilot ends after every region has dropped
+    late_finger = len(fingers)
+    late_path = paths[0]
+    late_lag = late_path.delay + 24
+    offset = builder.downlink.frame_offset
+    boundary = 256 * math.ceil((builder.chip_at(dropped) + 24 - 255 - late_lag + offset) / 256)
+    assign = assign_before_pilot(builder, start + 4 * 20, late_finger, late_path, late_lag, boundary)
+    result = plan(builder)
+    late_open = all_open(builder, result, [late_finger])
+    length = late_open + 4 * 16 - start
+    builder.fields["sym_window"] = (start, length)
+    builder.note(f"sym_ready is low from sample {start} for {length} samples. The queue fills, the combiner stops "
+                 f"and every region fills its {region} entries and drops one symbol (DROP reports), after which "
+                 f"its range is closed.")
+    builder.note(f"Finger {late_finger} is assigned at sample {assign} while the combiner is stopped, so that its "
+                 f"first complete pilot ends after the drops; its range opens beyond the closed ranges, so zero "
+                 f"symbols fill the gap.")
+    release = dropped + 8
+    for finger in fingers:
+        builder.release(release, finger)
+    builder.note(f"The closed fingers are released at sample {release}, after their drops; the late finger keeps "
+                 f"the stream going after sym_ready returns.")
+    result = plan(builder)
+    last = quiet_index(builder, result, late_open + 4 * 50, kinds=("end", "store"), fingers=(late_finger,),
+                       margin=40.0)
+    builder.release(last, late_finger)
+    builder.note(f"The late finger is released at sample {last}, clear of its symbol ends, and its stored symbols "
+                 f"drain.")
+    stop_and_read(builder, builder.chip_at(last) + 10, fingers + [late_finger])
+    return builder
+
+
+def run_limits(n):
+    region = 512 // ((n + 3) // 4)
+    spread = (region - 6) * 4
+    paths = [Path(14.125, (0.85 + 0.25j, -0.35 + 0.75j)), Path(18.65, (0.50 - 0.30j, 0.45 + 0.35j))]
+    far_finger, near_finger = 0, 6
+    specs = [(far_finger, 0, 500, 1), (near_finger, 1, 8, 0)]
+    run_chip = 40
+    while not legal_start([spec[2] for spec in specs], run_chip):
+        run_chip += 1
+    offset = aligned_offset(paths, run_chip + 2, 6, 512, 38400 * 4 + 2560)
+    downlink = Downlink(seed=808, code_number=CODE_NUMBERS["limits"], frame_offset=offset, symbol_base=20000,
+                        segments=[Segment(0, 9, 300)], paths=paths, pilot_amplitude=12.0, other_amplitude=6.0)
+    builder = CaseBuilder("limits", n, downlink, 4 * 1200)
+    builder.write(0, ADDR_DPCH, [2])
+    builder.write(0, ADDR_WEIGHT_CFG, [weight_config(2)])
+    builder.write(0, ADDR_TRACK_CFG, [0x30])
+    at = 0
+
+    # Exact boundary checks with W = 0
+    base_chip = offset + 500
+    values = downlink.assignment(base_chip)
+    symbol = (base_chip // 4 + downlink.symbol_base) & 0xFFFF
+
+    def stage(pointer, symbol_shift=0, frame_shift=0):
+        builder.write(at, ADDR_PTR, [pointer & 0xFFF, values["x_state"], values["y_state"], values["x_frame"],
+                                     (values["frame_chip"] + frame_shift) % 38400,
+                                     (symbol + symbol_shift) & 0xFFFF, 2])
+
+    for delay, finger, expect in ((7, 2, rake.RANGE), (8, 2, 0), (500, 3, 0), (501, 4, rake.RANGE)):
+        stage(((512 - delay) % 512) * 8)
+        builder.command(at, 1, finger, expect=expect)
+    stage(200 * 8, symbol_shift=spread // 4)
+    builder.command(at, 1, 4)
+    stage(200 * 8, symbol_shift=-(spread // 4), frame_shift=-1)
+    builder.command(at, 1, 5, expect=rake.SPREAD)
+    builder.read(at, rake.ADDR_ASSIGNED)
+    for finger in (2, 3, 4):
+        builder.release(at, finger)
+    builder.note(f"With RUN at 0 and W = 0 at SF 4: delays 7 and 501 give RANGE, 8 and 500 are accepted; progress "
+                 f"differences of {spread} (accepted) and {spread + 1} (SPREAD) chips against finger 2. The 512-chip "
+                 f"window allows fingers at most 492 chips apart, below this deskew limit.")
+
+    # SF 512 stream with fingers at both ends of the legal delay range
+    builder.write(at, ADDR_DPCH, [9])
+    builder.write(at, ADDR_WEIGHT_CFG, [weight_config(9)])
+    for finger, path_index, delay, phase in specs:
+        builder.assign(at, finger, paths[path_index], run_chip + 1 - delay, phase)
+        builder.exact.add(finger)
+    builder.start_run(run_chip, RUN | TRACK)
+    builder.note(f"SF 512 from chip {run_chip} with TRACK set: finger {far_finger} runs at an on-time delay of "
+                 f"exactly 500 chips, one eighth of a chip later than its path, so that its first decision asks for "
+                 f"a move to delay 501, which is refused (RANGE report, chip bits of the pointer masked). Finger "
+                 f"{near_finger} runs at exactly 8 chips and delivers the SF 512 symbols; its first decision moves it "
+                 f"one position earlier (delay 9), so its next pilot symbol is not accumulated and its F_STRENGTH "
+                 f"holds the first window. A symbol boundary of SF 512 lies just after the first fresh chips.")
+    result = plan(builder)
+    decided = first_event(result, "decide", far_finger)
+    release = quiet_index(builder, result, index_after(builder, decided) + 8, kinds=("end", "store"),
+                          fingers=(far_finger,), margin=40.0)
+    builder.release(release, far_finger)
+    builder.note(f"Finger {far_finger} is released at sample {release}, after its first decision, so that it makes "
+                 f"exactly one; it never reaches its first data symbol.")
+    stop_and_read(builder, builder.chip_at(release) + 10, [far_finger, near_finger])
+    builder.note("No FIFO overflow case: the legal NCO_FREQ range keeps every chip at least 3.75 samples long, so "
+                 "the read rounds always keep up and the core drains the FIFO faster than samples arrive. No "
+                 "overflow can be provoked from the ports; reset_sample covers the timeline break.")
+    return builder
+
+
+def run_seed(n, seed):
+    generator = random.Random(seed)
+    path_count = generator.randint(2, 4)
+    paths = []
+    delay = generator.uniform(6.0, 12.0)
+    for _ in range(path_count):
+        gains = tuple(complex(generator.uniform(-0.8, 0.8), generator.uniform(-0.8, 0.8)) for _ in range(2))
+        paths.append(Path(round(delay, 3), gains))
+        delay += generator.uniform(1.2, 5.0)
+    sf_log2 = generator.randint(3, 6)
+    count = generator.randint(4, min(n, 12))
+    fingers = generator.sample(range(n), count)
+    widest = min(9, (1 << sf_log2) - 3)
+    specs = []
+    lag = paths[-1].delay + generator.randint(36, 44)
+    used = [0] * path_count
+    for position in range(count):
+        path_index = generator.randrange(path_count)
+        phase = (0, 1, -1, 2, -2, 3, -3, 4)[used[path_index] % 8]
+        used[path_index] += 1
+        specs.append((fingers[position], path_index, int(round(lag - paths[path_index].delay)), phase))
+        lag += generator.randint(3, widest)
+    shift = max(0, sf_log2 - 2)
+    ovsf = generator.randrange(1 << sf_log2)
+    builder = stream_case("seed", n, 900 + seed, sf_log2, paths, 2000, specs, shift=shift, ovsf=ovsf,
+                          control=TRACK | (EARLIEST if generator.random() < 0.5 else 0),
+                          symbol_base=generator.randrange(65536))
+    builder.write(0, ADDR_WEIGHT_CFG, [weight_config(shift, generator.randrange(4))])
+    builder.fields["sym_stall"] = 25
+    builder.fields["host_stall"] = 20
+    builder.fields["stall_seed"] = seed
+    builder.note(f"Seed {seed}: {path_count} paths, SF {1 << sf_log2}, OVSF {ovsf}, fingers {sorted(fingers)}, "
+                 f"RUN from chip {builder.run_chip}; sym_ready and host_out_ready are low in 25% and 20% of cycles. "
+                 + STREAM_NOTE)
+    result = plan(builder)
+    opened = all_open(builder, result, fingers)
+    stop_and_read(builder, builder.chip_at(opened) + 200, fingers)
+    return builder
+
+
+def bank_phase(path, read_chip, nco_freq):
+    """Phase (0 to 8) of the path in the banks near read_chip, before any common step."""
+    chip = math.floor(signal_chip(path, read_chip + 0.5, 0, nco_freq))
+    samples = 4 * (chip + path.delay) / (1 - path.drift)
+    return ((samples - 1) * rake.ONE_SAMPLE / nco_freq) % 8
+
+
+def tuned_path(delay, phase, gains, drift, read_chip, nco_freq):
+    """Path near delay whose bank phase at read_chip is phase."""
+    path = Path(delay, gains, drift)
+    for _ in range(4):
+        error = (phase - bank_phase(path, read_chip, nco_freq) + 4) % 8 - 4
+        path = Path(path.delay + error / 8 * (1 - drift) * nco_freq / HALF_SAMPLE, gains, drift)
+    return path
+
+
+def run_tracking(n, variant=4):
+    # variant picks the reference's slot and delay; 4 puts the planning profile's advancing steps into
+    # three-output intervals
+    nco_freq = rake.NCO_FREQ_MIN
+    steady = 1 - HALF_SAMPLE / nco_freq
+    drifting = 1 - (HALF_SAMPLE / nco_freq) / (1 + 1.0 / (8 * 600))
+    read_chip = 300
+    strong_gains = (-0.95 + 0.55j, 0.70 + 0.85j)
+    paths = [tuned_path(14.3, 4.0, (0.62 + 0.25j, -0.30 + 0.58j), steady, read_chip, nco_freq),
+             tuned_path(18.8, 6.0, tuple(0.3 * gain for gain in strong_gains), steady, read_chip, nco_freq),
+             tuned_path(23.5, 0.0, (0.30 + 0.15j, 0.20 - 0.28j), drifting, read_chip, nco_freq)]
+    reference = (0, 5, 8, 11)[variant % 4]
+    mover_early, mover_late, holder, strong = [finger for finger in (1, 2, 3, 4, 0) if finger != reference][:4]
+    specs = [(reference, 0, 34 + (variant // 4) % 4, 0), (mover_early, 2, 36, 1), (mover_late, 2, 48, -1),
+             (strong, 1, 38, 0), (holder, 2, 280, 0)]
+    builder = stream_case("tracking", n, 1111, 6, paths, 2600, specs, run_chip=24, shift=6,
+                          control=TRACK, nco_freq=nco_freq, track_cfg=0x10)
+    builder.exact_symbols = False
+    builder.flags = 2
+
+    # STEP is set between the first and second decisions, which every reading of the first decision agrees on
+    result = plan(builder)
+    first = first_event(result, "decide", reference)
+    second = first_event(result, "decide", reference, first + 100)
+    enable = quiet_index(builder, result, index_after(builder, (first + second) / 2), kinds=("decide",))
+    builder.control(enable, RUN | TRACK | STEP)
+    builder.note(f"NCO_FREQ is 0x{nco_freq:07X} (15/16 of half a sample) and the paths run 16/15 faster than "
+                 f"the sample clock, so a chip of the grid lasts 3.75 samples and two intervals in fifteen hold "
+                 f"three outputs. The weakest path drifts one eighth of a chip later every 600 chips. TRACK_CFG "
+                 f"has WINDOW 0 and THRESHOLD 1, so a decision is made on every pilot symbol that is accumulated.")
+    builder.note(f"Finger {reference} sits on the path that is strongest at first, which lies at phase 4 of the "
+                 f"grid, and becomes the reference; STEP is set after its first decision, and the common steps that align the grid "
+                 f"to it are advancing. Fingers {mover_early} and {mover_late} sit one position late and one "
+                 f"position early on the weakest path and follow it. Finger {holder} runs at an on-time delay of "
+                 f"exactly 280 chips: it joins the running stream at the combiner's next index, so the combiner "
+                 f"waits for it once, and it holds each re-base for about 280 rounds, longer than a decision "
+                 f"period, which holds back the next step.")
+    result = plan(builder)
+    steps = [time for time, text in result.trace if text.startswith("step")]
+    if len(steps) < 2:
+        raise RuntimeError("tracking case makes fewer than two steps")
+
+    # Release the holder while it holds the re-base of the second step
+    release = index_after(builder, steps[1] + 2000)
+    builder.read(release, ADDR_FINGERS + 4 * holder, live=True)
+    builder.release(release + 1, holder)
+    builder.note(f"Finger {holder} is released at sample {release + 1}, while it holds the re-base of the second "
+                 f"step, so the interlock must not wait for it.")
+
+    # The path of finger 4 grows stronger at a pilot boundary after the grid is aligned
+    result = plan(builder)
+    steps = [time for time, text in result.trace if text.startswith("step")]
+    if len(steps) != 4:
+        raise RuntimeError(f"tracking case makes {len(steps)} steps before the fade")
+    offset = builder.downlink.frame_offset
+    lag = paths[0].delay + specs[0][2]
+    last = builder.chip_at(index_after(builder, steps[3]))
+    boundary = 256 * round((last - lag + offset) / 256) - offset + 2
+    faded = paths[1]
+    time = (boundary + faded.delay) / (1 - faded.drift)
+    paths[1] = Path(faded.delay, faded.gains, faded.drift, change=(time, strong_gains))
+    builder.rx = builder.downlink.samples(len(builder.rx))
+    result = plan(builder)
+    taken = [time for time, text in result.trace if text == f"reference {strong}"]
+    if not taken:
+        raise RuntimeError("tracking: the strong finger never becomes the reference")
+    builder.note(f"Finger {strong} runs on a path that is weak until sample {round(4 * time)} and then stronger "
+                 f"than the reference's by more than one eighth; at its first decision on the strong path it "
+                 f"becomes the reference, and two retarding steps align the grid to it.")
+    stop_chip = builder.chip_at(index_after(builder, taken[0])) + 256 + 40
+    stop_and_read(builder, stop_chip, [reference, mover_early, mover_late, holder, strong])
+    return builder
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+BUILDERS = {
+    "workload": run_workload,
+    "capacity": run_capacity,
+    "idle": run_idle,
+    "tracking": run_tracking,
+    "reset_core": lambda n: run_reset(n, "core"),
+    "reset_sample": lambda n: run_reset(n, "sample"),
+    "host": run_host,
+    "backpressure": run_backpressure,
+    "limits": run_limits,
+}
+
+TIMING_NOTE = ("Timing choices: RUN writes fall in the middle of a chip, so the first and last chips written are "
+               "known. Fingers assigned while RUN is 0 have exact on-time delays; fingers assigned in mid-stream "
+               "have delays known to one chip and open their ranges clear of the combiner. Every range opens at "
+               "least 30 core cycles away from the combiner passing its first symbol. Releases, resets, the "
+               "sym_ready window and the end of the run keep 40 to 100 core cycles clear of the symbol ends, "
+               "stores and combined symbols that would change the result. The model's timing profiles span 2 to 5 "
+               "cycles from capture to the NCO, 5 to 9 from a chip's last output to its write, 3 to 20 from a "
+               "read slot to the weighted symbol, 2 to 10 from a pilot result to the tracker's decision, 1 to 6 "
+               "per combined symbol and 1 to 3 per host word.")
+
+MASK_NOTE = ("Masks: reply fields that change with every round (WRITE_CHIP, F_CHIPS, F_SYMBOL, F_STATE pointer, "
+             "SYMBOLS, STEPS, REFERENCE) are masked in reads made while fingers run, and any field that differs "
+             "between the model's timing profiles is masked. RANGE reports mask the chip bits (11:3) of the "
+             "pointer, since the specification does not fix the round in which the range is checked.")
+
+
+def about_text(builder, symbols, replies, reports, cycles):
+    lines = [f"{builder.name}: generated by model/gen_cases.py, do not edit.", ""]
+    chips = len(builder.rx) / builder.chip_samples
+    lines.append(f"NUM_FINGERS {builder.fingers}, {len(builder.rx)} samples ({chips:.0f} chips), sample clock "
+                 f"{builder.sample_period_ps} ps, {len(builder.host)} host words, about {cycles} core cycles.")
+    lines.append(f"Expected: {len(symbols)} symbols, {len(replies)} reply words, {len(reports)} reports.")
+    masked_symbols = sum(1 for mask, _ in symbols if mask != 0xFFFFFFFF)
+    masked_replies = sum(1 for mask, _ in replies if mask != 0xFFFFFFFF)
+    masked_reports = sum(1 for mask, _ in reports if mask != 0xFFFFFFFF)
+    lines.append(f"Masked: {masked_symbols} symbols, {masked_replies} reply words, {masked_reports} reports.")
+    lines.append("")
+    lines.extend(builder.notes)
+    lines.append("")
+    lines.append(TIMING_NOTE)
+    lines.append("")
+    lines.append(MASK_NOTE)
+    if builder.open_masks:
+        reads = "one read" if builder.open_masks == 1 else f"{builder.open_masks} reads"
+        lines.append(f"REFERENCE is masked in {reads}: its value there depends on whether a "
+                     f"finger's decision on its first valid pilot symbol sees the estimate made from that symbol, "
+                     f"which the specification leaves open.")
+    if builder.flags & 2:
+        lines.append("Symbols combined after the first common step are masked to their sign bits (31 and 15), "
+                     "and a sign that differs between timing profiles is masked too, because the output index "
+                     "of a step depends on cycle timing.")
+    return "\n".join(lines) + "\n"
+
+
+def core_cycles(builder, result):
+    """Core cycles the bench runs: reset, samples, the last expected word and 20 us of quiet."""
+    model = timing(builder)
+    ends = [model.capture_time(len(builder.rx) - 1)] + result.symbol_times[-1:] + result.report_times[-1:]
+    ends += [word.time for word in result.replies[-1:]]
+    return int(max(ends) + 20e6 / rake.CLK_PS + (12 + rake.RESTART_CYCLES) * model.sample_cycles)
+
+
+def generate(name, n, seed, executor, root):
+    builder = run_seed(n, seed) if name == "seed" else BUILDERS[name](n)
+    builder.rx = builder.rx[:max(index for index, _ in builder.host) + 8]
+    builder.simulate(executor)
+    symbols, replies, reports, problems = builder.expected()
+    if builder.flags & 2:
+        steps = [time for time, text in builder.results[0].trace if text.startswith("step")]
+        first = steps[0] if steps else float("inf")
+        builder.sign_from = sum(1 for time in builder.results[0].symbol_times if time < first)
+        symbols, replies, reports, problems = builder.expected()
+    if builder.flags & 2:
+        counts = []
+        for result in builder.results + [plan(builder)]:
+            steps = sum(1 for _, text in result.trace if text.startswith("step +1"))
+            fours = sum(1 for event in result.events if event[1] == "four")
+            counts.append(f"{fours} of {steps}")
+        builder.note(f"Advancing steps that land in a three-output interval give an interval of four outputs. In "
+                     f"the model's fast, slow, two mixed and planning profiles this happens for "
+                     f"{', '.join(counts)} advancing steps; it depends on the design's latency from a chip's write "
+                     f"to the step.")
+    cycles = core_cycles(builder, plan(builder))
+    folder = builder.write_files(root, symbols, replies, reports)
+    with open(os.path.join(folder, "about.txt"), "w") as handle:
+        handle.write(about_text(builder, symbols, replies, reports, cycles))
+    chips = len(builder.rx) / builder.chip_samples
+    return name, len(symbols), len(replies), len(reports), problems, builder, chips, cycles
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases of LUGO-RAKE.")
+    parser.add_argument("--fingers", type=int, default=12, help="NUM_FINGERS, 8 to 20")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the seed run")
+    parser.add_argument("--out", default=ROOT, help="folder that receives one folder per run")
+    parser.add_argument("runs", nargs="*", default=RUNS)
+    arguments = parser.parse_args()
+    if not 8 <= arguments.fingers <= 20:
+        parser.error("NUM_FINGERS must lie in 8 to 20")
+    unknown = [name for name in arguments.runs if name not in RUNS]
+    if unknown:
+        parser.error(f"unknown runs: {' '.join(unknown)}")
+    failed = False
+    total = 0
+    with pool() as executor:
+        for name in arguments.runs:
+            name, symbol_count, reply_count, report_count, problems, _, chips, cycles = generate(
+                name, arguments.fingers, arguments.seed, executor, arguments.out)
+            total += cycles
+            print(f"{name:13s} {symbol_count:5d} symbols {reply_count:4d} replies {report_count:3d} reports "
+                  f"{chips:6.0f} chips {cycles:7d} cycles")
+            for problem in problems[:10]:
+                print(f"  {problem}")
+            failed = failed or bool(problems)
+    print(f"{'total':13s} {total:57d} cycles")
+    if failed:
+        print("gen_cases: timing-dependent results in exact fields", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
