@@ -216,7 +216,9 @@ start, so that every filter window holds new samples and every written chip is
 complete.
 
 The fresh count is the number of chips written since the start, saturating at
-512, and it is 0 after a core reset, a timeline break or a stop. A chip read by
+512, and it is 0 after a core reset or a timeline break. A stop clears it at
+the end of the round of the last chip written, so that round still counts its
+own chip like any other. A chip read by
 a finger is fresh when ``D + 1 < fresh``, where ``D`` is the finger's on-time
 delay in chips (see Read rounds). A pilot or data symbol that holds a chip
 that is not fresh is discarded whole: it is not used for the channel estimate,

@@ -559,7 +559,9 @@ class RakeModel:
         run = bool(self.registers[ADDR_CTRL] & 1)
         if self.resampler_running and not run:
             self.resampler_running = False
-            self.fresh = 0
+            # A last chip still waiting for its round is counted there, and that round clears the count
+            if not self.ready_chips:
+                self.fresh = 0
             self.trace(f"resampler stop before chip {self.k >> 3}")
         elif run and not self.resampler_running:
             self.resampler_running = True
