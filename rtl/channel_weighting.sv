@@ -98,8 +98,10 @@ module channel_weighting #(
   assign change_real = target_real - {update_old_real[17], update_old_real};
   assign change_imag = target_imag - {update_old_imag[17], update_old_imag};
   assign filter_shift = update_first ? 2'd0 : filter_kf;
-  assign new_real = update_old_real + 18'($signed(change_real) >>> filter_shift);
-  assign new_imag = update_old_imag + 18'($signed(change_imag) >>> filter_shift);
+  // The first pilot symbol takes r itself, so that an estimate never
+  // written before does not reach the new one.
+  assign new_real = update_first ? target_real[17:0] : update_old_real + 18'($signed(change_real) >>> filter_shift);
+  assign new_imag = update_first ? target_imag[17:0] : update_old_imag + 18'($signed(change_imag) >>> filter_shift);
 
   always_ff @(posedge clk) begin
     if (update_valid) begin
