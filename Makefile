@@ -79,6 +79,7 @@ $(SYNTH_DIR)/lugo_rake.v: synth ;
 LAYOUT_TARGETS :=
 EARLY_INPUT    := $(SYNTH_DIR)/lugo_rake.v
 -include flow/stages.mk
+include scripts/checks.mk
 
 layout: synth $(LAYOUT_TARGETS)
 

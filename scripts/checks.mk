@@ -1,0 +1,186 @@
+# ============================================================================
+# checks.mk
+# The project's own checks of targets beyond sign-off
+# ============================================================================
+
+# Each check prints one line per item and ends with "KEY: PASS" or
+# "KEY: FAIL reason", and fails make on a miss or a fault of its run.
+
+PDK_ROOT     ?= /opt/pdk
+KIT_VERILOG  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CHECKS_DIR   := build/checks
+OPENROAD     ?= openroad
+
+.PHONY: reset_four_state clock_balance idle_power idle_activity wire_correlation stage_correlation
+
+# Every input file must exist: $(call need_files,KEY,FILES)
+define need_files
+for path in $(2); do \
+  test -f "$$path" || { echo "$(1): FAIL missing $$path"; exit 1; }; \
+done
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+# FOUR_STATE_RTL replaces the design's files, for a deliberately broken copy.
+FOUR_STATE_DIR   ?= $(CHECKS_DIR)/reset_four_state
+FOUR_STATE_RTL   ?= $(call design_list,files)
+FOUR_STATE_BENCH := tests/reset_four_state/reset_four_state_tb.sv
+FOUR_STATE_LIMIT ?= 900
+
+reset_four_state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@$(call need_files,$@,$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH) scripts/reset_four_state.tcl)
+	@test -n "$(strip $(FOUR_STATE_RTL))" || { echo "$@: FAIL no RTL files"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	    $(SRAM_MODEL) $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH) > $(FOUR_STATE_DIR)/files.f
+	@status=0; \
+	timeout $(FOUR_STATE_LIMIT) $(call run_simulation,$(FOUR_STATE_DIR)/files.f,reset_four_state_tb,1) \
+	    > $(FOUR_STATE_DIR)/simulation.log 2>&1 || status=$$?; \
+	tclsh scripts/reset_four_state.tcl $(FOUR_STATE_DIR)/simulation.log $$status
+
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+# The latest routed database, else the clock-tree stage's
+BALANCE_DIR   ?= $(CHECKS_DIR)/clock_balance
+BALANCE_DEF   ?= $(firstword $(wildcard build/layout/final/lugo_rake.def build/layout/5_route/route.def) build/layout/4_cts/cts.def)
+BALANCE_LIMIT ?= 1200
+
+clock_balance:
+	@mkdir -p $(BALANCE_DIR)
+	@$(call need_files,$@,$(BALANCE_DEF) scripts/clock_balance.tcl scripts/check_setup.tcl)
+	@echo "database: $(BALANCE_DEF)"
+	@failed=""; \
+	for corner in slow fast; do \
+	  status=0; \
+	  CHECK_DEF=$(BALANCE_DEF) CHECK_CORNER=$$corner CHECK_WORK=$(BALANCE_DIR) timeout $(BALANCE_LIMIT) $(OPENROAD) -no_init -exit \
+	      scripts/clock_balance.tcl > $(BALANCE_DIR)/$$corner.log 2>&1 || status=$$?; \
+	  grep -E '^(clk|sample_clk|parasitics|[0-9]+ clock pins) ' $(BALANCE_DIR)/$$corner.log || true; \
+	  verdict=$$(grep -E '^corner '$$corner': (PASS|FAIL)' $(BALANCE_DIR)/$$corner.log | tail -n 1 || true); \
+	  if [ -z "$$verdict" ]; then \
+	    if [ $$status = 124 ]; then verdict="corner $$corner: FAIL timed out"; \
+	    else verdict="corner $$corner: FAIL ended without a verdict (status $$status, see $(BALANCE_DIR)/$$corner.log)"; fi; \
+	  fi; \
+	  echo "$$verdict"; \
+	  case "$$verdict" in *": PASS") [ $$status = 0 ] || failed="$$failed $$corner";; *) failed="$$failed $$corner";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock_balance: FAIL at$$failed"; exit 1; fi; \
+	echo "clock_balance: PASS"
+
+# ----------------------------------------------------------------------------
+# DRX-idle power
+# ----------------------------------------------------------------------------
+
+# The final layout's netlist runs the testbench when it exists; until then
+# the RTL does, and its activity is mapped onto the synthesized netlist.
+POWER_DIR       ?= $(CHECKS_DIR)/idle_power
+POWER_FINAL_DEF ?= build/layout/final/lugo_rake.def
+POWER_SYNTH     ?= build/synth/lugo_rake.v
+POWER_CASES     ?= tests/cases
+POWER_LIMIT     ?= 3600
+VERILATOR       ?= verilator
+POWER_SOURCE    := $(if $(wildcard $(POWER_FINAL_DEF)),final,synthesized)
+POWER_RUN_DIR   := $(POWER_DIR)/$(POWER_SOURCE)
+POWER_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+# The netlist runs on cell models built from the typical Liberty at run time,
+# whose registers update at the end of the time step, so that the clock
+# tree's buffers cause no races; the clock gates have models of their own.
+POWER_LIB    ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+POWER_CELLS   = tests/idle_power/clock_gate_cells.v $(SRAM_MODEL)
+POWER_DESIGN  = $(if $(filter final,$(POWER_SOURCE)),$(POWER_RUN_DIR)/cells.v $(POWER_RUN_DIR)/netlist.v,$(call design_list,files))
+
+idle_activity:
+	@mkdir -p $(POWER_RUN_DIR)/run
+	@$(call need_files,idle_power,$(POWER_CELLS) $(POWER_BENCH) tests/idle_power/activity_window.sv \
+	    $(POWER_CASES)/idle/case.hex $(POWER_CASES)/workload/case.hex \
+	    $(if $(filter final,$(POWER_SOURCE)),$(POWER_FINAL_DEF) $(POWER_LIB),$(POWER_SYNTH) $(call design_list,files)))
+	@echo "activity: $(POWER_SOURCE) $(if $(filter final,$(POWER_SOURCE)),netlist of $(POWER_FINAL_DEF),RTL for $(POWER_SYNTH))"
+	@if [ $(POWER_SOURCE) = final ]; then \
+	  POWER_DEF=$(POWER_FINAL_DEF) POWER_NETLIST_OUT=$(POWER_RUN_DIR)/netlist.v \
+	    timeout $(POWER_LIMIT) $(OPENROAD) -no_init -exit scripts/layout_netlist.tcl > $(POWER_RUN_DIR)/netlist.log 2>&1 \
+	    || { tail -n 20 $(POWER_RUN_DIR)/netlist.log; echo "idle_power: FAIL no netlist from $(POWER_FINAL_DEF)"; exit 1; }; \
+	  TMPDIR=/tmp timeout $(POWER_LIMIT) yosys -q -p "read_liberty -ignore_miss_func $(POWER_LIB); write_verilog -noattr $(POWER_RUN_DIR)/cells.v" \
+	    > $(POWER_RUN_DIR)/cells.log 2>&1 || { tail -n 20 $(POWER_RUN_DIR)/cells.log; echo "idle_power: FAIL no cell models"; exit 1; }; \
+	fi
+	@timeout $(POWER_LIMIT) $(VERILATOR) --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(THREADS) --x-initial unique --x-assign unique --top-module lugo_rake_tb \
+	    $(POWER_CELLS) $(POWER_DESIGN) $(POWER_BENCH) tests/idle_power/activity_window.sv \
+	    --Mdir $(POWER_RUN_DIR)/obj -o ../simulation > $(POWER_RUN_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(POWER_RUN_DIR)/build.log; echo "idle_power: FAIL the testbench did not build"; exit 1; }
+	@ln -sfn $(abspath $(dir $(POWER_CASES))) $(POWER_RUN_DIR)/run/tests
+	@rm -f $(POWER_RUN_DIR)/run/*.saif
+	@cd $(POWER_RUN_DIR)/run && \
+	for run in idle:idle workload:full; do \
+	  test=$${run%%:*}; window=$${run##*:}; \
+	  { timeout $(POWER_LIMIT) ../simulation +verilator+rand+reset+2 +verilator+seed+1 +test=$$test \
+	      +window=$$window +activity_file=$$test.saif > $$test.log 2>&1; echo "EXIT $$?" >> $$test.log; } & \
+	done; \
+	wait; \
+	for test in idle workload; do grep -E '^(WINDOW|BENCH FAIL|EXIT)' $$test.log | sed "s/^/$$test: /" || true; done
+
+idle_power: idle_activity
+	@status=0; \
+	POWER_DIR=$(POWER_RUN_DIR) \
+	$(if $(filter final,$(POWER_SOURCE)),POWER_DEF=$(POWER_FINAL_DEF),POWER_NETLIST=$(POWER_SYNTH)) \
+	POWER_IDLE=$(POWER_RUN_DIR)/run/idle.saif POWER_IDLE_LOG=$(POWER_RUN_DIR)/run/idle.log \
+	POWER_FULL=$(POWER_RUN_DIR)/run/workload.saif POWER_FULL_LOG=$(POWER_RUN_DIR)/run/workload.log \
+	    timeout $(POWER_LIMIT) $(OPENROAD) -no_init -exit scripts/idle_power.tcl > $(POWER_RUN_DIR)/power.log 2>&1 || status=$$?; \
+	grep -E '^(design|idle|full|ratio) ' $(POWER_RUN_DIR)/power.log || true; \
+	tail -n 1 $(POWER_RUN_DIR)/power.log | grep -E '^idle_power: (PASS|FAIL)' \
+	    || { [ $$status = 124 ] && echo "idle_power: FAIL the power run timed out" || echo "idle_power: FAIL the power run ended without a verdict (status $$status)"; exit 1; }; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Wire and stage correlation
+# ----------------------------------------------------------------------------
+
+# Both read the router's own databases, since only these keep the global
+# routes from which the stages estimate.
+WIRE_DIR   ?= $(CHECKS_DIR)/wire_correlation
+WIRE_DB    ?= build/layout/5_route/route.odb
+WIRE_LIMIT ?= 1800
+
+wire_correlation:
+	@mkdir -p $(WIRE_DIR)
+	@$(call need_files,$@,$(WIRE_DB) scripts/wire_parasitics.tcl scripts/wire_correlation.tcl scripts/check_setup.tcl)
+	@echo "database: $(WIRE_DB)"
+	@rm -f $(WIRE_DIR)/*.spef $(WIRE_DIR)/*.txt
+	@CHECK_DB=$(WIRE_DB) CHECK_OUT=$(WIRE_DIR) timeout $(WIRE_LIMIT) $(call run_router,scripts/wire_parasitics.tcl,$(WIRE_DIR)/parasitics.log) \
+	    > $(WIRE_DIR)/parasitics.out 2>&1 || { status=$$?; \
+	    [ $$status = 124 ] && echo "$@: FAIL the parasitics run timed out" \
+	    || echo "$@: FAIL the parasitics run failed: $$(grep -m1 -E '^(Error|\[ERROR)' $(WIRE_DIR)/parasitics.out || echo status $$status)"; exit 1; }
+	@timeout $(WIRE_LIMIT) tclsh scripts/wire_correlation.tcl $(WIRE_DIR) $(WIRE_DB)
+
+STAGE_DIR     ?= $(CHECKS_DIR)/stage_correlation
+STAGE_DBS     ?= placement=build/layout/3_place/place.odb cts=build/layout/4_cts/cts.odb \
+                 global_route=build/layout/5_route/global.odb
+STAGE_SIGNOFF ?= build/layout/final/lugo_rake.def
+STAGE_MARGINS ?= build/tech/margins.tcl
+STAGE_LIMIT   ?= 1800
+
+stage_correlation:
+	@mkdir -p $(STAGE_DIR)
+	@$(call need_files,$@,$(foreach entry,$(STAGE_DBS),$(lastword $(subst =, ,$(entry)))) $(STAGE_SIGNOFF) $(STAGE_MARGINS) \
+	    scripts/endpoint_slacks.tcl scripts/stage_correlation.tcl scripts/check_setup.tcl)
+	@rm -f $(STAGE_DIR)/*.txt
+	@for entry in $(STAGE_DBS); do \
+	  stage=$${entry%%=*}; database=$${entry#*=}; \
+	  echo "$$stage: $$database"; \
+	  CHECK_STAGE=$$stage CHECK_DB=$$database CHECK_OUT=$(STAGE_DIR)/$$stage.txt \
+	      timeout $(STAGE_LIMIT) $(call run_router,scripts/endpoint_slacks.tcl,$(STAGE_DIR)/$$stage.log) \
+	      > $(STAGE_DIR)/$$stage.out 2>&1 || { status=$$?; \
+	      echo "$@: FAIL the $$stage timing run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(STAGE_DIR)/$$stage.out || echo failed with status $$status)"; exit 1; }; \
+	done
+	@echo "signoff: $(STAGE_SIGNOFF)"
+	@CHECK_STAGE=signoff CHECK_DEF=$(STAGE_SIGNOFF) CHECK_OUT=$(STAGE_DIR)/signoff.txt \
+	    timeout $(STAGE_LIMIT) $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/endpoint_slacks.tcl \
+	    > $(STAGE_DIR)/signoff.log 2>&1 || { status=$$?; \
+	    echo "$@: FAIL the sign-off timing run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(STAGE_DIR)/signoff.log || echo failed with status $$status)"; exit 1; }
+	@tclsh scripts/stage_correlation.tcl $(STAGE_MARGINS) $(STAGE_DIR)/signoff.txt \
+	    $(foreach entry,$(STAGE_DBS),$(firstword $(subst =, ,$(entry)))=$(STAGE_DIR)/$(firstword $(subst =, ,$(entry))).txt)
