@@ -95,3 +95,34 @@ check-early: synth $(EARLY_INPUT)
 
 signoff: layout
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/lugo_rake
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# An own check may fail only while signoff/pending lists its key.
+#   $(call own_check,KEY,COMMAND)
+define own_check
+if $(2); then echo "$(1): passed"; \
+elif grep -qE '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then echo "$(1): open, listed in signoff/pending"; \
+else echo "$(1): failed and not listed in signoff/pending"; exit 1; fi
+endef
+
+CI_DIR := $(SIGNOFF_DIR)/ci
+
+.PHONY: ci ci-function ci-layout ci-checks
+
+ci: ci-function ci-layout ci-checks
+
+ci-function:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+ci-layout: final
+	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(CI_DIR)/early
+	python3 scripts/flow_gate.py $(LAYOUT_DIR)/final/final.log signoff/pending
+
+ci-checks: final
+	@$(call own_check,floorplan_rules,$(MAKE) --no-print-directory floorplan_rules)
+	@$(call own_check,utilization,$(MAKE) --no-print-directory utilization)
+	@$(call own_check,reset_four_state,$(MAKE) --no-print-directory reset_four_state)
+	@$(call own_check,equivalence,$(MAKE) --no-print-directory equiv)

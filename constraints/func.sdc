@@ -51,16 +51,26 @@ set_output_delay {*}$core_outside -max 4.7 $symbol_outputs
 set_output_delay {*}$core_outside -min 0.0 $symbol_outputs
 
 # ----------------------------------------------------------------------------
-# Test ports, on clk
+# Test ports
 # ----------------------------------------------------------------------------
 
+# Scan chain 0 holds the sample domain's flops, so its two ports are on
+# sample_clk and the other chains' ports on clk.
 set test_budget [expr {0.25 * $clk_period}]
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_inputs [get_ports {test_mode scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set test_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max $test_budget $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
+
+set sample_test_budget [expr {0.25 * $sample_clk_period}]
+set sample_test_inputs [get_ports {scan_in[0]}]
+set sample_test_outputs [get_ports {scan_out[0]}]
+set_input_delay {*}$sample_outside -max $sample_test_budget $sample_test_inputs
+set_input_delay {*}$sample_outside -min 0.0 $sample_test_inputs
+set_output_delay {*}$sample_outside -max $sample_test_budget $sample_test_outputs
+set_output_delay {*}$sample_outside -min 0.0 $sample_test_outputs
 
 # ----------------------------------------------------------------------------
 # Resets

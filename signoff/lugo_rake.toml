@@ -6,10 +6,15 @@
 include = "signoff/lugo_rake.limits.toml"
 design = "design.json"
 
+# Build folders; a run on a saved copy sets them with -D
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
+
 [files]
-synth = "build/synth/lugo_rake.v"
-def = "build/layout/final/lugo_rake.def"
-gds = "build/layout/final/lugo_rake.gds"
+synth = "$synth_dir/lugo_rake.v"
+def = "$layout_dir/final/lugo_rake.def"
+gds = "$layout_dir/final/lugo_rake.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
