@@ -65,7 +65,9 @@
       "+test=host",
       "+test=backpressure",
       "+test=limits",
-      "+test=seed"
+      "+test=seed",
+      "+test=window",
+      "+test=steps"
     ]
   },
   "spec": "doc/specification.rst",

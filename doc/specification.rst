@@ -384,7 +384,8 @@ Reference path and common steps
 The reference is one assigned finger with a valid estimate. In mode strongest
 (``CTRL.REF_MODE`` = 0) a finger becomes the reference at its decision when
 there is no reference, or when its strength exceeds the reference's strength
-by more than one eighth (``strength > ref + (ref >> 3)``). The margin stops
+by more than one eighth (``strength > ref + (ref >> 3)``), compared on the
+whole ``acc_o`` of the two windows. The margin stops
 two paths of equal strength from taking turns. In mode earliest it is the finger with the smallest path offset
 ``(p - 8 * (t mod 512)) mod 4096``, compared with the current reference as a
 signed 12-bit difference, where ``t`` is the finger's chip-in-frame. The choice

@@ -17,7 +17,7 @@ from rake import (ADDR_DPCH, ADDR_FINGERS, ADDR_ID, ADDR_NCO_FREQ, ADDR_PTR, ADD
                   ADDR_WEIGHT_CFG, ADDR_WRITE_CHIP, HALF_SAMPLE, Profile, RakeModel)
 
 RUNS = ["workload", "capacity", "idle", "tracking", "reset_core", "reset_sample", "host", "backpressure",
-        "limits", "seed"]
+        "limits", "seed", "window", "steps"]
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PLAN = Profile("plan", 3, 7, 2, 10, 5, 3, 2, 2, 1, 5, 8, 2, 21)
 CODE_NUMBERS = {"workload": 16 * 37, "capacity": 16 * 101, "idle": 16 * 5, "tracking": 16 * 222,
@@ -178,6 +178,16 @@ def assign_before_pilot(builder, index, finger, path, lag, boundary, lead=8):
     raise RuntimeError(f"{builder.name}: no assignment index before chip {boundary}")
 
 
+def pilot_start_index(builder, index, path, lag, boundary):
+    """First rx index at or after index for a live assignment whose first chip is boundary or a later pilot start."""
+    delay = int(round(lag - path.delay))
+    for candidate in range(index, index + 8 * 600):
+        _, chip = builder.placement(path, builder.round_estimate(candidate) - delay)
+        if chip % 256 == 0 and chip >= boundary:
+            return candidate
+    raise RuntimeError(f"{builder.name}: no assignment index at a pilot start after chip {boundary}")
+
+
 # -----------------------------------------------------------------------------
 # Common stream: every finger assigned while RUN is 0, so that each on-time delay is exact
 # -----------------------------------------------------------------------------
@@ -280,6 +290,92 @@ def run_workload(n, name="workload", period=65104, chips=700):
             builder.read(opened + step * 4 * 100, rake.ADDR_WRITE_CHIP, 10, live=True)
         stop_chip = chips - 30
     stop_and_read(builder, stop_chip, range(n))
+    return builder
+
+
+def run_window(n, seed=1306):
+    paths = standard_paths()
+    base = 44 + max(0, setup_chip(n, n) - 24)
+    specs = []
+    late_finger = n - 1
+    for finger in range(late_finger):
+        path_index = 0 if finger == 0 else 1 + (finger - 1) % 3
+        phase = 0 if finger == 8 else (0, 1, -1, 2)[((finger + 2) // 3) % 4]
+        lag = base + 4 * finger + paths[path_index].delay % 1
+        specs.append((finger, path_index, int(round(lag - paths[path_index].delay)), phase))
+    builder = stream_case("window", n, seed, 4, paths, 1500, specs, shift=5, track_cfg=0x71)
+    builder.note(f"Finger 0 runs alone on the strongest path, fingers 1 to {n - 2} on the three weaker paths, at "
+                 f"SF 16 with lags in steps of 4 chips, RUN and TRACK from chip {builder.run_chip}. TRACK_CFG has "
+                 f"WINDOW 1 and THRESHOLD 7, so every decision sums two pilot symbols, F_STRENGTH shows both, and "
+                 f"a small early-late difference decides a move. The fingers start up to two positions off their "
+                 f"paths, finger 8 on its own. Finger 0 is more than one eighth stronger than any other, so it ends as the "
+                 f"reference. " + STREAM_NOTE)
+    result = plan(builder)
+    opened = all_open(builder, result, [spec[0] for spec in specs])
+
+    # Late finger whose first chip is the first chip of a pilot symbol
+    late_path = paths[2]
+    late_lag = late_path.delay + base + 40
+    offset = builder.downlink.frame_offset
+    boundary = 256 * math.ceil((builder.chip_at(opened + 4 * 40) - late_lag + offset) / 256)
+    assign = pilot_start_index(builder, opened + 4 * 40, late_path, late_lag, boundary)
+    live_assign(builder, assign, late_finger, late_path, late_lag)
+    builder.read(assign + 4 * 300, ADDR_FINGERS + 4 * late_finger, live=True)
+    builder.note(f"Finger {late_finger} is assigned at sample {assign} with its first chip on a pilot boundary, so "
+                 f"its first pilot symbol is complete and gives its estimate.")
+    for step in range(1, 4):
+        builder.read(opened + step * 4 * 256, rake.ADDR_WRITE_CHIP, 10, live=True)
+    stop_and_read(builder, 1470, range(n))
+    return builder
+
+
+def run_steps(n, phase=3):
+    paths = standard_paths()
+    reference = 0
+    passengers = [finger for finger in (5, 6, 10, 11) if finger < n]
+
+    passenger_specs = []
+    for position, finger in enumerate(passengers):
+        path_index = 1 + position % 3
+        delay = int(round(60 + 6 * position + paths[0].delay - paths[path_index].delay))
+        passenger_specs.append((finger, path_index, delay, 0))
+    delays = [spec[2] for spec in passenger_specs]
+
+    def build(displacement):
+        specs = [(reference, 0, 46, displacement)] + passenger_specs
+        return stream_case("steps", n, 1313, 4, paths, 2000, specs, shift=5, control=EARLIEST)
+
+    # The reference's pointer sits at the given phase, so the steps that bring it to 0 are known
+    builder = build(0)
+    position, _ = builder.placement(paths[0], builder.run_chip + 1 - 46)
+    displacement = (phase - position) % 8
+    builder = build(displacement - 8 if displacement > 4 else displacement)
+    builder.exact_symbols = False
+    builder.flags = 2
+    result = plan(builder)
+    first = first_event(result, "decide", reference)
+    second = first_event(result, "decide", reference, first + 100)
+    enable = quiet_index(builder, result, index_after(builder, (first + second) / 2), kinds=("decide",))
+    builder.control(enable, RUN | STEP | EARLIEST)
+    builder.note(f"TRACK is 0, so no finger moves and every pointer changes only by the common steps. REF_MODE is "
+                 f"earliest. Finger {reference} runs on the earliest path with its on-time pointer at phase {phase} "
+                 f"and is the reference; STEP is set at sample {enable}, after its first decision, and {phase} "
+                 f"common steps bring its phase to 0. Fingers {', '.join(str(finger) for finger in passengers)} run "
+                 f"on the other paths at on-time delays of {min(delays)} to {max(delays)} chips, so each "
+                 f"holds the re-base of a step for about that many rounds.")
+    result = plan(builder)
+    steps = [time for time, text in result.trace if text.startswith("step")]
+    if len(steps) != phase:
+        raise RuntimeError(f"steps: {len(steps)} common steps for phase {phase}")
+    for time in steps:
+        index = index_after(builder, time) + 4 * 15
+        for finger in passengers:
+            builder.read(index, ADDR_FINGERS + 4 * finger, live=True)
+    builder.note(f"F_STATE of fingers {', '.join(str(finger) for finger in passengers)} is read 15 chips after "
+                 f"each common step, while they hold its re-base. The final reads are exact for them, because "
+                 f"without moves their pointers depend only on the chips despread and the steps.")
+    stop_chip = builder.chip_at(index_after(builder, steps[-1])) + 110
+    stop_and_read(builder, stop_chip, [reference] + passengers, exact_fingers=passengers)
     return builder
 
 
@@ -504,6 +600,9 @@ def run_host(n):
     builder.command(at, 1, 3)
     stage(412 * 8, base_chip, symbol=(symbol - limit // sf) & 0xFFFF, frame_chip=(frame_chip - 1) % 38400)
     builder.command(at, 1, 4, expect=rake.SPREAD)
+    above = (symbol * sf + frame_chip % sf + limit + 1) & 0xFFFFFF
+    stage(412 * 8, base_chip, symbol=(above // sf) & 0xFFFF, frame_chip=frame_chip - frame_chip % sf + above % sf)
+    builder.command(at, 1, 4, expect=rake.SPREAD)
     builder.read(at, rake.ADDR_ASSIGNED)
     builder.write(at, ADDR_DPCH, [3], expect=rake.BUSY)
     builder.read(at, ADDR_FINGERS, 16)
@@ -513,7 +612,8 @@ def run_host(n):
     builder.read(at, rake.ADDR_ASSIGNED)
     builder.note(f"With RUN at 0, WRITE_CHIP is 0, so the on-time delays of the RANGE checks are exact: 7 and 501 "
                  f"are refused, 8 and 500 accepted. The SPREAD limit is (R - 6) x SF = {limit} chips: a progress "
-                 f"difference of exactly {limit} is accepted and {limit + 1} refused. FRAME_CHIP 38400 and "
+                 f"difference of exactly {limit} is accepted and one of {limit + 1} is refused, above and below. "
+                 f"FRAME_CHIP 38400 and "
                  f"OVSF = SF give BAD_VALUE, a second assignment of finger 0 BUSY, a DPCH write while fingers are "
                  f"assigned BUSY.")
 
@@ -823,6 +923,8 @@ BUILDERS = {
     "host": run_host,
     "backpressure": run_backpressure,
     "limits": run_limits,
+    "window": run_window,
+    "steps": run_steps,
 }
 
 TIMING_NOTE = ("Timing choices: RUN writes fall in the middle of a chip, so the first and last chips written are "

@@ -473,7 +473,7 @@ module tracker #(
 
   logic [INDEX_BITS-1:0] reference_q;
   logic                  reference_set;
-  logic [15:0]           reference_strength;
+  logic [26:0]           reference_strength;
   logic [11:0]           reference_pointer;
   logic [8:0]            reference_pointer_chip;
   logic [11:0]           reference_offset;
@@ -489,7 +489,7 @@ module tracker #(
   logic                  decision_better;
   logic                  decision_move;
   logic [2:0]            moved_phase;
-  logic [15:0]           decision_strength;
+  logic [26:0]           decision_strength;
   logic [11:0]           decision_offset;
   logic                  become_reference;
   logic                  any_pending;
@@ -505,7 +505,7 @@ module tracker #(
   // second cycle, so the reference revised by the previous one is in place.
   assign offset_difference = finger_offset - reference_offset;
   // A margin of one eighth keeps two paths of equal strength from taking turns
-  assign stronger = {1'b0, new_strength} > ({1'b0, reference_strength} + {4'd0, reference_strength[15:3]});
+  assign stronger = {1'b0, work_ontime} > ({1'b0, reference_strength} + {4'd0, reference_strength[26:3]});
   assign earlier_path = offset_difference[11] || ((offset_difference == 12'd0) && (work_finger < reference_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -526,7 +526,7 @@ module tracker #(
       decision_eligible <= work_assigned && estimate_valid[work_finger];
       decision_better <= ref_mode ? earlier_path : stronger;
       decision_move <= make_move;
-      decision_strength <= new_strength;
+      decision_strength <= work_ontime;
       decision_offset <= finger_offset;
     end
   end
