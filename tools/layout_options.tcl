@@ -1,0 +1,22 @@
+# ===========================================================================
+# layout_options.tcl  router options beyond OpenROAD's, by flow step
+# ===========================================================================
+
+# The layout flow calls each step with OpenROAD's options and appends these,
+# which laypnr takes besides. The values are the flow's own settings.
+proc router_options {step} {
+    switch -- $step {
+        clock_tree_synthesis {
+            # Bound on all skew; without it the tree spends skew on timing.
+            return [list -max_skew $::clock_max_skew]
+        }
+        repair_design {
+            # Nets of ports under case analysis (scan_en, test_mode) are
+            # buffered too; without it they keep all their loads.
+            return [list -case_ports]
+        }
+        default {
+            return {}
+        }
+    }
+}
