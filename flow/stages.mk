@@ -17,7 +17,7 @@ FLOW_LIB   := flow/lib
 FLOW_BLOCK := flow/$(BLOCK)
 TECH_FILES  = $(sort $(shell find $(TECH_DIR) -type f 2>/dev/null))
 
-.PHONY: floorplan place congestion layout_images floorplan_rules utilization FORCE
+.PHONY: floorplan place cts global_route route final views congestion layout_images floorplan_rules utilization FORCE
 FORCE:
 
 # ---------------------------------------------------------------------------
@@ -35,8 +35,8 @@ endef
 
 # Run a layout script, keep its log, show the end of its output on failure
 define run_stage
-	@echo "layout: $(notdir $(basename $(1)))"
-	@$(call run_router,$(1),$(2)) > $(basename $(2)).out 2>&1 || { tail -n 30 $(basename $(2)).out; exit 1; }
+	@echo "layout: $(notdir $(basename $(2)))"
+	@$(3) $(call run_router,$(1),$(2)) > $(basename $(2)).out 2>&1 || { tail -n 30 $(basename $(2)).out; exit 1; }
 endef
 
 # ---------------------------------------------------------------------------
@@ -47,7 +47,10 @@ SETUP_DIR     := $(LAYOUT_DIR)/1_setup
 FLOORPLAN_DIR := $(LAYOUT_DIR)/2_floorplan
 PLACE_DIR     := $(LAYOUT_DIR)/3_place
 
-COMMON_INPUTS = $(FLOW_LIB)/settings.tcl $(FLOW_BLOCK)/setup.tcl $(TECH_FILES)
+# Router options beyond OpenROAD's, from the tool set-up
+ROUTER_OPTIONS = $(wildcard tools/layout_options.tcl)
+
+COMMON_INPUTS = $(FLOW_LIB)/settings.tcl $(FLOW_BLOCK)/setup.tcl $(ROUTER_OPTIONS) $(TECH_FILES)
 
 $(SETUP_DIR)/inputs.sha256: $(NETLIST) $(FLOW_LIB)/setup.tcl $(COMMON_INPUTS) FORCE
 	$(stamp)
@@ -73,7 +76,11 @@ $(FLOORPLAN_DIR)/pins.odb: $(FLOORPLAN_DIR)/pins.sha256 $(FLOORPLAN_DIR)/grid.od
 # The SDC sources its neighbours and the sign-off's helper.
 SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(wildcard /opt/signoff/sdc.tcl))
 
-$(PLACE_DIR)/place.sha256: $(FLOORPLAN_DIR)/pins.sha256 $(FLOW_LIB)/place.tcl $(SDC_FILES) FORCE
+# Scan insertion: flow/lib/scan_swap.tcl and scan_stitch.tcl, run by the
+# placement stage once scan_insertion is 1 in the block's setup.tcl
+SCAN_SCRIPTS = $(wildcard $(FLOW_LIB)/scan_swap.tcl $(FLOW_LIB)/scan_stitch.tcl)
+
+$(PLACE_DIR)/place.sha256: $(FLOORPLAN_DIR)/pins.sha256 $(FLOW_LIB)/place.tcl $(SDC_FILES) $(SCAN_SCRIPTS) FORCE
 	$(stamp)
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/place.sha256 $(FLOORPLAN_DIR)/pins.odb
 	$(call run_stage,$(FLOW_LIB)/place.tcl,$(PLACE_DIR)/place.log)
@@ -83,6 +90,65 @@ place: $(PLACE_DIR)/place.odb
 
 LAYOUT_TARGETS += floorplan place
 EARLY_INPUT    := $(PLACE_DIR)/place.def
+
+CTS_DIR   := $(LAYOUT_DIR)/4_cts
+ROUTE_DIR := $(LAYOUT_DIR)/5_route
+FINAL_DIR := $(LAYOUT_DIR)/final
+VIEWS_DIR := $(LAYOUT_DIR)/views
+
+$(CTS_DIR)/cts.sha256: $(PLACE_DIR)/place.sha256 $(FLOW_LIB)/cts.tcl $(FLOW_BLOCK)/clock.tcl FORCE
+	$(stamp)
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/cts.sha256 $(PLACE_DIR)/place.odb
+	$(call run_stage,$(FLOW_LIB)/cts.tcl,$(CTS_DIR)/cts.log)
+
+# Global route is judged before the detailed route is started.
+$(ROUTE_DIR)/global.sha256: $(CTS_DIR)/cts.sha256 $(FLOW_LIB)/global_route.tcl $(FLOW_BLOCK)/route.tcl FORCE
+	$(stamp)
+$(ROUTE_DIR)/global.odb: $(ROUTE_DIR)/global.sha256 $(CTS_DIR)/cts.odb
+	$(call run_stage,$(FLOW_LIB)/global_route.tcl,$(ROUTE_DIR)/global.log)
+
+$(ROUTE_DIR)/route.sha256: $(ROUTE_DIR)/global.sha256 $(FLOW_LIB)/detail_route.tcl FORCE
+	$(stamp)
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sha256 $(ROUTE_DIR)/global.odb
+	$(call run_stage,$(FLOW_LIB)/detail_route.tcl,$(ROUTE_DIR)/route.log)
+
+$(FINAL_DIR)/final.sha256: $(ROUTE_DIR)/route.sha256 $(FLOW_LIB)/final.tcl FORCE
+	$(stamp)
+$(FINAL_DIR)/$(BLOCK).odb: $(FINAL_DIR)/final.sha256 $(ROUTE_DIR)/route.odb
+	$(call run_stage,$(FLOW_LIB)/final.tcl,$(FINAL_DIR)/final.log)
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts, by the open tools
+PYTHON_EXE ?= python3
+$(FINAL_DIR)/gds.sha256: $(FINAL_DIR)/final.sha256 $(FLOW_LIB)/gds.py FORCE
+	$(stamp)
+$(FINAL_DIR)/$(BLOCK).gds: $(FINAL_DIR)/gds.sha256 $(FINAL_DIR)/$(BLOCK).odb
+	@echo "layout: gds"
+	@GDS_DESIGN=$(BLOCK) GDS_DEF=$(FINAL_DIR)/$(BLOCK).def GDS_OUT=$@ GDS_KIT=$(TECH_DIR)/kit.tcl \
+	    $(PYTHON_EXE) $(FLOW_LIB)/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 30 $(FINAL_DIR)/gds.log; exit 1; }
+
+# Hand-off views, one session for each corner
+$(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/final.sha256 $(FLOW_LIB)/views.tcl FORCE
+	$(stamp)
+$(VIEWS_DIR)/$(BLOCK).slow.lib: $(VIEWS_DIR)/views.sha256 $(FINAL_DIR)/$(BLOCK).odb
+	$(call run_stage,$(FLOW_LIB)/views.tcl,$(VIEWS_DIR)/views_slow.log,VIEW_CORNER=slow)
+$(VIEWS_DIR)/$(BLOCK).fast.lib: $(VIEWS_DIR)/views.sha256 $(FINAL_DIR)/$(BLOCK).odb
+	$(call run_stage,$(FLOW_LIB)/views.tcl,$(VIEWS_DIR)/views_fast.log,VIEW_CORNER=fast)
+$(VIEWS_DIR)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).gds
+	@mkdir -p $(@D)
+	@ln -f $< $@
+
+# Picture of the routed layout, before fill, which would hide the wires
+$(LAYOUT_DIR)/final.png: $(ROUTE_DIR)/route.odb $(FLOW_LIB)/image.tcl
+	$(call run_open,IMAGE_DEF=$(ROUTE_DIR)/route.def IMAGE_PNG=$@ IMAGE_VIEW=cells QT_QPA_PLATFORM=offscreen,$(FLOW_LIB)/image.tcl,$(ROUTE_DIR)/image.log)
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+cts: $(CTS_DIR)/cts.odb
+global_route: $(ROUTE_DIR)/global.odb
+route: $(ROUTE_DIR)/route.odb
+final: $(FINAL_DIR)/$(BLOCK).odb $(FINAL_DIR)/$(BLOCK).gds
+views: $(VIEWS_DIR)/$(BLOCK).slow.lib $(VIEWS_DIR)/$(BLOCK).fast.lib $(VIEWS_DIR)/$(BLOCK).gds
+
+LAYOUT_TARGETS += cts route final views
 
 # Global route as a probe of congestion; the placed database stays as it is
 $(PLACE_DIR)/route_probe.log: $(PLACE_DIR)/place.odb $(FLOW_LIB)/route_probe.tcl
@@ -106,7 +172,7 @@ $(LAYOUT_DIR)/place.png: $(PLACE_DIR)/place.odb $(FLOW_LIB)/image.tcl
 	$(call run_open,IMAGE_DEF=$(PLACE_DIR)/place.def IMAGE_PNG=$@ IMAGE_VIEW=cells QT_QPA_PLATFORM=offscreen,$(FLOW_LIB)/image.tcl,$(PLACE_DIR)/image.log)
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
-layout_images: $(LAYOUT_DIR)/floorplan.png $(LAYOUT_DIR)/place.png
+layout_images: $(LAYOUT_DIR)/floorplan.png $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/final.png
 
 # The rules print one line each and fail on any failed rule or fault of the run.
 floorplan_rules utilization: $(PLACE_DIR)/place.odb scripts/floorplan_rules.tcl

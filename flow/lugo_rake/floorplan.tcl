@@ -14,9 +14,12 @@ set macro_h [expr {[$sram getHeight] / double($dbu)}]
 # Outline
 # ---------------------------------------------------------------------------
 
-# 1.2:1, fixed from the measured cell area at RTL freeze
-set die_w 2700.0
-set die_h 2250.0
+# 1.2:1, fixed from the measured cell area at RTL freeze. Scan flops took
+# the middle band and the finger field to 61% and 62% at placement on the
+# plan's 2700 x 2250 um: the extra 60 um of width go to the finger field and
+# the extra 50 um of height to the middle band.
+set die_w 2760.0
+set die_h 2300.0
 set die_area [list 0 0 $die_w $die_h]
 
 # Macros stand at least 20 um from every die edge, so that their side pins
@@ -112,6 +115,22 @@ set soft_blockages {}
 foreach {bottom top} [list $south_lower_y $south_lower_top $south_upper_y $south_upper_top \
                           $north_lower_y $north_lower_top $north_upper_y $north_upper_top] {
     lappend soft_blockages [list $channel_x0 $bottom $channel_x1 $top]
+}
+
+# The ends of each pair strip are the mouths through which its nets leave,
+# and global routing overflowed there with the strip's own registers filling
+# them. The registers stay within the strip, clear of its last 30 um.
+set mouth 30.0
+foreach {bottom top} [list $south_lower_top $south_upper_y $north_lower_top $north_upper_y] {
+    foreach x [list $x_sample_west $x_sample_east $x_deskew] {
+        set x1 [expr {$x + $macro_w}]
+        if {$x > $x_sample_west} {
+            lappend soft_blockages [list [expr {$x - $halo}] $bottom [expr {$x + $mouth}] $top]
+        }
+        if {$x < $x_deskew} {
+            lappend soft_blockages [list [expr {$x1 - $mouth}] $bottom [expr {$x1 + $halo}] $top]
+        }
+    }
 }
 
 # ---------------------------------------------------------------------------

@@ -51,6 +51,7 @@ set kit(sram_lef)     [file join $sram_dir lef $sram.lef]
 set kit(sram_lib)     [file join $sram_dir lib ${sram}_TT_1p8V_25C.lib]
 set kit(sram_gds)     [file join $sram_dir gds $sram.gds]
 set kit(sram_verilog) [file join $sram_dir verilog $sram.v]
+set kit(klayout_map)  [file join $pdk libs.tech klayout tech sky130A.map]
 
 if {[lindex $argv 0] eq "--inputs"} {
     foreach key [lsort [array names kit]] { puts $kit($key) }

@@ -1,0 +1,196 @@
+# ===========================================================================
+# cts.tcl  clock tree, repair at both corners
+# ===========================================================================
+
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db [stage_path 3_place place.odb]
+source [file join $block_dir floorplan.tcl]
+source [file join $block_dir clock.tcl]
+load_timing
+
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ---------------------------------------------------------------------------
+# Root clock gates at the die centre
+# ---------------------------------------------------------------------------
+
+set gate_master [read_list [file join $tech_dir clock_gate.txt]]
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $gate_master && [regexp $root_gate_pattern [$inst getName]]} {
+        lappend root_gates $inst
+    }
+}
+if {[llength $root_gates] != $root_gate_count} {
+    error "[llength $root_gates] root clock gates found, $root_gate_count expected"
+}
+
+lassign $root_gate_center center_x center_y
+set rows_of_gates [expr {int(ceil([llength $root_gates] / double($root_gate_columns)))}]
+set origin_x [expr {$center_x - ($root_gate_columns - 1) * $root_gate_pitch_x / 2}]
+set origin_y [expr {$center_y - ($rows_of_gates - 1) * $root_gate_pitch_y / 2}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+    set x [expr {$origin_x + ($index % $root_gate_columns) * $root_gate_pitch_x}]
+    set y [expr {$origin_y + ($index / $root_gate_columns) * $root_gate_pitch_y}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+foreach inst $root_gates {
+    $inst setPlacementStatus FIRM
+}
+
+# The gates' scan enable and enable nets now reach the die centre.
+estimate_parasitics -placement
+repair_design_all_nets -placement
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ---------------------------------------------------------------------------
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+        continue
+    }
+    set pin [$inst findITerm $macro_clock_pin]
+    dict set macro_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+
+set tree_buffers [read_list [file join $tech_dir cts_buffers.txt]]
+set root_buffer  [read_list [file join $tech_dir cts_root.txt]]
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
+    -apply_ndr $clock_ndr {*}[router_options clock_tree_synthesis]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins on their interface registers' leaf net
+# ---------------------------------------------------------------------------
+
+# The leaf net is the one that clocks most of the registers joined to the
+# macro's port-0 pins, directly or through the buffers and gates of repair.
+proc register_clock_nets {macro term depth} {
+    set counts {}
+    set seen [list [$macro getName]]
+    set nets [list [$term getNet]]
+    for {set level 0} {$level < $depth && ![dict size $counts]} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {[llength [$net getITerms]] > 64} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[$inst getName] in $seen} {
+                    continue
+                }
+                lappend seen [$inst getName]
+                set clock_pin [$inst findITerm CLK]
+                if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+                    dict incr counts [[$clock_pin getNet] getName]
+                    continue
+                }
+                foreach pin [$inst getITerms] {
+                    if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && ![$pin isSpecial]
+                            && [[$pin getNet] getSigType] eq "SIGNAL"} {
+                        lappend next [$pin getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $counts
+}
+
+dict for {name gated_net} $macro_clocks {
+    set inst [$block findInst $name]
+    set counts {}
+    foreach term [$inst getITerms] {
+        set pin_name [[$term getMTerm] getName]
+        set matched 0
+        foreach pattern $macro_data_pins {
+            if {[string match $pattern $pin_name]} {
+                set matched 1
+            }
+        }
+        if {!$matched || [$term getNet] eq "NULL"} {
+            continue
+        }
+        dict for {net count} [register_clock_nets $inst $term 3] {
+            dict incr counts $net $count
+        }
+    }
+    if {![dict size $counts]} {
+        error "$name: no register on its port-0 pins"
+    }
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+
+    # A copy of the leaf buffer, on the leaf buffer's own input and placed
+    # beside it, drives the pin alone: the leaf wire reaches the macro's clock
+    # pin only round its halo, and its slew broke the limit there. Placed at
+    # the pin instead, the copy's input wire broke it one level up.
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set index [llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] macro_clock_buffer_*]]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    [$inst findITerm $macro_clock_pin] connect $net
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock %-40s by %-24s beside %-30s (was %s)" $name [$buffer getName] [$leaf_buffer getName] $gated_net]
+}
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Constraints against the built tree
+# ---------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+
+set reports [file join $layout_dir 4_cts]
+file mkdir $reports
+report_clock_skew -digits 3
+report_scene_slacks
+
+# ---------------------------------------------------------------------------
+# Repair at both corners
+# ---------------------------------------------------------------------------
+
+repair_design_all_nets -placement
+set setup_margin $tech(margin,cts)
+set hold_margin  $tech(hold_margin)
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_clock_skew -digits 3
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+    -digits 3 > [file join $reports setup_paths.rpt]
+report_hold_paths [file join $reports hold_paths.rpt]
+report_tns -digits 3
+report_scene_slacks
+puts [format "worst slack with the clock tree margin %.3f" [expr {[worst_of max] - $setup_margin}]]
+report_design_area
+
+save_stage 4_cts cts

@@ -1,0 +1,45 @@
+# ===========================================================================
+# clock.tcl  lugo_rake clock structure
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Root clock gates
+# ---------------------------------------------------------------------------
+
+# One gate for each finger and one each for the resampler group, the tracker,
+# the weighting unit and the deskew group. The register file's own gates are
+# no root gates and stay beside their registers in the host link.
+# Netlist names keep the brackets of generate blocks escaped.
+set root_gate_pattern {^(g_finger_gate\\?\[\d+\\?\]\.u_gate|u_[a-z]+_gate)\.u_cell$}
+set root_gate_count   16
+
+# The gates stand in a block at the die centre, which lies in the middle band
+# at the east end of the sample columns, so every branch leaves from one place.
+set root_gate_center  [list [expr {$die_w / 2}] [expr {$die_h / 2}]]
+set root_gate_columns 4
+set root_gate_pitch_x 16.56
+set root_gate_pitch_y [expr {2 * $row_h}]
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+
+# The gated branches hold almost every register and the always-on branch a
+# few thousand. The bound keeps the skew between them under the port
+# registers' allowance of 300 ps, with room for routing.
+set clock_max_skew 0.25
+
+# The clock wires carry no non-default rule, since a widened root net has
+# stopped later repairs on this kit (ODB-0445, GRT-0183).
+set clock_ndr none
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# Each macro's clock pin leaves the tree while it is built and then joins the
+# leaf net that clocks most of its interface registers, so the macro and its
+# strip see the same edge. Built as a sink, the pin was balanced against the
+# whole die and came early.
+set macro_clock_pin   clk0
+set macro_data_pins   {din0* dout0* addr0* wmask0* csb0 web0}
