@@ -145,7 +145,7 @@ puts [format "synth.tcl: aim at %.3f of %.3f ns" $aim $shortest]
 # Synthesis and results
 # ----------------------------------------------------------------------------
 
-synthesize
+synthesize -stages [file join $out_dir stages]
 
 report_results > [file join $out_dir results.txt]
 report_cell_usage > [file join $out_dir cells.txt]
