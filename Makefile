@@ -80,6 +80,7 @@ LAYOUT_TARGETS :=
 EARLY_INPUT    := $(SYNTH_DIR)/lugo_rake.v
 -include flow/stages.mk
 include scripts/checks.mk
+include tools/equiv.mk
 
 layout: synth $(LAYOUT_TARGETS)
 
