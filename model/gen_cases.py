@@ -393,11 +393,14 @@ def run_idle(n):
     result = plan(builder)
     opened = all_open(builder, result, fingers)
 
-    # DRX entry with symbols stored and one on offer, placed so that the exit needs no wait for a pilot boundary
+    # DRX entry with symbols stored and one on offer, placed so that the exit needs no wait for a pilot boundary.
+    # DRX idle is held one pilot period longer than entry and exit need, so that it stays quiet for several
+    # thousand core cycles after the last symbol, as the idle power measurement needs.
     exit_specs = [(fingers[0], 0, 30, 0), (fingers[2], 2, 34, 0)]
     exit_paths = [paths[spec[1]] for spec in exit_specs]
-    exit_chip = aligned_run_chip(builder, exit_paths, builder.chip_at(opened) + 4 + 165, 6, 256)
-    entry = quiet_index(builder, result, builder.run_at(exit_chip - 165), kinds=("form",), margin=60.0)
+    held = 256
+    exit_chip = aligned_run_chip(builder, exit_paths, builder.chip_at(opened) + 4 + 165 + held, 6, 256)
+    entry = quiet_index(builder, result, builder.run_at(exit_chip - 165 - held), kinds=("form",), margin=60.0)
     window = 4 * 100
     builder.fields["sym_window"] = (entry, window)
     release = quiet_index(builder, result, entry + 4 * 60, kinds=("end", "store"), margin=60.0)
@@ -406,13 +409,19 @@ def run_idle(n):
     stop_chip = builder.chip_at(release) + 4
     stop = builder.stop_run(stop_chip)
     builder.read(stop + 20, rake.ADDR_WRITE_CHIP, 10)
+    setup = entry + 4 * (150 + held)
+    model = timing(builder)
+    last_symbol = plan(builder).symbol_times[-1]
+    quiet = model.gate_time(setup) - last_symbol
+    if quiet < 4000:
+        raise RuntimeError(f"idle: DRX idle is quiet for only {quiet:.0f} core cycles")
     builder.note(f"sym_ready is low from sample {entry} for {window} samples. Every finger is released at sample "
                  f"{release} and RUN cleared at {stop}, while the queue holds four symbols and the regions hold "
                  f"more; the released fingers' symbols are combined and delivered after sym_ready returns. DRX "
-                 f"idle then lasts until the exit's first write at sample {entry + 4 * 150}, with samples flowing.")
+                 f"idle then lasts until the exit's first write at sample {setup}, with samples flowing and no "
+                 f"symbol stored or on offer for about {quiet:.0f} core cycles.")
 
     # DRX exit: two fingers whose first chips were written before DRX
-    setup = entry + 4 * 150
     for finger, path_index, delay, phase in exit_specs:
         read_chip = exit_chip + 1 - delay
         check = (stop_chip - builder.placement(paths[path_index], read_chip, phase)[0] // 8) % 512
