@@ -142,10 +142,19 @@ $(LAYOUT_DIR)/final.png: $(ROUTE_DIR)/route.odb $(FLOW_LIB)/image.tcl
 	$(call run_open,IMAGE_DEF=$(ROUTE_DIR)/route.def IMAGE_PNG=$@ IMAGE_VIEW=cells QT_QPA_PLATFORM=offscreen,$(FLOW_LIB)/image.tcl,$(ROUTE_DIR)/image.log)
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
+# Antenna rules on the final DEF in the open tools, the engine that sign-off
+# runs. The log is kept under its name only on a pass, so a failed check
+# runs again at the next make.
+$(FINAL_DIR)/antenna_open.log: $(FINAL_DIR)/$(BLOCK).odb $(FLOW_LIB)/antenna_check.tcl
+	@rm -f $@
+	$(call run_open,TECH_DIR=$(TECH_DIR) ANTENNA_DEF=$(FINAL_DIR)/$(BLOCK).def ANTENNA_REPORT=$(FINAL_DIR)/antenna_open.rpt,$(FLOW_LIB)/antenna_check.tcl,$@.run)
+	@grep 'antenna check' $@.run
+	@mv $@.run $@
+
 cts: $(CTS_DIR)/cts.odb
 global_route: $(ROUTE_DIR)/global.odb
 route: $(ROUTE_DIR)/route.odb
-final: $(FINAL_DIR)/$(BLOCK).odb $(FINAL_DIR)/$(BLOCK).gds
+final: $(FINAL_DIR)/$(BLOCK).odb $(FINAL_DIR)/$(BLOCK).gds $(FINAL_DIR)/antenna_open.log
 views: $(VIEWS_DIR)/$(BLOCK).slow.lib $(VIEWS_DIR)/$(BLOCK).fast.lib $(VIEWS_DIR)/$(BLOCK).gds
 
 LAYOUT_TARGETS += cts route final views

@@ -44,6 +44,70 @@ set cap_margin  30
 repair_design_all_nets -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# ---------------------------------------------------------------------------
+# Diodes at the SRAM inputs
+# ---------------------------------------------------------------------------
+
+# Each logic-driven SRAM input gets a diode beside its pin. Without one, a
+# met4 jog of 35 um on a net into din0 read 953 against 400 in sign-off's
+# check, which counted no diffusion on that layer, while the router's own
+# check passed it. Tied inputs and clock pins are left out.
+set diode_cell [read_list [file join $tech_dir diode_cell.txt]]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set sram_diodes 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    set gap [expr {12 * $dbu}]
+    if {[$macro getHalo] ne "NULL"} {
+        set gap [expr {[[$macro getHalo] xMin] + 2 * $dbu}]
+    }
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || ![$pin isInputSignal] || [$net getSigType] ne "SIGNAL"
+                || [regexp {^clk} [[$pin getMTerm] getName]]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+            }
+        }
+        if {$driver eq "" || [$driver getName] in $tie_cell} {
+            continue
+        }
+
+        # Beside the pin, on the nearest side of the macro inside the core
+        set pin_box [$pin getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set places {}
+        foreach {distance px py} [list \
+                [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - 2 * $dbu}] $y \
+                [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y \
+                [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - 3 * $dbu}] \
+                [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] {
+            if {$px >= [$core xMin] && $px <= [$core xMax] - 2 * $dbu
+                    && $py >= [$core yMin] && $py <= [$core yMax] - 3 * $dbu} {
+                lappend places [list $distance $px $py]
+            }
+        }
+        lassign [lindex [lsort -integer -index 0 $places] 0] distance px py
+        set diode [odb::dbInst_create $block $diode_master "sram_diode_$sram_diodes"]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation $px $py
+        $diode setPlacementStatus PLACED
+        incr sram_diodes
+    }
+}
+puts "diodes at SRAM inputs: $sram_diodes"
 detailed_placement
 
 # A full route after the repairs: the incremental one left a few gcell edges
@@ -55,7 +119,6 @@ global_route -allow_congestion -verbose -congestion_iterations 100 \
 # Antenna diodes
 # ---------------------------------------------------------------------------
 
-set diode_cell [read_list [file join $tech_dir diode_cell.txt]]
 repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 global_connect

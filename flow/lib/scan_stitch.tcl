@@ -16,12 +16,15 @@ set sample_clock   sample_clk
 set scan_bucket    25.0
 set lockup_master  [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set output_master  [$db findMaster [read_list [file join $tech_dir port_buffer.txt]]]
+set out_gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set test_mode_net   [[$block findBTerm test_mode] getNet]
 
-# Scan enable tree: buf_8 into 0.16 pF of wire and pins gives under 0.4 ns
-# of slew at the slow corner, within the constraints' limit of 0.5 ns.
+# Scan enable tree: buf_8 into 0.12 pF of wire and pins. At 0.16 pF four
+# buffer inputs of the routed tree reached 0.54 to 0.56 ns at the slow
+# corner, against the constraints' limit of 0.5 ns.
 set enable_master    [$db findMaster sky130_fd_sc_hd__buf_8]
 set enable_fanout    24
-set enable_load      0.16
+set enable_load      0.12
 set enable_input     [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__buf_8/A] 0] capacitance]
 set enable_buffers   0
 set wire_capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_corner]] * 1e6}]
@@ -267,6 +270,52 @@ proc route_span {x0 y0 x1 y1} {
     expr {$span + $detour}
 }
 
+# Corners of the way from one point to another: x first, then y, or round
+# the side of a macro that stands between them, as route_span counts it
+proc route_path {x0 y0 x1 y1} {
+    set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    set detour 0.0
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {min($y0, $y1) <= $by0 && max($y0, $y1) >= $by1 && min($x0, $x1) > $bx0 && max($x0, $x1) < $bx1} {
+            set low [expr {min($x0, $x1) - $bx0}]
+            set high [expr {$bx1 - max($x0, $x1)}]
+            if {2 * min($low, $high) > $detour} {
+                set detour [expr {2 * min($low, $high)}]
+                set side [expr {$low <= $high ? $bx0 : $bx1}]
+                set path [list [list $x0 $y0] [list $side $y0] [list $side $y1] [list $x1 $y1]]
+            }
+        }
+        if {min($x0, $x1) <= $bx0 && max($x0, $x1) >= $bx1 && min($y0, $y1) > $by0 && max($y0, $y1) < $by1} {
+            set low [expr {min($y0, $y1) - $by0}]
+            set high [expr {$by1 - max($y0, $y1)}]
+            if {2 * min($low, $high) > $detour} {
+                set detour [expr {2 * min($low, $high)}]
+                set side [expr {$low <= $high ? $by0 : $by1}]
+                set path [list [list $x0 $y0] [list $x0 $side] [list $x1 $side] [list $x1 $y1]]
+            }
+        }
+    }
+    return $path
+}
+
+# The point at a distance along a path of corners
+proc point_along {path distance} {
+    lassign [lindex $path 0] x y
+    foreach corner [lrange $path 1 end] {
+        lassign $corner next_x next_y
+        set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+        if {$distance <= $length && $length > 0} {
+            set share [expr {double($distance) / $length}]
+            return [list [expr {$x + $share * ($next_x - $x)}] [expr {$y + $share * ($next_y - $y)}]]
+        }
+        set distance [expr {$distance - $length}]
+        set x $next_x
+        set y $next_y
+    }
+    list $x $y
+}
+
 # Load on a driver at (x, y): the rectilinear spanning tree of its loads
 # {x y capacitance pin} and their pins
 proc tree_load {loads x y} {
@@ -353,15 +402,16 @@ proc drive_loads {loads {x ""} {y ""}} {
     }
     foreach item $loads {
         lassign $item load_x load_y capacitance pin
+        # Repeaters go along the way round a macro, not across it: placed
+        # across, two of them ended on its two edges with the whole detour
+        # between them (0.53 ns).
         set span [route_span $x $y $load_x $load_y]
+        set path [route_path $x $y $load_x $load_y]
         set segments [expr {int(ceil($span / $reach))}]
         set from_net $net
         for {set segment 1} {$segment < $segments} {incr segment} {
             set part [expr {$segment / double($segments) * $span}]
-            set step_x [expr {min($part, abs($load_x - $x))}]
-            set step_y [expr {$part - $step_x}]
-            lassign [enable_buffer [expr {$load_x >= $x ? $x + $step_x : $x - $step_x}] \
-                                   [expr {$load_y >= $y ? $y + $step_y : $y - $step_y}]] repeater repeater_net
+            lassign [enable_buffer {*}[point_along $path $part]] repeater repeater_net
             [$repeater findITerm A] connect $from_net
             set from_net $repeater_net
         }
@@ -609,12 +659,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set clock_net [[$inst findITerm CLK] getNet]
     }
 
+    # scan_out is 0 in function, so the chain's end passes only in test mode.
+    lassign [port_center "scan_out\[$chain\]"] port_x port_y
+    set name "scan_out_gate_$chain"
+    set gate [odb::dbInst_create $block $out_gate_master $name]
+    set gated_net [odb::dbNet_create $block ${name}_x]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gated_net
+    place_at $gate $port_x $port_y
+    set net $gated_net
+
     # The port's buffer stands beside it and is held, as the other ports' are.
     set name "scan_out_buffer_$chain"
     set buffer [odb::dbInst_create $block $output_master $name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    lassign [port_center "scan_out\[$chain\]"] port_x port_y
     place_at $buffer $port_x $port_y
     $buffer setDoNotTouch 1
     set wire [expr {$wire + abs($x - $port_x) + abs($y - $port_y)}]

@@ -48,7 +48,7 @@ source [file join $block_dir setup.tcl]
 # Kit views and the run-time copies of the macro views
 source [file join $tech_dir kit.tcl]
 set tech_lef $tech(tech_lef)
-set cell_lef $tech(cell_lef)
+set cell_lef $tech(cell_lef_run)
 set slow_lib $tech(lib_slow)
 
 set macro_lefs {}
