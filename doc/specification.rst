@@ -485,6 +485,82 @@ A timeline break closes every range, empties every region and the queue but for
 the symbol on offer, counts the removed symbols in ``FLUSHED`` and makes the
 combiner inactive. The symbol on offer stays until the decoder takes it.
 
+Floorplan
+=========
+
+The die is 2760 x 2300 um (6.35 mm2, aspect 1.2:1). Its width holds three
+macro columns and two fields of logic, and its height two macro pairs and the
+middle band. Each SRAM macro (683.1 x 416.54 um) is used through port 0 only,
+whose data pins (din0, dout0, wmask0, addr0[1:0]) lie on the south edge of
+the master and whose control pins on its west edge within 185 um of it. Each
+pair therefore has its upper macro in R0 and its lower macro in MX, so that
+both data edges face the strip between them, which holds the pair's write,
+address and capture registers. The idle port-1 edges face the die edge or
+the middle band.
+
+The following table gives the columns from west to east.
+
+====================  ========  ============================================
+Column                Width um  Contents
+====================  ========  ============================================
+West keep-out         34.04     routing to the west column's control pins
+West sample column    683.10    SB0/SB1 north, SB2/SB3 south
+Channel               109.94    strip nets of both sample columns
+East sample column    683.10    SB4/SB5 north, SB6/SB7 south
+Finger field          532.68    fingers, tracker, weighting, host link
+Deskew column         683.10    DB0/DB1 north, DB2/DB3 south
+East keep-out         34.04
+====================  ========  ============================================
+
+The following table gives the rows from south to north. Each macro's top edge
+lies 0.8 um above a line of the 6.9 um global-route tiles, which routed
+clean where other offsets overflowed.
+
+====================  =========  ===========================================
+Row                   Height um  Contents
+====================  =========  ===========================================
+South keep-out        25.86
+South lower macros    416.54     SB3, SB7, DB3 (MX)
+South strips          100.96     interface registers of the south pairs
+South upper macros    416.54     SB2, SB6, DB2 (R0)
+Middle band           383.86     FIFO, NCO, resamplers, phase writer, read
+                                 sequencer (west); deskew control and
+                                 combiner (east)
+North lower macros    416.54     SB1, SB5, DB1 (MX)
+North strips          100.96     interface registers of the north pairs
+North upper macros    416.54     SB0, SB4, DB0 (R0)
+North keep-out        22.20
+====================  =========  ===========================================
+
+Every macro has a 10 um halo and stands at least 20 um from the die edge.
+The core ends under the outer halos, so no row shorter than 14 um lies beside
+a macro, and taps stand every 14 um along each row.
+
+Channels are sized from the nets that cross them. A global route of the
+first placement took 173 to 185 nets through the channel, which has 358
+tracks on met2 and met4 (about 50%), and 66 to 91 nets through each
+keep-out, which has 111 (at most 82% at the south-west corner, where detours
+round the macros add to the control nets). Soft placement blockages cover the
+channel beside each macro row and the last 30 um at both ends of every pair
+strip, whose mouths carry every strip net; global routing overflowed there
+before they were added (run record R03).
+
+Utilization is the area of standard cells and taps over the area of the rows
+that no macro, halo or hard blockage covers, per region. At the first
+placement the regions reached 29 to 57% (R02). Scan added 11.8% of cell area,
+which took three regions to 61 to 62% on the first 2700 x 2250 um die, so
+the die grew to its present size (R05).
+
+Pins stand on their interface's edge: rx_*, sample_clk and sample_rst_n on
+the west edge of the middle band (met3), host_*, clk and rst_n on the north
+edge of the finger field (met2), sym_* on the east edge of the middle band
+(met3), and the test ports on the south edge of the finger field (met2).
+
+The power grid has met1 rails, met4 vertical straps 1.6 um wide over the
+standard-cell regions (each net every 54.28 um, stopping at the halos) and
+met5 horizontal straps 1.6 um wide every 27.2 um over the whole die, which
+land on the macros' met4 supply rings and are the block's VDD and VSS pins.
+
 Clock gating and DRX idle
 =========================
 

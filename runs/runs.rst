@@ -1,0 +1,37 @@
+.. ===========================================================================
+.. runs.rst  Table of flow runs
+.. ===========================================================================
+
+LUGO-RAKE runs
+##############
+
+Each row is one run of the flow that decided something. Setup slack is at
+ss_100C_1v60 and hold at ff_n40C_1v95, both with the SDC's 5% derates and
+0.28/0.05 ns uncertainty; before the final stage they are on estimated wires,
+at the final stage on OpenRCX extraction with the kit's rules. Overflow is
+global-route overflow in tracks, DRC the router's own markers, and area the
+standard-cell utilization (scripts/utilization.tcl) at placement unless
+marked routed. The records named in the last column give the paths, the
+cause and the fix.
+
+====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
+Run   Cells     Stage         WNS ns     TNS ns    Hold ns   Overflow  DRC    Area          Record
+====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
+S1    88,492    synthesis     -1.27                                            882,312 um2   r01_trial_synthesis
+L1    88,492    place         -0.038     -0.038                                49.6%         r02_placement
+L2    88,492    place         +0.655     0                                     49.8%         r02_placement
+L2    88,492    cts           +0.398     0         +0.102                                    r02_placement
+L3    88,492    global route  -0.241     -0.663    +0.101    6989                            r03_routing
+L4    88,492    global route  +0.299     0         +0.126    136                             r03_routing
+L5    88,492    final         +0.539     0         +0.101    4         0                     r03_routing
+L6    88,997    final         +0.663     0         +0.099    1         0                     r03_routing
+L7    89,973    final         +0.380     0         +0.077    34        0                     r03_routing
+L10   89,973    final         +0.493     0         +0.102    0         0                     r04_signoff_repairs
+L11   89,973    final         +0.308     0         +0.088    0         0      77% (macros)  r04_signoff_repairs
+L12   89,896    final         +0.565     0         +0.092    0         0      52.9% routed  r04_signoff_repairs
+L13   89,896    final         +0.369     0         +0.097    0         0      52.2% routed  r05_scan
+====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
+
+The sign-off runs are recorded in r06_signoff. L1 to L13 ran the flow at 8
+threads; every run through the final stage took 3.5 minutes without scan and
+7.5 with it.
