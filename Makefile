@@ -124,6 +124,7 @@ ci-layout: final
 
 ci-checks: final
 	@$(call own_check,floorplan_rules,$(MAKE) --no-print-directory floorplan_rules)
+	@$(call own_check,scan_shift,$(MAKE) --no-print-directory scan_shift)
 	@$(call own_check,utilization,$(MAKE) --no-print-directory utilization)
 	@$(call own_check,reset_four_state,$(MAKE) --no-print-directory reset_four_state)
 	@$(call own_check,equivalence,$(MAKE) --no-print-directory equiv)

@@ -190,3 +190,15 @@ floorplan_rules utilization: $(PLACE_DIR)/place.odb scripts/floorplan_rules.tcl
 	    > $(PLACE_DIR)/$@.log 2>&1 || status=$$?; \
 	grep -E ' (PASS|FAIL) |rules? (failed|pass)' $(PLACE_DIR)/$@.log || true; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain on the final netlist
+# ---------------------------------------------------------------------------
+
+SCAN_CHAINS  := $(PLACE_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(FINAL_DIR)/$(BLOCK).v
+$(SCAN_CHAINS): $(PLACE_DIR)/place.odb ;
+.PHONY: scan_shift
+scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --work $(LAYOUT_DIR)/scan_shift --jobs $(THREADS)

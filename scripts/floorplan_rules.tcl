@@ -539,6 +539,43 @@ proc passes_through {master} {
     regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|dlxtn)\w*$} $master
 }
 
+# An and2 whose other input comes from test_mode passes the chain in shift
+proc test_mode_gate {inst entry} {
+    if {![regexp {__and2_} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] || $other eq $entry || [$other getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$other getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net [$other getNet]
+        for {set depth 0} {$depth < 16} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "test_mode"} {
+                    return 1
+                }
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq "" || ![passes_through [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+    }
+    return 0
+}
+
 proc clock_source {iterm} {
     set seen 0
     while {[incr seen] < 64} {
@@ -596,7 +633,7 @@ proc scan_sinks {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend found $iterm
-            } elseif {[passes_through [[$inst getMaster] getName]]} {
+            } elseif {[passes_through [[$inst getMaster] getName]] || [test_mode_gate $inst $iterm]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]
