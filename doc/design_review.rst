@@ -72,7 +72,8 @@ run (listed in design.json) or a flow run recorded in runs/.
      - Release drops the re-base; the interlock looks only at assigned
        fingers; the re-base clears once the early sample passes P, or after
        512 rounds.
-     - tracking run (release while pending; move in the step's round).
+     - tracking run (a finger released while it holds a re-base); steps
+       run (re-based pointers read after each step).
    * - R7
      - A finger assigned ahead of the others never writes the symbols before
        its first, so the combiner stalls or sums stale entries.
@@ -133,11 +134,13 @@ run (listed in design.json) or a flow run recorded in runs/.
      - medium
      - The old range stays until the combiner has passed it, and the new
        assignment's symbols are discarded until then.
-     - host run.
+     - No bench run yet: the host run releases a finger in mid-stream but
+       does not reassign it while its range drains.
    * - S5
      - With F just below half a sample and an advancing step, one input
        interval holds four outputs, and a resampler built for three loses one.
      - medium
      - The emit loop has no fixed count, and the next sample waits in the
        FIFO until the interval's outputs are done.
-     - tracking run; the NCO's own assertion on the emit loop.
+     - tracking run (F at its lower limit with advancing steps, which give
+       a four-output interval in some of the model's timing profiles).

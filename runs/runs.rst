@@ -30,8 +30,14 @@ L10   89,973    final         +0.493     0         +0.102    0         0        
 L11   89,973    final         +0.308     0         +0.088    0         0      77% (macros)  r04_signoff_repairs
 L12   89,896    final         +0.565     0         +0.092    0         0      52.9% routed  r04_signoff_repairs
 L13   89,896    final         +0.369     0         +0.097    0         0      52.2% routed  r05_scan
+L15   90,405    final         +0.457     0         +0.099    2         0                    r06_signoff_and_freeze
+L17   90,405    final         +0.443     0         +0.108    2         0      50.0%         r06_signoff_and_freeze
+L18   90,405    final         +0.440     0         +0.107    2         0      53.4% routed  r06_signoff_and_freeze
+L19   90,405    final         +0.417     0         +0.098    1         0      53.6% routed  r06_signoff_and_freeze
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
-The sign-off runs are recorded in r06_signoff. L1 to L13 ran the flow at 8
-threads; every run through the final stage took 3.5 minutes without scan and
-7.5 with it.
+The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
+doc/correlation.rst. L15 to L19 kept 1 or 2 tracks of global-route overflow,
+which detailed routing closed with no marker. Every run ran the flow at 8
+threads; a run through the final stage took 3.5 minutes without scan and 7.5
+with it, and a fresh checkout rebuilt L19's final DEF byte for byte.
