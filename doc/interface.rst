@@ -191,7 +191,7 @@ after a core reset.
 =======  ============  ====  ===========  ==========================================================
 Address  Name          Type  Reset        Fields
 =======  ============  ====  ===========  ==========================================================
-0x0000   ID            RO    0x4C520100+N 31:16 0x4C52, 15:8 version 1, 7:0 NUM_FINGERS
+0x0000   ID            RO    0x4C5201NN   31:16 0x4C52, 15:8 version 1, 7:0 NUM_FINGERS (NN)
 0x0001   CTRL          RW    0x0          0 RUN (resampler), 1 TRACK (finger moves),
                                           2 STEP (common steps), 3 REF_MODE (0 strongest,
                                           1 earliest)

@@ -15,16 +15,16 @@ placed slack to +0.655 ns (+0.255 ns over the margin) for 0.1% of area.
 
 The following table gives the utilization of each region at L2.
 
-===============  ========  ========  ===========
-Region           Used um2  Free um2  Utilization
-===============  ========  ========  ===========
-sample columns   111,240   389,279   28.6%
-middle west      266,204   468,130   56.9%
-finger field     552,572   1,006,195 54.9%
-middle east      114,064   219,823   51.9%
-deskew column    47,337    108,956   43.4%
-total            1,091,418 2,192,383 49.8%
-===============  ========  ========  ===========
+===============  =========  =========  ===========
+Region           Used um2   Free um2   Utilization
+===============  =========  =========  ===========
+sample columns   111,240    389,279    28.6%
+middle west      266,204    468,130    56.9%
+finger field     552,572    1,006,195  54.9%
+middle east      114,064    219,823    51.9%
+deskew column    47,337     108,956    43.4%
+total            1,091,418  2,192,383  49.8%
+===============  =========  =========  ===========
 
 The first clock tree (L2) had 4.0 ns of insertion and 128 ps of skew, with
 hold at +0.102 ns at the fast corner. No path was an RTL problem. The
