@@ -134,8 +134,8 @@ run (listed in design.json) or a flow run recorded in runs/.
      - medium
      - The old range stays until the combiner has passed it, and the new
        assignment's symbols are discarded until then.
-     - No bench run yet: the host run releases a finger in mid-stream but
-       does not reassign it while its range drains.
+     - host run (a finger released with four symbols stored and reassigned
+       at once; its new symbols are discarded until the old range drains).
    * - S5
      - With F just below half a sample and an advancing step, one input
        interval holds four outputs, and a resampler built for three loses one.

@@ -653,11 +653,47 @@ def run_host(n):
                  f"lag 30 chips below: its first symbol is {ahead} indices ahead of the combiner, and its range "
                  f"opens there.")
     opened = all_open(builder, result, [3])
-    release = quiet_index(builder, result, opened + 4 * 150, kinds=("end", "store"), fingers=(3,), margin=45.0)
+
+    # Release with symbols still stored, reassignment at once just ahead of the anchor
+    new_lag = paths[1].delay + anchor_delay - 10
+    new_delay = int(round(new_lag - paths[0].delay))
+    release = opened + 4 * 8
+    while True:
+        read_chip = builder.round_estimate(release) - new_delay
+        lead = -(builder.signal_chip(paths[0], read_chip) + offset) % 256
+        if 2 <= lead <= 7 and quiet_index(builder, result, release, kinds=("end", "store"), fingers=(3,),
+                                          margin=45.0) == release:
+            break
+        release += 1
+    start = quiet_index(builder, result, release, kinds=("form",), margin=40.0)
+    builder.fields["sym_window"] = (start, 4 * 600)
     builder.release(release, 3)
-    builder.note(f"Finger 3 is released at sample {release}, clear of its symbol ends; its range ends at its last "
-                 f"stored symbol and finger {anchor_finger} carries on alone.")
-    stop = stop_and_read(builder, builder.chip_at(release) + 50, [3, anchor_finger])
+    live_assign(builder, release, 3, paths[0], new_lag)
+    result = plan(builder)
+    first_chip = builder.chip_at(release) + 8 + 256 + 16
+    resume = quiet_index(builder, result, builder.boundary_sample(first_chip), kinds=("end",), fingers=(3,),
+                         margin=30.0, span=45.0)
+    builder.fields["sym_window"] = (start, resume - start)
+    result = plan(builder)
+    after = timing(builder).gate_time(release)
+    combined = {number for time, kind, _, number in result.events if kind == "form" and time < after}
+    stored = [number for time, kind, finger, number in result.events
+              if kind == "store" and finger == 3 and time < after and number not in combined]
+    held = [number for time, kind, _, number in result.events
+            if kind == "form" and time > timing(builder).gate_time(resume) and number <= stored[-1]]
+    if len(held) < 3:
+        raise RuntimeError(f"host: finger 3 holds {len(held)} symbols when sym_ready returns")
+    reopen = [detail[0] for time, kind, finger, detail in result.events
+              if kind == "open" and finger == 3 and time > after][0]
+    builder.note(f"Finger 3 is released at sample {release}, clear of its symbol ends, while its region holds "
+                 f"symbols {stored[0]} to {stored[-1]}, none of them combined yet. It is assigned again at once to "
+                 f"its path with a lag 10 chips below finger {anchor_finger}, just before a pilot boundary. sym_ready "
+                 f"is low from sample {start} for {resume - start} samples, so the combiner stops with symbols "
+                 f"{held[0]} to {held[-1]} of the old range still stored, and the regions fill without reaching "
+                 f"their {region} entries. The first weighted symbols of the new assignment arrive while the "
+                 f"region is CLOSED and are discarded. After sym_ready returns the old range is combined to its "
+                 f"end and the region drains, and the new range opens at symbol {reopen}.")
+    stop = stop_and_read(builder, builder.chip_at(resume) + 60, [3, anchor_finger])
     end = stop + 200
     for value in (rake.NCO_FREQ_MIN, rake.NCO_FREQ_MAX, 0x8000000):
         builder.write(end, ADDR_NCO_FREQ, [value])
