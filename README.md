@@ -3,7 +3,7 @@
 LUGO-RAKE is the resampling finger tracker of a WCDMA modem, one flat block
 on sky130hd. Two antennas' samples at 15.36 Msps cross into a 106 MHz core,
 where one timing NCO steers two cubic Farrow resamplers to eight phases per
-chip. Twelve sample banks and deskew banks (sky130 SRAM macros) hold the
+chip. Eight sample banks and four deskew banks (sky130 SRAM macros) hold the
 chips and the weighted symbols. Twelve finger engines despread the pilot and
 one dedicated channel per antenna, a shared tracker keeps them on their
 paths, and a combiner delivers the symbol stream to the decoder. The host
