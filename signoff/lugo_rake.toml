@@ -83,16 +83,6 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the layout flow; the RTL leaves scan_in unread and scan_out low"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches eight chains with lockup latches; the RTL leaves scan_in unread and scan_out low"
 
 [[allow]]
