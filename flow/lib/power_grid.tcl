@@ -34,6 +34,48 @@ add_pdn_connect -grid macros -layers {met4 met5}
 
 pdngen
 
+# The modem top joins the block at the west and east ends of the met5
+# straps, met5 being the kit's top metal. Each strap's pin is cut down to
+# those two ends, so that the block's supply feed, and sign-off's IR drop,
+# include the straps' own resistance.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set depth [expr {round($supply_pin_depth * $dbu)}]
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set spans [dict create]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] ne "met5"} {
+                error "$net pin on [$layer getName], not on met5"
+            }
+            set key [list [$box yMin] [$box yMax]]
+            lassign [expr {[dict exists $spans $key] ? [dict get $spans $key] : [list [$box xMax] [$box xMin]]}] x0 x1
+            dict set spans $key [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set straps {}
+    dict for {key span} $spans {
+        lassign $span x0 x1
+        if {$x0 > [$die xMin] || $x1 < [$die xMax]} {
+            error "$net pin at y $key is not a whole met5 strap"
+        }
+        lappend straps [list $layer {*}$key]
+    }
+    foreach strap $straps {
+        lassign $strap layer y0 y1
+        foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + $depth}] [expr {[$die xMax] - $depth}] [$die xMax]] {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+            $bpin setPlacementStatus FIRM
+        }
+    }
+    puts "$net: [llength $straps] met5 straps, pins at both ends"
+}
+
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }

@@ -14,12 +14,12 @@ set macro_h [expr {[$sram getHeight] / double($dbu)}]
 # Outline
 # ---------------------------------------------------------------------------
 
-# 1.2:1, fixed from the measured cell area at RTL freeze. Scan flops took
-# the middle band and the finger field to 61% and 62% at placement on the
-# plan's 2700 x 2250 um: the extra 60 um of width go to the finger field and
-# the extra 50 um of height to the middle band.
-set die_w 2760.0
-set die_h 2300.0
+# 1.2:1, at 55% of the free rows for the cell area placed at RTL freeze.
+# The pair strips and the channel between the sample columns were the
+# sparsest regions at 2760 x 2300 um (25% and 40% placed), so they give up
+# the height and width.
+set die_w 2710.0
+set die_h 2240.0
 set die_area [list 0 0 $die_w $die_h]
 
 # Macros stand at least 20 um from every die edge, so that their side pins
@@ -39,8 +39,9 @@ set core_x0 [expr {ceil(($keepout_x - $halo) / $site_w) * $site_w}]
 
 # Between the sample columns pass the nets of both columns' strips to the
 # middle band and the east column's control pins, about 180 beside a pair.
-# 110 um hold 358 met2 and met4 tracks, so they take half of them.
-set channel_w [expr {239 * $site_w}]
+# 80 um hold 260 met2 and met4 tracks, so they take 70% of them, as in the
+# keep-outs.
+set channel_w [expr {174 * $site_w}]
 
 set x_sample_west [expr {$core_x0 + ceil(($keepout_x - $core_x0) / $site_w) * $site_w}]
 set x_sample_east [expr {$x_sample_west + $macro_w + $channel_w}]
@@ -57,7 +58,7 @@ set field_x1   [expr {$x_deskew - $halo}]
 
 # The strip between the two macros of a pair holds their interface registers.
 # Macro top edges stand at the kit's offset above a global-route tile line.
-set strip 100.0
+set strip 70.0
 
 proc tile_below {y} {
     expr {floor(($y - $::macro_tile_offset) / $::route_tile) * $::route_tile + $::macro_tile_offset}
@@ -160,3 +161,6 @@ set strap_width     1.6
 set strap_pitch     54.28
 set top_strap_width 1.6
 set top_strap_pitch 27.2
+
+# Length of each supply pin at the west and east ends of a met5 strap
+set supply_pin_depth 4.0
