@@ -17,7 +17,7 @@ FLOW_LIB   := flow/lib
 FLOW_BLOCK := flow/$(BLOCK)
 TECH_FILES  = $(sort $(shell find $(TECH_DIR) -type f 2>/dev/null))
 
-.PHONY: floorplan place cts global_route route final views congestion layout_images floorplan_rules utilization FORCE
+.PHONY: floorplan place cts global_route route eco final views congestion layout_images floorplan_rules utilization FORCE
 FORCE:
 
 # ---------------------------------------------------------------------------
@@ -112,9 +112,16 @@ $(ROUTE_DIR)/route.sha256: $(ROUTE_DIR)/global.sha256 $(FLOW_LIB)/detail_route.t
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.sha256 $(ROUTE_DIR)/global.odb
 	$(call run_stage,$(FLOW_LIB)/detail_route.tcl,$(ROUTE_DIR)/route.log)
 
-$(FINAL_DIR)/final.sha256: $(ROUTE_DIR)/route.sha256 $(FLOW_LIB)/final.tcl FORCE
+# ECO on the routed database: repair on extracted parasitics, then an
+# incremental route, only where the extraction shows a violation
+$(ROUTE_DIR)/eco.sha256: $(ROUTE_DIR)/route.sha256 $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl FORCE
 	$(stamp)
-$(FINAL_DIR)/$(BLOCK).odb: $(FINAL_DIR)/final.sha256 $(ROUTE_DIR)/route.odb
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sha256 $(ROUTE_DIR)/route.odb
+	$(call run_stage,$(FLOW_LIB)/eco.tcl,$(ROUTE_DIR)/eco.log)
+
+$(FINAL_DIR)/final.sha256: $(ROUTE_DIR)/eco.sha256 $(FLOW_LIB)/final.tcl FORCE
+	$(stamp)
+$(FINAL_DIR)/$(BLOCK).odb: $(FINAL_DIR)/final.sha256 $(ROUTE_DIR)/eco.odb
 	$(call run_stage,$(FLOW_LIB)/final.tcl,$(FINAL_DIR)/final.log)
 
 # GDS: the routed DEF with the kit's cell and SRAM layouts, by the open tools
@@ -138,8 +145,8 @@ $(VIEWS_DIR)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).gds
 	@ln -f $< $@
 
 # Picture of the routed layout, before fill, which would hide the wires
-$(LAYOUT_DIR)/final.png: $(ROUTE_DIR)/route.odb $(FLOW_LIB)/image.tcl
-	$(call run_open,IMAGE_DEF=$(ROUTE_DIR)/route.def IMAGE_PNG=$@ IMAGE_VIEW=cells QT_QPA_PLATFORM=offscreen,$(FLOW_LIB)/image.tcl,$(ROUTE_DIR)/image.log)
+$(LAYOUT_DIR)/final.png: $(ROUTE_DIR)/eco.odb $(FLOW_LIB)/image.tcl
+	$(call run_open,IMAGE_DEF=$(ROUTE_DIR)/eco.def IMAGE_PNG=$@ IMAGE_VIEW=cells QT_QPA_PLATFORM=offscreen,$(FLOW_LIB)/image.tcl,$(ROUTE_DIR)/image.log)
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
 # Antenna rules on the final DEF in the open tools, the engine that sign-off
@@ -154,10 +161,11 @@ $(FINAL_DIR)/antenna_open.log: $(FINAL_DIR)/$(BLOCK).odb $(FLOW_LIB)/antenna_che
 cts: $(CTS_DIR)/cts.odb
 global_route: $(ROUTE_DIR)/global.odb
 route: $(ROUTE_DIR)/route.odb
+eco: $(ROUTE_DIR)/eco.odb
 final: $(FINAL_DIR)/$(BLOCK).odb $(FINAL_DIR)/$(BLOCK).gds $(FINAL_DIR)/antenna_open.log
 views: $(VIEWS_DIR)/$(BLOCK).slow.lib $(VIEWS_DIR)/$(BLOCK).fast.lib $(VIEWS_DIR)/$(BLOCK).gds
 
-LAYOUT_TARGETS += cts route final views
+LAYOUT_TARGETS += cts route eco final views
 
 # Global route as a probe of congestion; the placed database stays as it is
 $(PLACE_DIR)/route_probe.log: $(PLACE_DIR)/place.odb $(FLOW_LIB)/route_probe.tcl

@@ -5,7 +5,7 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db [stage_path 5_route route.odb]
+read_db [stage_path 5_route eco.odb]
 source [file join $block_dir route.tcl]
 set ::clock_tree_built 1
 load_timing

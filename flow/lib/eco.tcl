@@ -1,0 +1,187 @@
+# ===========================================================================
+# eco.tcl  repair on extracted parasitics, incremental route
+# ===========================================================================
+
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db [stage_path 5_route route.odb]
+source [file join $block_dir route.tcl]
+source [file join $block_dir eco.tcl]
+set ::clock_tree_built 1
+load_timing
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set reports [file join $layout_dir 5_route]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------------------
+
+proc read_extraction {tag} {
+    foreach corner $::timing_corners {
+        extract_parasitics -ext_model_file $::rcx_rules($corner)
+        write_spef [file join $::reports eco_$tag.$corner.spef]
+    }
+    foreach scene [get_scenes] {
+        set corner [lindex [split [get_name $scene] _] end]
+        read_spef -corner [get_name $scene] [file join $::reports eco_$tag.$corner.spef]
+    }
+}
+
+# Violations at the stage's trigger levels, as a dict
+proc violations {} {
+    dict create \
+        setup [worst_of max] \
+        hold [worst_of min] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]
+}
+
+proc report_violations {when found} {
+    puts [format "eco %-6s setup %7.3f ns  hold %7.3f ns  slew %d  capacitance %d" $when \
+        [dict get $found setup] [dict get $found hold] [dict get $found slew] [dict get $found capacitance]]
+}
+
+proc needs_repair {found} {
+    expr {[dict get $found setup] < $::eco_trigger_setup || [dict get $found hold] < $::eco_trigger_hold
+          || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}
+}
+
+read_extraction before
+set before [violations]
+report_violations before $before
+report_check_types -max_slew -max_capacitance -violators
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Cells by name with master and place, and nets by their pins, to find
+# what the repair touched
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set changed_cells 0
+set rerouted_nets 0
+set found $before
+for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} {
+    set places_before [cell_places]
+    set pins_before [net_pins]
+
+    # Repairs on the extracted parasitics; nets that they add or change are
+    # estimated from the placement until they are routed.
+    global_route -start_incremental
+    if {[dict get $found slew] > 0 || [dict get $found capacitance] > 0} {
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+            {*}[router_options repair_design]
+    }
+
+    # Each repair only where its own check fails: on L20 hold repair with
+    # 95 ps of slack left still added 64 buffers on nets that the repair
+    # had estimated afresh.
+    if {[dict get $found setup] < $eco_trigger_setup} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {[dict get $found hold] < $eco_trigger_hold} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+
+    # Only new and resized cells are legalized; the rest stay where they
+    # were routed.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Wires of every net whose pins changed or whose cells moved are taken
+    # up, so that the incremental routes replace them.
+    set touched [dict create]
+    set cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $places_before $name] || [dict get $places_before $name] ne $now} {
+            incr cells
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] 1
+                }
+            }
+        }
+    }
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    set nets 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+        }
+    }
+    puts "eco round $round: $cells cells added, resized or moved; $nets nets taken up"
+    incr changed_cells $cells
+    incr rerouted_nets $nets
+
+    global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
+    detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
+
+    # Rerouted nets can break the antenna rules again.
+    set diode_cell [read_list [file join $tech_dir diode_cell.txt]]
+    for {set pass 1} {$pass <= $eco_antenna_rounds && [check_antennas] > 0} {incr pass} {
+        repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+        check_placement -verbose
+        global_connect
+        detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
+    }
+
+    read_extraction round$round
+    set found [violations]
+    report_violations "round $round" $found
+    report_check_types -max_slew -max_capacitance -violators
+}
+if {$changed_cells == 0} {
+    puts "eco: no violation at the trigger levels; the routed database is kept as it is"
+}
+puts "eco: changed cells $changed_cells, rerouted nets $rerouted_nets"
+puts "antenna nets [check_antennas]"
+report_scene_slacks
+
+save_stage 5_route eco
