@@ -38,9 +38,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 # Slew limit
 # ----------------------------------------------------------------------------
 
-# The SRAM view limits its address and mask pins to 0.04 ns, which no cell meets, and the
-# timer takes no limit on a single pin. This limit holds every net, those pins included,
-# to 0.5 ns, which the cells meet at the slow corner with a buffer where needed.
+# The SRAM view limits its address and mask pins to 0.04 ns. At the slow corner only the
+# largest inverter reaches that, alone at the pin and from an input edge under 0.1 ns
+# (scripts/sram_pin_slew.tcl), and the timer takes no limit on a single pin. This limit
+# holds every net, those pins included, to 0.5 ns.
 set_max_transition 0.5 [current_design]
 
 # ----------------------------------------------------------------------------

@@ -39,7 +39,7 @@ lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM view limits address and mask pins to 0.04 ns of slew, which no cell of the kit meets; the SDC holds them to its own limit"
+reason = "the SRAM view, typical only, limits address and mask pins to 0.04 ns of slew; at the slow corner, with no wire, the best buffer (buf_12) reaches 0.057 ns and only clkinv_16 meets it, from an input edge under 0.1 ns (scripts/sram_pin_slew.tcl: 'best at input edge 0.05 ns: sky130_fd_sc_hd__clkinv_16, 0.0344 ns at addr0[0]', 0.0434 ns at 0.10 ns); the flow does not build such a pair of stages at each of the 264 pins, and the SDC holds them to the block's 0.5 ns"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
