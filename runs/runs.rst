@@ -34,6 +34,8 @@ L15   90,405    final         +0.457     0         +0.099    2         0        
 L17   90,405    final         +0.443     0         +0.108    2         0      50.0%         r06_signoff_and_freeze
 L18   90,405    final         +0.440     0         +0.107    2         0      53.4% routed  r06_signoff_and_freeze
 L19   90,405    final         +0.417     0         +0.098    1         0      53.6% routed  r06_signoff_and_freeze
+L20   90,405    final         +0.481     0         +0.095    2         0      56.8%         r07_outline_eco_supply
+L21   90,405    final         +0.514     0         +0.095    0         0      60.6% routed  r07_outline_eco_supply
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
