@@ -10,12 +10,11 @@ LUGO-RAKE plan review
 Findings
 ========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was found later by
-reading the plan. Each finding below was worked through as a concrete case.
-The table gives the failing case, its severity, the fix now in the
-specification and the test or run that covers it. A run named here is a bench
-run (listed in design.json) or a flow run recorded in runs/.
+The findings R1 to R10 of the plan review, and five later cases S1 to S5
+found by reading the plan, were each worked through as a concrete case. The
+table gives the failing case, its severity, the fix now in the specification
+and the test or run that covers it. A run named here is a bench run (listed
+in design.json) or a layout run recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +32,9 @@ run (listed in design.json) or a flow run recorded in runs/.
      - Macros used through port 0 and placed as face-to-face pairs; regions
        sized from their own units at 55%; utilization counted over free rows
        and reported per region.
-     - floorplan_rules per-region utilization on the placed design; placement
-       run record.
+     - floorplan_rules and utilization checks on the placed design; layout
+       run L21 (56.8% placed over free rows, every region within its bound,
+       runs/ outline record).
    * - R2
      - 326 nets to the outer sample banks had to pass a 20 um gap between
        macro columns, 64 tracks on met2 and met4.
@@ -42,7 +42,8 @@ run (listed in design.json) or a flow run recorded in runs/.
      - One data edge per macro; pairs share an interface strip; read and write
        buses shared along a column; channels sized at no more than 70% of
        their tracks.
-     - Global route with zero overflow (runs/); channel widths in the
+     - Layout run L21: global route with zero overflow and detailed route
+       with no marker (runs/ outline record); channel widths in the
        specification's floorplan section.
    * - R3
      - Macros flush with the die edge put their side pins against the
