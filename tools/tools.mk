@@ -30,6 +30,9 @@ run_router = $(ROUTER) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $
 SIMULATOR      = poppy
 run_simulation = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
+# Compiled bench for long netlist runs, with Verilator's options
+run_bench_build = $(SIMULATOR) verilate
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
