@@ -94,8 +94,11 @@ layout: synth $(LAYOUT_TARGETS)
 check-early: synth $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(SIGNOFF_DIR)/early
 
+# SIGNOFF_OPTIONS takes --record or --release.
+SIGNOFF_OPTIONS ?=
+
 signoff: layout
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/lugo_rake
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/lugo_rake
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -128,3 +131,13 @@ ci-checks: final
 	@$(call own_check,utilization,$(MAKE) --no-print-directory utilization)
 	@$(call own_check,reset_four_state,$(MAKE) --no-print-directory reset_four_state)
 	@$(call own_check,equivalence,$(MAKE) --no-print-directory equiv)
+	@$(call own_check,clock_balance,$(MAKE) --no-print-directory clock_balance)
+	@$(call own_check,idle_power,$(MAKE) --no-print-directory idle_power)
+
+# Every own check; the correlation checks and the views' read-back add about
+# a quarter of an hour, so CI leaves them to releases.
+.PHONY: checks
+checks: ci-checks
+	@$(call own_check,wire_correlation,$(MAKE) --no-print-directory wire_correlation)
+	@$(call own_check,stage_correlation,$(MAKE) --no-print-directory stage_correlation)
+	@$(call own_check,views,$(MAKE) --no-print-directory views_check)

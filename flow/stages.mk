@@ -15,7 +15,10 @@ export BLOCK LAYOUT_DIR TECH_DIR NETLIST SDC
 
 FLOW_LIB   := flow/lib
 FLOW_BLOCK := flow/$(BLOCK)
-TECH_FILES  = $(sort $(shell find $(TECH_DIR) -type f 2>/dev/null))
+# The set-up's own stamp digests every input of the generator. Its files are
+# listed only after it has run, too late for the prerequisites of a first make.
+TECH_STAMP := $(TECH_DIR)/.stamp
+$(TECH_STAMP): tech ;
 
 .PHONY: floorplan place cts global_route route eco final views congestion layout_images floorplan_rules utilization FORCE
 FORCE:
@@ -50,7 +53,7 @@ PLACE_DIR     := $(LAYOUT_DIR)/3_place
 # Router options beyond OpenROAD's, from the tool set-up
 ROUTER_OPTIONS = $(wildcard tools/layout_options.tcl)
 
-COMMON_INPUTS = $(FLOW_LIB)/settings.tcl $(FLOW_BLOCK)/setup.tcl $(ROUTER_OPTIONS) $(TECH_FILES)
+COMMON_INPUTS = $(FLOW_LIB)/settings.tcl $(FLOW_BLOCK)/setup.tcl $(ROUTER_OPTIONS) $(TECH_STAMP)
 
 $(SETUP_DIR)/inputs.sha256: $(NETLIST) $(FLOW_LIB)/setup.tcl $(COMMON_INPUTS) FORCE
 	$(stamp)
@@ -173,10 +176,10 @@ $(PLACE_DIR)/route_probe.log: $(PLACE_DIR)/place.odb $(FLOW_LIB)/route_probe.tcl
 congestion: $(PLACE_DIR)/route_probe.log
 
 # ---------------------------------------------------------------------------
-# Pictures and floorplan rules, with the open tools
+# Pictures with the open tools, and floorplan rules
 # ---------------------------------------------------------------------------
 
-# Run a script of the open tools on a DEF, keep its log, show the end on failure
+# The router draws no picture, so the open tools draw them from the DEF.
 define run_open
 	@$(1) $(OPENROAD) -no_init -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
@@ -194,7 +197,7 @@ layout_images: $(LAYOUT_DIR)/floorplan.png $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)
 # The rules print one line each and fail on any failed rule or fault of the run.
 floorplan_rules utilization: $(PLACE_DIR)/place.odb scripts/floorplan_rules.tcl
 	@status=0; \
-	CHECK_DEF=$(PLACE_DIR)/place.def $(OPENROAD) -no_init -exit scripts/$@.tcl \
+	CHECK_DEF=$(PLACE_DIR)/place.def $(ROUTER) -no_init -exit scripts/$@.tcl \
 	    > $(PLACE_DIR)/$@.log 2>&1 || status=$$?; \
 	grep -E ' (PASS|FAIL) |rules? (failed|pass)' $(PLACE_DIR)/$@.log || true; \
 	exit $$status
@@ -209,4 +212,4 @@ $(SCAN_CHAINS): $(PLACE_DIR)/place.odb ;
 .PHONY: scan_shift
 scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py tests/scan/scan_shift_tb.sv
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	    --work $(LAYOUT_DIR)/scan_shift --jobs $(THREADS)
+	    --work $(LAYOUT_DIR)/scan_shift --jobs $(THREADS) --compiler "$(run_bench_build)"

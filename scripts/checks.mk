@@ -10,7 +10,6 @@ PDK_ROOT     ?= /opt/pdk
 KIT_VERILOG  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CHECKS_DIR   := build/checks
-OPENROAD     ?= openroad
 
 .PHONY: reset_four_state clock_balance idle_power idle_activity wire_correlation stage_correlation
 
@@ -58,7 +57,7 @@ clock_balance:
 	@failed=""; \
 	for corner in slow fast; do \
 	  status=0; \
-	  CHECK_DEF=$(BALANCE_DEF) CHECK_CORNER=$$corner CHECK_WORK=$(BALANCE_DIR) timeout $(BALANCE_LIMIT) $(OPENROAD) -no_init -exit \
+	  CHECK_DEF=$(BALANCE_DEF) CHECK_CORNER=$$corner CHECK_WORK=$(BALANCE_DIR) timeout $(BALANCE_LIMIT) $(ROUTER) -no_init -exit \
 	      scripts/clock_balance.tcl > $(BALANCE_DIR)/$$corner.log 2>&1 || status=$$?; \
 	  grep -E '^(clk|sample_clk|parasitics|[0-9]+ clock pins) ' $(BALANCE_DIR)/$$corner.log || true; \
 	  verdict=$$(grep -E '^corner '$$corner': (PASS|FAIL)' $(BALANCE_DIR)/$$corner.log | tail -n 1 || true); \
@@ -83,7 +82,6 @@ POWER_FINAL_DEF ?= build/layout/final/lugo_rake.def
 POWER_SYNTH     ?= build/synth/lugo_rake.v
 POWER_CASES     ?= tests/cases
 POWER_LIMIT     ?= 3600
-VERILATOR       ?= verilator
 POWER_SOURCE    := $(if $(wildcard $(POWER_FINAL_DEF)),final,synthesized)
 POWER_RUN_DIR   := $(POWER_DIR)/$(POWER_SOURCE)
 POWER_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
@@ -93,6 +91,7 @@ POWER_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 # tree's buffers cause no races; the clock gates have models of their own.
 POWER_LIB    ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 POWER_CELLS   = tests/idle_power/clock_gate_cells.v $(SRAM_MODEL)
+TCLLIB_DIR   := $(shell echo 'puts [file dirname [file dirname [lindex [package ifneeded json [package require json]] end]]]' | tclsh 2>/dev/null)
 POWER_DESIGN  = $(if $(filter final,$(POWER_SOURCE)),$(POWER_RUN_DIR)/cells.v $(POWER_RUN_DIR)/netlist.v,$(call design_list,files))
 
 idle_activity:
@@ -103,12 +102,12 @@ idle_activity:
 	@echo "activity: $(POWER_SOURCE) $(if $(filter final,$(POWER_SOURCE)),netlist of $(POWER_FINAL_DEF),RTL for $(POWER_SYNTH))"
 	@if [ $(POWER_SOURCE) = final ]; then \
 	  POWER_DEF=$(POWER_FINAL_DEF) POWER_NETLIST_OUT=$(POWER_RUN_DIR)/netlist.v \
-	    timeout $(POWER_LIMIT) $(OPENROAD) -no_init -exit scripts/layout_netlist.tcl > $(POWER_RUN_DIR)/netlist.log 2>&1 \
+	    timeout $(POWER_LIMIT) $(ROUTER) -no_init -exit scripts/layout_netlist.tcl > $(POWER_RUN_DIR)/netlist.log 2>&1 \
 	    || { tail -n 20 $(POWER_RUN_DIR)/netlist.log; echo "idle_power: FAIL no netlist from $(POWER_FINAL_DEF)"; exit 1; }; \
 	  TMPDIR=/tmp timeout $(POWER_LIMIT) yosys -q -p "read_liberty -ignore_miss_func $(POWER_LIB); write_verilog -noattr $(POWER_RUN_DIR)/cells.v" \
 	    > $(POWER_RUN_DIR)/cells.log 2>&1 || { tail -n 20 $(POWER_RUN_DIR)/cells.log; echo "idle_power: FAIL no cell models"; exit 1; }; \
 	fi
-	@timeout $(POWER_LIMIT) $(VERILATOR) --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+	@timeout $(POWER_LIMIT) $(run_bench_build) --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
 	    -j $(THREADS) --x-initial unique --x-assign unique --top-module lugo_rake_tb \
 	    $(POWER_CELLS) $(POWER_DESIGN) $(POWER_BENCH) tests/idle_power/activity_window.sv \
 	    --Mdir $(POWER_RUN_DIR)/obj -o ../simulation > $(POWER_RUN_DIR)/build.log 2>&1 \
@@ -126,11 +125,11 @@ idle_activity:
 
 idle_power: idle_activity
 	@status=0; \
-	POWER_DIR=$(POWER_RUN_DIR) \
+	POWER_DIR=$(POWER_RUN_DIR) TCLLIBPATH=$(TCLLIB_DIR) \
 	$(if $(filter final,$(POWER_SOURCE)),POWER_DEF=$(POWER_FINAL_DEF),POWER_NETLIST=$(POWER_SYNTH)) \
 	POWER_IDLE=$(POWER_RUN_DIR)/run/idle.saif POWER_IDLE_LOG=$(POWER_RUN_DIR)/run/idle.log \
 	POWER_FULL=$(POWER_RUN_DIR)/run/workload.saif POWER_FULL_LOG=$(POWER_RUN_DIR)/run/workload.log \
-	    timeout $(POWER_LIMIT) $(OPENROAD) -no_init -exit scripts/idle_power.tcl > $(POWER_RUN_DIR)/power.log 2>&1 || status=$$?; \
+	    timeout $(POWER_LIMIT) $(ROUTER) -no_init -exit scripts/idle_power.tcl > $(POWER_RUN_DIR)/power.log 2>&1 || status=$$?; \
 	grep -E '^(design|idle|full|ratio) ' $(POWER_RUN_DIR)/power.log || true; \
 	tail -n 1 $(POWER_RUN_DIR)/power.log | grep -E '^idle_power: (PASS|FAIL)' \
 	    || { [ $$status = 124 ] && echo "idle_power: FAIL the power run timed out" || echo "idle_power: FAIL the power run ended without a verdict (status $$status)"; exit 1; }; \
@@ -179,7 +178,7 @@ stage_correlation:
 	done
 	@echo "signoff: $(STAGE_SIGNOFF)"
 	@CHECK_STAGE=signoff CHECK_DEF=$(STAGE_SIGNOFF) CHECK_OUT=$(STAGE_DIR)/signoff.txt \
-	    timeout $(STAGE_LIMIT) $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/endpoint_slacks.tcl \
+	    timeout $(STAGE_LIMIT) $(ROUTER) -no_init -exit -threads $(THREADS) scripts/endpoint_slacks.tcl \
 	    > $(STAGE_DIR)/signoff.log 2>&1 || { status=$$?; \
 	    echo "$@: FAIL the sign-off timing run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(STAGE_DIR)/signoff.log || echo failed with status $$status)"; exit 1; }
 	@tclsh scripts/stage_correlation.tcl $(STAGE_MARGINS) $(STAGE_DIR)/signoff.txt \

@@ -39,6 +39,8 @@ proc finish {} {
 # activity comes from the RTL and is mapped onto it by net name.
 if {[catch {
     uplevel #0 [list source [file join [file dirname [info script]] check_setup.tcl]]
+    # The router's Tcl starts with an empty auto_path, so make passes tcllib's folder.
+    if {[info exists ::env(TCLLIBPATH)]} { lappend ::auto_path {*}$::env(TCLLIBPATH) }
     package require json
     set def_path [setting POWER_DEF ""]
     set netlist_path [setting POWER_NETLIST ""]

@@ -7,6 +7,7 @@
 import argparse
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -146,6 +147,7 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--compiler", required=True, help="command that builds the bench with Verilator's options")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--build-timeout", type=int, default=3600)
@@ -153,9 +155,9 @@ def main():
     options = parser.parse_args()
 
     try:
-        verilator = shutil.which("verilator")
-        if verilator is None:
-            raise Failure("verilator is not on PATH")
+        compiler = shlex.split(options.compiler)
+        if not compiler or shutil.which(compiler[0]) is None:
+            raise Failure(f"bench compiler not found: {options.compiler!r}")
         for path in (BENCH, SRAM_MODEL, KIT_MODELS / "primitives.v", KIT_MODELS / "sky130_fd_sc_hd.v"):
             if not path.is_file():
                 raise Failure(f"missing {path}")
@@ -168,7 +170,7 @@ def main():
 
         objects = options.work / "obj"
         build = [
-            verilator, "--binary", "--timing", "-j", str(options.jobs),
+            *compiler, "--binary", "--timing", "-j", str(options.jobs),
             "--top-module", "scan_shift_tb", "--Mdir", str(objects),
             "-Wno-fatal", "-Wno-lint", "-Wno-style",
             "--x-initial", "unique", "--x-assign", "unique",
