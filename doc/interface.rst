@@ -174,7 +174,10 @@ Bits     Field     Meaning
 =======  ========  ===============================================
 
 Reports raised in the same cycle are queued in the order LOST, RANGE, DROP,
-FLUSH. The queue's eight entries include the report on offer. DROP and LOST
+FLUSH. The queue's eight entries include the report on offer. A write of
+``REPORT_EN`` applies to reports raised from the second rising edge of ``clk``
+after the edge that takes its data word, and a report raised at the first edge
+after it is still sent or suppressed by the old value. DROP and LOST
 reports carry the counter value after the event is counted. One LOST report is
 sent for each timeline break. One RANGE report is sent for
 each tracker move that is not made. One DROP report is sent for each symbol
@@ -239,6 +242,11 @@ Address        Name          Fields
 0x0103 + 4f    F_SYMBOL      15:0 index of the DPCH symbol in progress
 =============  ============  =================================================================
 
+While a finger runs, its F_STATE pointer advances by 8 in every round, and by
+one position more or less in a round that makes a move or commits a re-base.
+A commit clears bit 14 in the same cycle, so no read shows the re-base step
+without the cleared flag or the reverse.
+
 Assignment
 ----------
 
@@ -292,13 +300,16 @@ Resets
 reset value and every finger is unassigned. The input FIFO's read side is
 emptied, and the sample side learns of it through the FIFO handshake, drops its
 write pointer to empty and stops writing until the core side is running again.
-``host_in_ready`` rises within 4 ``clk`` cycles after ``rst_n`` rises.
+``host_in_ready`` is low at the first three rising edges of ``clk`` after
+``rst_n`` rises and high at the fourth, so a word offered in the first cycle
+after the reset is taken at that fourth edge.
 
 ``sample_rst_n`` resets the sample domain alone. The core domain keeps running:
 the host link answers, and the core side sees the FIFO handshake drop and
-handles it as a timeline break. Both FIFO pointers return to empty. Writing
-starts again after the sample side has left reset and the core side has seen
-it.
+handles it as a timeline break. Its LOST report is raised at the fourth rising
+edge of ``clk`` after ``sample_rst_n`` falls. Both FIFO pointers return to
+empty. Writing starts again after the sample side has left reset and the core
+side has seen it.
 
 In test mode the reset synchronizers pass the reset ports straight through, and
 every SRAM chip select is held inactive.

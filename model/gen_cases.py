@@ -329,52 +329,94 @@ def run_window(n, seed=1306):
     return builder
 
 
+def commit_offsets(result):
+    """(time, finger, offset of the early sample after P) of every re-base commit, in time order."""
+    commits = []
+    for time, text in result.trace:
+        words = text.split()
+        if words[2:4] == ["commits", "re-base"] and "early" in words:
+            commits.append((time, int(words[1]), int(words[words.index("sample") + 1])))
+    return commits
+
+
 def run_steps(n, phase=3):
     paths = standard_paths()
     reference = 0
-    passengers = [finger for finger in (5, 6, 10, 11) if finger < n]
+    passengers = list(range(1, n))
 
-    passenger_specs = []
-    for position, finger in enumerate(passengers):
-        path_index = 1 + position % 3
-        delay = int(round(60 + 6 * position + paths[0].delay - paths[path_index].delay))
-        passenger_specs.append((finger, path_index, delay, 0))
-    delays = [spec[2] for spec in passenger_specs]
+    def build(displacement, offsets):
+        specs = [(reference, 0, 46, displacement)]
+        for position, finger in enumerate(passengers):
+            path_index = 1 + position % 3
+            delay = int(round(60 + 6 * position + finger % 2 + paths[0].delay - paths[path_index].delay))
+            specs.append((finger, path_index, delay, offsets.get(finger, 0)))
+        return stream_case("steps", n, 1313, 4, paths, 2000, specs, shift=5, control=EARLIEST), specs
 
-    def build(displacement):
-        specs = [(reference, 0, 46, displacement)] + passenger_specs
-        return stream_case("steps", n, 1313, 4, paths, 2000, specs, shift=5, control=EARLIEST)
+    def enable_steps(builder):
+        result = plan(builder)
+        first = first_event(result, "decide", reference)
+        second = first_event(result, "decide", reference, first + 100)
+        enable = quiet_index(builder, result, index_after(builder, (first + second) / 2), kinds=("decide",))
+        builder.control(enable, RUN | STEP | EARLIEST)
+        return enable
 
     # The reference's pointer sits at the given phase, so the steps that bring it to 0 are known
-    builder = build(0)
+    builder, _ = build(0, {})
     position, _ = builder.placement(paths[0], builder.run_chip + 1 - 46)
     displacement = (phase - position) % 8
-    builder = build(displacement - 8 if displacement > 4 else displacement)
+    displacement = displacement - 8 if displacement > 4 else displacement
+
+    # Each passenger is placed off its path so that, at the first step, its early sample lies 6 positions
+    # after P in the chip that commits the re-base and 2 positions before P in the chip before
+    builder, _ = build(displacement, {})
+    enable_steps(builder)
+    first_commits = {}
+    for _, finger, offset in commit_offsets(plan(builder)):
+        first_commits.setdefault(finger, offset)
+    offsets = {finger: (6 - first_commits[finger] + 4) % 8 - 4 for finger in passengers}
+    builder, specs = build(displacement, offsets)
     builder.exact_symbols = False
-    builder.flags = 2
-    result = plan(builder)
-    first = first_event(result, "decide", reference)
-    second = first_event(result, "decide", reference, first + 100)
-    enable = quiet_index(builder, result, index_after(builder, (first + second) / 2), kinds=("decide",))
-    builder.control(enable, RUN | STEP | EARLIEST)
+    builder.flags = 2 | 4
+    enable = enable_steps(builder)
+    delays = [spec[2] for spec in specs[1:]]
     builder.note(f"TRACK is 0, so no finger moves and every pointer changes only by the common steps. REF_MODE is "
                  f"earliest. Finger {reference} runs on the earliest path with its on-time pointer at phase {phase} "
                  f"and is the reference; STEP is set at sample {enable}, after its first decision, and {phase} "
-                 f"common steps bring its phase to 0. Fingers {', '.join(str(finger) for finger in passengers)} run "
-                 f"on the other paths at on-time delays of {min(delays)} to {max(delays)} chips, so each "
-                 f"holds the re-base of a step for about that many rounds.")
+                 f"common steps bring its phase to 0. Fingers 1 to {n - 1} run on the other paths at on-time delays "
+                 f"of {min(delays)} to {max(delays)} chips, so each holds the re-base of a step for about that many "
+                 f"rounds. Odd-numbered fingers sit one chip further back, so that the chips despread before each "
+                 f"pilot boundary differ in parity between neighbours. Each finger is placed up to half a chip off "
+                 f"its path, so that at the first step its early sample reaches P in the chip after the one in "
+                 f"which it lies 2 positions before P.")
     result = plan(builder)
     steps = [time for time, text in result.trace if text.startswith("step")]
     if len(steps) != phase:
         raise RuntimeError(f"steps: {len(steps)} common steps for phase {phase}")
+
+    # F_STATE of each passenger every second sample around its first commit, so that the bench sees the round
+    # in which each re-base commits and can check that all of them agree on one position P
+    first_commits = {}
+    for time, finger, _ in commit_offsets(result):
+        first_commits.setdefault(finger, time)
+    reads = []
     for time in steps:
         index = index_after(builder, time) + 4 * 15
-        for finger in passengers:
-            builder.read(index, ADDR_FINGERS + 4 * finger, live=True)
-    builder.note(f"F_STATE of fingers {', '.join(str(finger) for finger in passengers)} is read 15 chips after "
-                 f"each common step, while they hold its re-base. The final reads are exact for them, because "
-                 f"without moves their pointers depend only on the chips despread and the steps.")
-    stop_chip = builder.chip_at(index_after(builder, steps[-1])) + 110
+        reads.extend((index, finger) for finger in passengers)
+    for finger in passengers:
+        first = index_after(builder, first_commits[finger] - 70)
+        last = index_after(builder, first_commits[finger] + 40)
+        reads.extend((index, finger) for index in range(first, last + 1, 2))
+    for index, finger in sorted(reads):
+        builder.read(index, ADDR_FINGERS + 4 * finger, live=True)
+    builder.note(f"F_STATE of fingers 1 to {n - 1} is read 15 chips after each common step, while they hold its "
+                 f"re-base. Around the first commit of each, it is also read every second sample, from 70 core "
+                 f"cycles before to 40 after, so that the testbench sees the last pointer with the re-base pending "
+                 f"and the first without it, and checks that every re-base of the first step committed in the "
+                 f"chip in which the early sample reached one common position P. The final reads are exact for "
+                 f"fingers 1 to {n - 1}, because without moves their pointers depend only on the chips despread "
+                 f"and the steps.")
+    last_read = max(index for index, _ in reads)
+    stop_chip = max(builder.chip_at(index_after(builder, steps[-1])) + 110, builder.chip_at(last_read) + 20)
     stop_and_read(builder, stop_chip, [reference] + passengers, exact_fingers=passengers)
     return builder
 

@@ -664,6 +664,7 @@ class RakeModel:
         positions = [(pointer - 3) & 0xFFF, pointer, (pointer + 3) & 0xFFF]
         rebase = finger.rebase
         commit = False
+        early_offset = None
         if rebase is not None and rebase[1] is not None:
             direction, position = rebase[0], rebase[1]
             for tap in range(3):
@@ -672,6 +673,7 @@ class RakeModel:
                     positions[tap] = moved
                     if tap == 0:
                         commit = True
+                        early_offset = (moved - position) & 0xFFF
         if rebase is not None:
             rebase[2] += 1
             if rebase[2] >= 512:
@@ -736,7 +738,8 @@ class RakeModel:
         if commit:
             step += rebase[0]
             finger.rebase = None
-            self.trace(f"finger {finger.index} commits re-base {rebase[0]:+d}")
+            where = "after 512 rounds" if early_offset is None else f"with the early sample {early_offset} after P"
+            self.trace(f"finger {finger.index} commits re-base {rebase[0]:+d} {where}")
         for move in list(finger.moves):
             if move[0] == t:
                 step += move[1]
