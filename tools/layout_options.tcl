@@ -20,3 +20,11 @@ proc router_options {step} {
         }
     }
 }
+
+# Keeps nets to a range of routing layers in global and detailed routing and
+# in repair (set_net_routing, laypnr's own).
+proc route_on_layers {nets low high} {
+    if {[llength $nets]} {
+        set_net_routing -layers $low-$high [get_nets $nets]
+    }
+}
