@@ -139,22 +139,33 @@ idle_power: idle_activity
 # Wire and stage correlation
 # ----------------------------------------------------------------------------
 
-# Both read the router's own databases, since only these keep the global
-# routes from which the stages estimate.
+# Wire correlation compares the estimate on the global routes that the final
+# database keeps with the flow's extraction of that database. Stage
+# correlation reads the router's own databases, since only these keep the
+# global routes from which the stages estimate.
 WIRE_DIR   ?= $(CHECKS_DIR)/wire_correlation
-WIRE_DB    ?= build/layout/5_route/route.odb
+WIRE_DB    ?= build/layout/final/lugo_rake.odb
+WIRE_SPEF  ?= $(dir $(WIRE_DB))lugo_rake.slow.spef
+WIRE_RUN   ?=
 WIRE_LIMIT ?= 1800
 
 wire_correlation:
 	@mkdir -p $(WIRE_DIR)
-	@$(call need_files,$@,$(WIRE_DB) scripts/wire_parasitics.tcl scripts/wire_correlation.tcl scripts/check_setup.tcl)
+	@$(call need_files,$@,$(WIRE_DB) $(WIRE_SPEF) $(TECH_DIR)/set_rc.tcl $(TECH_DIR)/rc_kit.txt \
+	    scripts/wire_parasitics.tcl scripts/wire_correlation.tcl scripts/check_setup.tcl)
 	@echo "database: $(WIRE_DB)"
-	@rm -f $(WIRE_DIR)/*.spef $(WIRE_DIR)/*.txt
-	@CHECK_DB=$(WIRE_DB) CHECK_OUT=$(WIRE_DIR) timeout $(WIRE_LIMIT) $(call run_router,scripts/wire_parasitics.tcl,$(WIRE_DIR)/parasitics.log) \
+	@rm -f $(WIRE_DIR)/*.spef $(WIRE_DIR)/*.txt $(WIRE_DIR)/correlation.rst
+	@CHECK_DB=$(WIRE_DB) CHECK_OUT=$(WIRE_DIR) TECH_DIR=$(TECH_DIR) timeout $(WIRE_LIMIT) $(call run_router,scripts/wire_parasitics.tcl,$(WIRE_DIR)/parasitics.log) \
 	    > $(WIRE_DIR)/parasitics.out 2>&1 || { status=$$?; \
 	    [ $$status = 124 ] && echo "$@: FAIL the parasitics run timed out" \
 	    || echo "$@: FAIL the parasitics run failed: $$(grep -m1 -E '^(Error|\[ERROR)' $(WIRE_DIR)/parasitics.out || echo status $$status)"; exit 1; }
-	@timeout $(WIRE_LIMIT) tclsh scripts/wire_correlation.tcl $(WIRE_DIR) $(WIRE_DB)
+	@timeout $(WIRE_LIMIT) tclsh scripts/wire_correlation.tcl -run '$(WIRE_RUN)' $(WIRE_DIR) $(WIRE_DB) $(WIRE_SPEF)
+
+# Writes the fit of the last wire_correlation into the technology set-up's source
+.PHONY: rc_fit
+rc_fit:
+	@$(call need_files,$@,$(WIRE_DIR)/correlation.rst flow/tech/fit_rc.tcl)
+	@tclsh flow/tech/fit_rc.tcl $(WIRE_DIR)/correlation.rst flow/tech/rc_fit.tcl
 
 STAGE_DIR     ?= $(CHECKS_DIR)/stage_correlation
 STAGE_DBS     ?= placement=build/layout/3_place/place.odb cts=build/layout/4_cts/cts.odb \

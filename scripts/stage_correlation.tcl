@@ -52,7 +52,7 @@ proc read_slacks {path} {
         if {[string index $line 0] eq "#"} {
             continue
         }
-        if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+        if {![regexp {^(\S+) (\S+)$} $line -> name slack] || ![string is double -strict $slack]} {
             close $channel
             error "unparsed line in $path: $line"
         }

@@ -2,22 +2,21 @@
 # wire_correlation.tcl  estimated against extracted wire delay per layer
 # ===========================================================================
 
-# Usage: tclsh wire_correlation.tcl DIR DATABASE
-# DIR holds what wire_parasitics.tcl wrote. Each routed net over 100 um is
-# given to the layer that carries most of its length, and its Elmore delay
-# from the driver to the farthest load is taken from both parasitics files,
-# with the loads' pin capacitance added. A layer passes when its median
-# ratio of estimated to extracted delay lies within 10% of 1.
+# Usage: tclsh wire_correlation.tcl [-run NAME] DIR DATABASE SPEF
+# DIR holds what wire_parasitics.tcl wrote for DATABASE, and SPEF is the
+# flow's extraction of that database.
 
 set key wire_correlation
-set length_min    100.0
-set tolerance     0.10
+set length_min     100.0
+set tolerance      0.10
 set layer_nets_min 10
-set signal_layers {met1 met2 met3 met4}
+set signal_layers  {met1 met2 met3 met4}
+set routing_layers {li1 met1 met2 met3 met4 met5}
+set cut_layers     {mcon via via2 via3 via4}
 
-# The fit takes li1 too, where the cells' pins are reached; its resistance
-# would otherwise be charged to the signal layers.
-set fit_layers {li1 met1 met2 met3 met4}
+# A layer or via layer enters the fit only above these totals over the nets
+set fit_length_min 1000.0
+set fit_vias_min   100.0
 
 proc verdict {passed {reason ""}} {
     if {$passed} {
@@ -28,13 +27,18 @@ proc verdict {passed {reason ""}} {
     exit 1
 }
 
-if {[llength $argv] != 2} {
-    verdict 0 "usage: wire_correlation.tcl DIR DATABASE"
+set run_name ""
+if {[lindex $argv 0] eq "-run"} {
+    set argv [lassign $argv option run_name]
 }
-lassign $argv work_dir database
-foreach name {estimated.spef extracted.spef lengths.txt pin_caps.txt layer_rc.txt} {
-    if {![file exists [file join $work_dir $name]]} {
-        verdict 0 "missing [file join $work_dir $name]"
+if {[llength $argv] != 3} {
+    verdict 0 "usage: wire_correlation.tcl \[-run NAME\] DIR DATABASE SPEF"
+}
+lassign $argv work_dir database spef_path
+foreach path [concat [lmap name {estimated.spef routes.txt global_lengths.txt pin_caps.txt layer_rc.txt} {
+        file join $work_dir $name }] [list $spef_path]] {
+    if {![file exists $path]} {
+        verdict 0 "missing $path"
     }
 }
 
@@ -46,51 +50,91 @@ proc plain {name} {
 # Inputs
 # ---------------------------------------------------------------------------
 
-# Per-layer RC of the technology set-up, in pF and kilohm per um
-set layer_rc [dict create]
+# Per-layer RC that the estimate took and the kit's, in pF and kilohm,
+# per um on a layer and per cut on a via layer
+set in_use [dict create]
+set kit [dict create]
 set channel [open [file join $work_dir layer_rc.txt]]
 while {[gets $channel line] >= 0} {
-    if {![regexp {^(\S+) (\S+) (\S+)$} $line -> layer capacitance resistance]} {
+    if {![regexp {^(layer|via) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> kind name capacitance resistance kit_capacitance kit_resistance]
+        || ![string is double -strict $resistance] || ![string is double -strict $kit_resistance]} {
         verdict 0 "unparsed line in layer_rc.txt: $line"
     }
-    dict set layer_rc $layer [list $capacitance $resistance]
+    dict set in_use $name [list $capacitance $resistance]
+    dict set kit $name [list $kit_capacitance $kit_resistance]
 }
 close $channel
-foreach layer $fit_layers {
-    if {![dict exists $layer_rc $layer]} {
-        verdict 0 "no RC for $layer in the technology set-up"
+foreach name [concat $routing_layers $cut_layers] {
+    if {![dict exists $in_use $name]} {
+        verdict 0 "no RC for $name in the technology set-up"
     }
 }
 
-# Routed lengths, with the columns named by the header
-set lengths [dict create]
-set channel [open [file join $work_dir lengths.txt]]
+# Routed length per layer and vias per cut layer
+set selected [dict create]
+set channel [open [file join $work_dir routes.txt]]
 gets $channel header
-set columns [split [string trim $header]]
-foreach column [concat {net total_wl #vias} [lmap layer $fit_layers {string cat $layer _wl}]] {
-    if {[lsearch -exact $columns $column] < 0} {
-        close $channel
-        verdict 0 "lengths.txt has no column $column"
-    }
+if {$header ne [concat net type $routing_layers $cut_layers]} {
+    close $channel
+    verdict 0 "routes.txt has the columns '$header'"
 }
 while {[gets $channel line] >= 0} {
-    set fields [split [string trim $line]]
-    if {[llength $fields] != [llength $columns]} {
+    set fields [split $line]
+    if {[llength $fields] != [llength $header]} {
         close $channel
-        verdict 0 "unparsed line in lengths.txt: $line"
+        verdict 0 "unparsed line in routes.txt: $line"
     }
-    set row [dict create]
-    foreach column $columns field $fields {
-        dict set row $column $field
+    set values [lrange $fields 2 end]
+    foreach value $values {
+        if {![string is double -strict $value]} {
+            close $channel
+            verdict 0 "unparsed line in routes.txt: $line"
+        }
     }
-    if {[dict get $row total_wl] > $length_min} {
-        dict set lengths [plain [dict get $row net]] $row
+    set lengths [lrange $values 0 [llength $routing_layers]-1]
+    if {[tcl::mathop::+ {*}$lengths] > $length_min} {
+        dict set selected [plain [lindex $fields 0]] $values
     }
 }
 close $channel
-if {![dict size $lengths]} {
+
+if {![dict size $selected]} {
     verdict 0 "no routed net over $length_min um"
 }
+
+# Lengths per layer on the global routes, with the columns named by the header
+set global_lengths [dict create]
+set channel [open [file join $work_dir global_lengths.txt]]
+gets $channel header
+set columns [regexp -all -inline {\S+} $header]
+set positions {}
+foreach column [concat net [lmap layer $routing_layers {string cat $layer _wl}]] {
+    set position [lsearch -exact $columns $column]
+    if {$position < 0} {
+        close $channel
+        verdict 0 "global_lengths.txt has no column $column"
+    }
+    lappend positions $position
+}
+while {[gets $channel line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != [llength $columns]} {
+        close $channel
+        verdict 0 "unparsed line in global_lengths.txt: $line"
+    }
+    set net [plain [lindex $fields [lindex $positions 0]]]
+    if {[dict exists $selected $net]} {
+        set lengths [lmap position [lrange $positions 1 end] { lindex $fields $position }]
+        foreach value $lengths {
+            if {![string is double -strict $value]} {
+                close $channel
+                verdict 0 "unparsed line in global_lengths.txt: $line"
+            }
+        }
+        dict set global_lengths $net $lengths
+    }
+}
+close $channel
 
 set pin_caps [dict create]
 set channel [open [file join $work_dir pin_caps.txt]]
@@ -106,7 +150,7 @@ close $channel
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# Elmore delay in ps from the driver to each load of one net
+# Elmore delay in ps from the driver to the farthest load of one net
 proc elmore {caps edges driver loads} {
     set order [list $driver]
     set parent [dict create $driver ""]
@@ -177,6 +221,9 @@ proc read_spef {path selected pin_caps} {
             }
             *NAME_MAP { set section names; continue }
             *D_NET {
+                if {$section eq "net"} {
+                    error "$path: net $net has no *END"
+                }
                 set name [lindex $fields 1]
                 if {[dict exists $names $name]} {
                     set name [dict get $names $name]
@@ -234,11 +281,11 @@ proc read_spef {path selected pin_caps} {
                 continue
             }
         }
-        if {$part eq "*CAP" && [llength $fields] in {3 4}} {
+        if {$part eq "*CAP" && [llength $fields] in {3 4} && [string is double -strict [lindex $fields end]]} {
             set node [lindex $fields 1]
             set value [expr {[lindex $fields end] * $c_scale}]
             dict set caps $node [expr {([dict exists $caps $node] ? [dict get $caps $node] : 0.0) + $value}]
-        } elseif {$part eq "*RES" && [llength $fields] == 4} {
+        } elseif {$part eq "*RES" && [llength $fields] == 4 && [string is double -strict [lindex $fields 3]]} {
             lassign $fields id from to value
             set value [expr {$value * $r_scale}]
             dict lappend edges $from $to $value
@@ -250,91 +297,143 @@ proc read_spef {path selected pin_caps} {
         }
     }
     close $channel
+    if {$section eq "net"} {
+        error "$path: net $net has no *END"
+    }
     return $result
 }
 
 if {[catch {
-    set estimated [read_spef [file join $work_dir estimated.spef] $lengths $pin_caps]
-    set extracted [read_spef [file join $work_dir extracted.spef] $lengths $pin_caps]
+    set estimated [read_spef [file join $work_dir estimated.spef] $selected $pin_caps]
+    set extracted [read_spef $spef_path $selected $pin_caps]
 } message]} {
     verdict 0 $message
 }
 
 # ---------------------------------------------------------------------------
-# Per layer
+# Delay per layer
 # ---------------------------------------------------------------------------
-
-proc median {values} {
-    set sorted [lsort -real $values]
-    set count [llength $sorted]
-    if {$count % 2} {
-        return [lindex $sorted [expr {$count / 2}]]
-    }
-    expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
-}
 
 proc percentile {values share} {
     set sorted [lsort -real $values]
-    lindex $sorted [expr {min([llength $sorted] - 1, int($share * [llength $sorted]))}]
+    set count [llength $sorted]
+    set position [expr {$share * ($count - 1)}]
+    set low [expr {int(floor($position))}]
+    set high [expr {min($count - 1, $low + 1)}]
+    set weight [expr {$position - $low}]
+    expr {(1.0 - $weight) * [lindex $sorted $low] + $weight * [lindex $sorted $high]}
 }
 
-set ratios [dict create]
-set sums [dict create]
-set skipped 0
-set rows {}
-dict for {net row} $lengths {
-    if {![dict exists $estimated $net] || ![dict exists $extracted $net]} {
-        incr skipped
-        continue
-    }
-    lassign [dict get $estimated $net] estimated_cap estimated_res estimated_delay
-    lassign [dict get $extracted $net] extracted_cap extracted_res extracted_delay
-    if {$estimated_delay <= 0.0 || $extracted_delay <= 0.0} {
-        incr skipped
-        continue
-    }
-    set best ""
-    set best_length 0.0
-    set layer_lengths [lmap layer $fit_layers {dict get $row ${layer}_wl}]
-    foreach layer $signal_layers {
-        set length [dict get $row ${layer}_wl]
-        if {$length > $best_length} {
-            set best $layer
-            set best_length $length
+# Layer that carries at least half of a length, else mixed; lengths are in
+# the order of routing_layers.
+proc main_layer {lengths} {
+    set total [tcl::mathop::+ {*}$lengths]
+    foreach layer $::signal_layers {
+        if {$total > 0.0 && [lindex $lengths [lsearch -exact $::routing_layers $layer]] >= 0.5 * $total} {
+            return $layer
         }
     }
-    if {$best eq "" || $best_length < 0.5 * [dict get $row total_wl]} {
-        set best mixed
-    }
-    dict lappend ratios $best [expr {$estimated_delay / $extracted_delay}]
-    dict set sums $best estimated [expr {([dict exists $sums $best estimated] ? [dict get $sums $best estimated] : 0.0) + $estimated_delay}]
-    dict set sums $best extracted [expr {([dict exists $sums $best extracted] ? [dict get $sums $best extracted] : 0.0) + $extracted_delay}]
-    lappend rows [list $layer_lengths [dict get $row #vias] $extracted_cap $extracted_res]
+    return mixed
 }
 
-puts [format "%d routed nets over %.0f um, %d of them without a delay in both files" [dict size $lengths] $length_min $skipped]
+# Each net is judged under its main layer as routed. The main layer on the
+# global routes, which the estimate saw, is reported beside it.
+set ratios [dict create]
+set global_ratios [dict create]
+set unmatched 0
+
+# Per layer: global over routed length of each net, and the length on the
+# layer itself in both, which show how far the global routes were followed
+set length_ratios [dict create]
+set on_layer [dict create]
+foreach layer $signal_layers {
+    dict set on_layer $layer {0.0 0.0}
+}
+foreach {name parasitics} [list estimated.spef $estimated [file tail $spef_path] $extracted] {
+    set missing [lmap net [dict keys $selected] { if {[dict exists $parasitics $net]} continue; set net }]
+    if {[llength $missing]} {
+        verdict 0 "[llength $missing] routed nets are not in $name, first [lindex $missing 0]"
+    }
+}
+set channel [open [file join $work_dir delays.txt] w]
+puts $channel "net routed_layer global_layer estimated_ps extracted_ps"
+dict for {net values} $selected {
+    set estimated_delay [lindex [dict get $estimated $net] 2]
+    set extracted_delay [lindex [dict get $extracted $net] 2]
+    if {$estimated_delay <= 0.0 || $extracted_delay <= 0.0} {
+        incr unmatched
+        continue
+    }
+    set group [main_layer [lrange $values 0 [llength $routing_layers]-1]]
+    set global_group [expr {[dict exists $global_lengths $net] ? [main_layer [dict get $global_lengths $net]] : "none"}]
+    set ratio [expr {$estimated_delay / $extracted_delay}]
+    dict lappend ratios $group $ratio
+    dict lappend global_ratios $global_group $ratio
+    if {[dict exists $global_lengths $net] && $group ne "mixed"} {
+        set routed [lrange $values 0 [llength $routing_layers]-1]
+        set global [dict get $global_lengths $net]
+        set position [lsearch -exact $routing_layers $group]
+        dict lappend length_ratios $group [expr {[tcl::mathop::+ {*}$global] / [tcl::mathop::+ {*}$routed]}]
+        dict set on_layer $group [list \
+            [expr {[lindex [dict get $on_layer $group] 0] + [lindex $global $position]}] \
+            [expr {[lindex [dict get $on_layer $group] 1] + [lindex $routed $position]}]]
+    }
+    puts $channel [format "%s %s %s %.4g %.4g" $net $group $global_group $estimated_delay $extracted_delay]
+}
+close $channel
+
+puts [format "%d routed nets over %.0f um, %d of them without a driver or load to time" \
+    [dict size $selected] $length_min $unmatched]
+if {$unmatched > 0.01 * [dict size $selected]} {
+    verdict 0 "$unmatched nets, over 1% of those selected, have no driver or load to time"
+}
+
+# Per group: {group nets median 10% 90% spread}, with - where too few nets
+proc group_rows {ratios groups} {
+    set rows {}
+    foreach group $groups {
+        set values [expr {[dict exists $ratios $group] ? [dict get $ratios $group] : {}}]
+        if {[llength $values] < $::layer_nets_min} {
+            lappend rows [list $group [llength $values] - - - -]
+            continue
+        }
+        set spread [percentile [lmap value $values { expr {abs($value - 1.0)} }] 0.9]
+        lappend rows [list $group [llength $values] [percentile $values 0.5] \
+            [percentile $values 0.1] [percentile $values 0.9] $spread]
+    }
+    return $rows
+}
 
 set failed {}
 set summary {}
-foreach layer [concat $signal_layers mixed] {
-    if {![dict exists $ratios $layer]} {
-        puts [format "%-6s %5d nets" $layer 0]
-        lappend summary [list $layer 0 - - - -]
-        continue
+foreach row [group_rows $ratios [concat $signal_layers mixed]] {
+    lassign $row group count middle low high spread
+    if {$middle eq "-"} {
+        set state [expr {$group eq "mixed" ? "n/a" : "FAIL"}]
+        puts [format "%-6s %5d nets, too few to judge  %s" $group $count $state]
+    } else {
+        set state [expr {$group eq "mixed" ? "n/a" : (abs($middle - 1.0) <= $tolerance ? "PASS" : "FAIL")}]
+        puts [format "%-6s %5d nets  estimated/extracted delay: median %.3f, 10%% %.3f, 90%% %.3f, 90%% of |ratio-1| %.3f  %s" \
+            $group $count $middle $low $high $spread $state]
     }
-    set values [dict get $ratios $layer]
-    set middle [median $values]
-    set low [percentile $values 0.1]
-    set high [percentile $values 0.9]
-    set aggregate [expr {[dict get $sums $layer estimated] / [dict get $sums $layer extracted]}]
-    set judged [expr {$layer ne "mixed" && [llength $values] >= $layer_nets_min}]
-    set passed [expr {abs($middle - 1.0) <= $tolerance}]
-    set state [expr {!$judged ? "n/a " : ($passed ? "PASS" : "FAIL")}]
-    puts [format "%-6s %5d nets  estimated/extracted delay: median %.3f (10%% %.3f, 90%% %.3f), sum %.3f  %s" \
-        $layer [llength $values] $middle $low $high $aggregate $state]
-    lappend summary [list $layer [llength $values] $middle $low $high $aggregate]
-    if {$judged && !$passed} {
-        lappend failed [format "%s at %.3f" $layer $middle]
+    set length_share -
+    set layer_share -
+    if {[dict exists $length_ratios $group]} {
+        set length_share [percentile [dict get $length_ratios $group] 0.5]
+        lassign [dict get $on_layer $group] global_on routed_on
+        set layer_share [expr {$routed_on > 0.0 ? $global_on / $routed_on : 0.0}]
+        puts [format "%-6s        global over routed length: median %.3f; on %s itself %.3f" $group $length_share $group $layer_share]
+    }
+    lappend summary [concat $row [list $state $length_share $layer_share]]
+    if {$state eq "FAIL"} {
+        lappend failed [expr {$middle eq "-" ? "$group with $count nets" : [format "%s at %.3f" $group $middle]}]
+    }
+}
+set global_summary [group_rows $global_ratios [concat $signal_layers mixed]]
+foreach row $global_summary {
+    lassign $row group count middle low high spread
+    if {$middle ne "-"} {
+        puts [format "%-6s %5d nets on the global routes: median %.3f, 10%% %.3f, 90%% %.3f" $group $count $middle $low $high]
     }
 }
 
@@ -342,108 +441,144 @@ foreach layer [concat $signal_layers mixed] {
 # Fit
 # ---------------------------------------------------------------------------
 
-# Least squares of the extracted capacitance and resistance sum of each net
-# on its routed length per layer: capacitance by a factor on each layer's
-# value, resistance likewise and a resistance per via.
+# Least squares of y on the columns of x, by the normal equations with the
+# columns scaled to unit length; rows are {x y}.
 proc least_squares {rows} {
     set size [llength [lindex $rows 0 0]]
+    set scale [lrepeat $size 0.0]
+    foreach row $rows {
+        set index 0
+        foreach value [lindex $row 0] {
+            lset scale $index [expr {[lindex $scale $index] + $value * $value}]
+            incr index
+        }
+    }
+    set scale [lmap value $scale { expr {$value > 0.0 ? 1.0 / sqrt($value) : 1.0} }]
     set normal [lrepeat $size [lrepeat $size 0.0]]
     set right [lrepeat $size 0.0]
     foreach row $rows {
         lassign $row inputs target
+        set inputs [lmap value $inputs factor $scale { expr {$value * $factor} }]
         for {set i 0} {$i < $size} {incr i} {
-            lset right $i [expr {[lindex $right $i] + [lindex $inputs $i] * $target}]
+            set input [lindex $inputs $i]
+            if {$input == 0.0} {
+                continue
+            }
+            lset right $i [expr {[lindex $right $i] + $input * $target}]
             for {set j 0} {$j < $size} {incr j} {
-                lset normal $i $j [expr {[lindex $normal $i $j] + [lindex $inputs $i] * [lindex $inputs $j]}]
+                lset normal $i $j [expr {[lindex $normal $i $j] + $input * [lindex $inputs $j]}]
             }
         }
     }
-    # Columns with no length are left at 1
-    set active {}
-    for {set i 0} {$i < $size} {incr i} {
-        if {[lindex $normal $i $i] > 0.0} {
-            lappend active $i
-        }
-    }
-    set count [llength $active]
     set matrix {}
-    foreach i $active {
-        set line {}
-        foreach j $active {
-            lappend line [lindex $normal $i $j]
-        }
-        lappend line [lindex $right $i]
-        lappend matrix $line
+    for {set i 0} {$i < $size} {incr i} {
+        lappend matrix [concat [lindex $normal $i] [list [lindex $right $i]]]
     }
-    for {set column 0} {$column < $count} {incr column} {
+    for {set column 0} {$column < $size} {incr column} {
         set pivot $column
-        for {set row [expr {$column + 1}]} {$row < $count} {incr row} {
+        for {set row [expr {$column + 1}]} {$row < $size} {incr row} {
             if {abs([lindex $matrix $row $column]) > abs([lindex $matrix $pivot $column])} {
                 set pivot $row
             }
         }
-        if {abs([lindex $matrix $pivot $column]) < 1e-30} {
+        if {abs([lindex $matrix $pivot $column]) < 1e-12} {
             error "the fit is singular"
         }
         set swap [lindex $matrix $column]
         lset matrix $column [lindex $matrix $pivot]
         lset matrix $pivot $swap
-        for {set row 0} {$row < $count} {incr row} {
+        for {set row 0} {$row < $size} {incr row} {
             if {$row == $column} {
                 continue
             }
             set factor [expr {[lindex $matrix $row $column] / [lindex $matrix $column $column]}]
-            for {set k $column} {$k <= $count} {incr k} {
+            for {set k $column} {$k <= $size} {incr k} {
                 lset matrix $row $k [expr {[lindex $matrix $row $k] - $factor * [lindex $matrix $column $k]}]
             }
         }
     }
-    set solution [lrepeat $size 1.0]
-    set index 0
-    foreach i $active {
-        lset solution $i [expr {[lindex $matrix $index $count] / [lindex $matrix $index $index]}]
-        incr index
+    set solution {}
+    for {set i 0} {$i < $size} {incr i} {
+        lappend solution [expr {[lindex $matrix $i $size] / [lindex $matrix $i $i] * [lindex $scale $i]}]
     }
     return $solution
 }
 
+# Layers and via layers that the selected nets use enough to be fitted
+set totals [lrepeat [llength [concat $routing_layers $cut_layers]] 0.0]
+dict for {net values} $selected {
+    set totals [lmap total $totals value $values { expr {$total + $value} }]
+}
+set fit_layers {}
+set fit_cuts {}
+foreach name [concat $routing_layers $cut_layers] total $totals {
+    if {$name in $routing_layers && $total >= $fit_length_min} {
+        lappend fit_layers $name
+    } elseif {$name in $cut_layers && $total >= $fit_vias_min} {
+        lappend fit_cuts $name
+    }
+}
+set layer_columns [lmap name $fit_layers { lsearch -exact $routing_layers $name }]
+set cut_columns [lmap name $fit_cuts { expr {[llength $routing_layers] + [lsearch -exact $cut_layers $name]} }]
+
+# Extracted capacitance in pF on length per layer in um; extracted
+# resistance in ohm on length per layer and vias per cut layer.
 set cap_rows {}
 set res_rows {}
-set layer_totals [lrepeat [llength $fit_layers] 0.0]
-foreach row $rows {
-    foreach length [lindex $row 0] index [lsearch -all $fit_layers *] {
-        lset layer_totals $index [expr {[lindex $layer_totals $index] + $length}]
+dict for {net values} $selected {
+    if {![dict exists $extracted $net]} {
+        continue
     }
-}
-foreach row $rows {
-    lassign $row layer_lengths vias capacitance resistance
-    set cap_inputs {}
-    set res_inputs {}
-    foreach layer $fit_layers length $layer_lengths {
-        lassign [dict get $layer_rc $layer] per_um_cap per_um_res
-        lappend cap_inputs [expr {$per_um_cap * $length}]
-        lappend res_inputs [expr {$per_um_res * 1e3 * $length}]
-    }
-    lappend res_inputs $vias
-    lappend cap_rows [list $cap_inputs $capacitance]
-    lappend res_rows [list $res_inputs $resistance]
+    lassign [dict get $extracted $net] capacitance resistance
+    set lengths [lmap column $layer_columns { lindex $values $column }]
+    set vias [lmap column $cut_columns { lindex $values $column }]
+    lappend cap_rows [list $lengths $capacitance]
+    lappend res_rows [list [concat $lengths $vias] $resistance]
 }
 if {[catch {
-    set cap_factors [least_squares $cap_rows]
-    set res_factors [least_squares $res_rows]
+    set cap_fit [least_squares $cap_rows]
+    set res_fit [least_squares $res_rows]
 } message]} {
     verdict 0 $message
 }
-foreach layer $fit_layers cap_factor $cap_factors res_factor [lrange $res_factors 0 end-1] total $layer_totals {
-    lassign [dict get $layer_rc $layer] per_um_cap per_um_res
-    if {$total <= 0.0} {
-        puts [format "%-6s fit: no routed length, values kept" $layer]
-        continue
+
+# Share of each net's extracted value that the fit misses
+proc misfit {rows solution} {
+    set errors {}
+    foreach row $rows {
+        lassign $row inputs target
+        set model [tcl::mathop::+ {*}[lmap value $inputs factor $solution { expr {$value * $factor} }]]
+        lappend errors [expr {$target > 0.0 ? abs($model - $target) / $target : 1.0}]
     }
-    puts [format "%-6s fit: capacitance x %.3f (%.4e pF/um), resistance x %.3f (%.4e kohm/um)" \
-        $layer $cap_factor [expr {$cap_factor * $per_um_cap}] $res_factor [expr {$res_factor * $per_um_res}]]
+    return $errors
 }
-puts [format "via    fit: %.2f ohm a via, averaged over the cut layers" [lindex $res_factors end]]
+set cap_misfit [misfit $cap_rows $cap_fit]
+set res_misfit [misfit $res_rows $res_fit]
+puts [format "fit over %d nets: capacitance within %.1f%% of extraction at the median and %.1f%% at 90%%, resistance %.1f%% and %.1f%%" \
+    [llength $cap_rows] [expr {100 * [percentile $cap_misfit 0.5]}] [expr {100 * [percentile $cap_misfit 0.9]}] \
+    [expr {100 * [percentile $res_misfit 0.5]}] [expr {100 * [percentile $res_misfit 0.9]}]]
+
+# Fitted values in pF and kilohm, beside the kit's and those in use
+set fitted {}
+foreach name $fit_layers capacitance $cap_fit resistance [lrange $res_fit 0 [llength $fit_layers]-1] {
+    lappend fitted [list $name layer $capacitance [expr {$resistance / 1e3}]]
+}
+foreach name $fit_cuts resistance [lrange $res_fit [llength $fit_layers] end] {
+    lappend fitted [list $name via - [expr {$resistance / 1e3}]]
+}
+foreach entry $fitted {
+    lassign $entry name kind capacitance resistance
+    lassign [dict get $kit $name] kit_capacitance kit_resistance
+    lassign [dict get $in_use $name] used_capacitance used_resistance
+    if {$kind eq "layer"} {
+        puts [format "%-5s fit: %.4e pF/um (kit x %.3f, in use x %.3f), %.4e kohm/um (kit x %.3f, in use x %.3f)" $name \
+            $capacitance [expr {$capacitance / $kit_capacitance}] [expr {$capacitance / $used_capacitance}] \
+            $resistance [expr {$resistance / $kit_resistance}] [expr {$resistance / $used_resistance}]]
+    } else {
+        puts [format "%-5s fit: %.4e kohm a cut (kit x %.3f, in use x %.3f)" $name \
+            $resistance [expr {$resistance / $kit_resistance}] [expr {$resistance / $used_resistance}]]
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Record
@@ -451,44 +586,82 @@ puts [format "via    fit: %.2f ohm a via, averaged over the cut layers" [lindex 
 
 set record [file join $work_dir correlation.rst]
 set channel [open $record w]
-puts $channel ".. Generated by scripts/wire_correlation.tcl from [file tail $database]; do not edit."
+puts $channel ".. Generated by scripts/wire_correlation.tcl; do not edit."
 puts $channel ""
 puts $channel "Wire correlation"
 puts $channel "================"
 puts $channel ""
-puts $channel "Routed nets over [format %.0f $length_min] um, by the layer that carries most of their length, compare the"
-puts $channel "estimate on the global routes with the technology set-up's per-layer RC against extraction with"
-puts $channel "the kit's max rules. Delay is the Elmore delay to the farthest load, pin capacitance included."
+puts $channel ":Database: $database"
+puts $channel ":Run: [expr {$run_name eq "" ? "-" : $run_name}]"
+puts $channel ":Extraction: $spef_path"
+puts $channel ":Nets: [dict size $selected] routed nets over [format %.0f $length_min] um"
+puts $channel [format ":Misfit: capacitance %.4f %.4f resistance %.4f %.4f" \
+    [percentile $cap_misfit 0.5] [percentile $cap_misfit 0.9] [percentile $res_misfit 0.5] [percentile $res_misfit 0.9]]
 puts $channel ""
-puts $channel [format "%-6s  %5s  %7s  %7s  %7s  %7s  %9s  %9s" ====== ===== ======= ======= ======= ======= ========= =========]
-puts $channel [format "%-6s  %5s  %7s  %7s  %7s  %7s  %9s  %9s" Layer Nets Median "10%" "90%" Sum "C factor" "R factor"]
-puts $channel [format "%-6s  %5s  %7s  %7s  %7s  %7s  %9s  %9s" ====== ===== ======= ======= ======= ======= ========= =========]
+puts $channel "The estimate on the global routes with the technology set-up's RC is compared"
+puts $channel "with extraction by the kit's max rules. Delay is the Elmore delay to the"
+puts $channel "farthest load, pin capacitance included. A net counts under the signal layer"
+puts $channel "that carries at least half of its length."
+puts $channel ""
+puts $channel "GR length is the median of each net's global over routed length, and GR on"
+puts $channel "layer the global routes' length on the layer over the routed length on it."
+puts $channel ""
+set rule [format "%-6s  %5s  %7s  %7s  %7s  %9s  %5s  %9s  %11s" ====== ===== ======= ======= ======= ========= ===== ========= ===========]
+puts $channel $rule
+puts $channel [format "%-6s  %5s  %7s  %7s  %7s  %9s  %5s  %9s  %11s" Layer Nets Median "10%" "90%" "|r-1| 90%" State "GR length" "GR on layer"]
+puts $channel $rule
 foreach entry $summary {
-    lassign $entry layer count middle low high aggregate
-    set index [lsearch -exact $fit_layers $layer]
-    set cap_text ""
-    set res_text ""
-    if {$index >= 0} {
-        set cap_text [format %.3f [lindex $cap_factors $index]]
-        set res_text [format %.3f [lindex $res_factors $index]]
-    }
-    if {$count == 0} {
-        puts $channel [format "%-6s  %5d  %7s  %7s  %7s  %7s  %9s  %9s" $layer 0 - - - - $cap_text $res_text]
+    lassign $entry group count middle low high spread state length_share layer_share
+    set shares [lmap value [list $length_share $layer_share] { if {$value eq "-"} { string cat - } else { format %.3f $value } }]
+    if {$middle eq "-"} {
+        puts $channel [format "%-6s  %5d  %7s  %7s  %7s  %9s  %5s  %9s  %11s" $group $count - - - - $state {*}$shares]
     } else {
-        puts $channel [format "%-6s  %5d  %7.3f  %7.3f  %7.3f  %7.3f  %9s  %9s" $layer $count $middle $low $high $aggregate $cap_text $res_text]
+        puts $channel [format "%-6s  %5d  %7.3f  %7.3f  %7.3f  %9.3f  %5s  %9s  %11s" $group $count $middle $low $high $spread $state {*}$shares]
     }
 }
-puts $channel [format "%-6s  %5s  %7s  %7s  %7s  %7s  %9s  %9s" ====== ===== ======= ======= ======= ======= ========= =========]
+puts $channel $rule
 puts $channel ""
-puts $channel "Fitted per-layer values, for the technology set-up:"
+puts $channel "The same ratios by the layer that carries at least half of each net's length"
+puts $channel "on the global routes, on which the estimate was made:"
 puts $channel ""
-puts $channel ".. code-block:: tcl"
-puts $channel ""
-foreach layer $fit_layers cap_factor $cap_factors res_factor [lrange $res_factors 0 end-1] {
-    lassign [dict get $layer_rc $layer] per_um_cap per_um_res
-    puts $channel [format "   set_layer_rc -layer %-5s -capacitance %.4e -resistance %.4e" $layer \
-        [expr {$cap_factor * $per_um_cap}] [expr {$res_factor * $per_um_res}]]
+set rule [format "%-6s  %5s  %7s  %7s  %7s  %9s" ====== ===== ======= ======= ======= =========]
+puts $channel $rule
+puts $channel [format "%-6s  %5s  %7s  %7s  %7s  %9s" Layer Nets Median "10%" "90%" "|r-1| 90%"]
+puts $channel $rule
+foreach entry $global_summary {
+    lassign $entry group count middle low high spread
+    if {$middle eq "-"} {
+        puts $channel [format "%-6s  %5d  %7s  %7s  %7s  %9s" $group $count - - - -]
+    } else {
+        puts $channel [format "%-6s  %5d  %7.3f  %7.3f  %7.3f  %9.3f" $group $count $middle $low $high $spread]
+    }
 }
+puts $channel $rule
+puts $channel ""
+puts $channel "Least-squares fit of each net's extracted capacitance on its routed length per"
+puts $channel "layer, and of its extracted resistance on that length and its vias per cut"
+puts $channel "layer. Values are in pF and kilohm, per um on a layer and per cut on a via"
+puts $channel "layer. The fit meets the median net's capacitance within"
+puts $channel [format "%.1f%% and its resistance within %.1f%%." \
+    [expr {100 * [percentile $cap_misfit 0.5]}] [expr {100 * [percentile $res_misfit 0.5]}]]
+puts $channel ""
+set rule [format "%-5s  %-5s  %10s  %10s  %10s  %10s  %10s  %10s" ===== ===== ========== ========== ========== ========== ========== ==========]
+puts $channel $rule
+puts $channel [format "%-5s  %-5s  %10s  %10s  %10s  %10s  %10s  %10s" Name Kind "Fitted C" "Fitted R" "Kit C" "Kit R" "In use C" "In use R"]
+puts $channel $rule
+foreach entry $fitted {
+    lassign $entry name kind capacitance resistance
+    lassign [dict get $kit $name] kit_capacitance kit_resistance
+    lassign [dict get $in_use $name] used_capacitance used_resistance
+    if {$kind eq "layer"} {
+        puts $channel [format "%-5s  %-5s  %10.4e  %10.4e  %10.4e  %10.4e  %10.4e  %10.4e" $name $kind \
+            $capacitance $resistance $kit_capacitance $kit_resistance $used_capacitance $used_resistance]
+    } else {
+        puts $channel [format "%-5s  %-5s  %10s  %10.4e  %10s  %10.4e  %10s  %10.4e" $name $kind \
+            - $resistance - $kit_resistance - $used_resistance]
+    }
+}
+puts $channel $rule
 close $channel
 puts "record: $record"
 

@@ -23,6 +23,43 @@ foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# Long nets on late paths are kept to the upper layers, to which detailed
+# routing would move them anyway. Without it the global routes put them on
+# met1 and met2, whose resistance is seven times larger, and every stage up
+# to global route timed them as slower than they are routed.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set upper_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    if {$driver eq "" || $span < $upper_min_length} {
+        continue
+    }
+    set slack [get_property [get_pins $driver] slack_max]
+    if {[string is double -strict $slack] && $slack < $upper_slack} {
+        lappend upper_nets [$net getName]
+    }
+}
+puts "upper layers: [llength $upper_nets] nets over $upper_min_length um with slack under $upper_slack ns"
+route_on_layers $upper_nets {*}$upper_layers
+
 global_route -allow_congestion -verbose \
     -congestion_report_file [file join $reports congestion.rpt]
 

@@ -41,6 +41,9 @@ if {[file exists $router_hook]} {
     proc router_options {step} {
         return {}
     }
+    proc route_on_layers {nets low high} {
+        puts "settings.tcl: no layer range for [llength $nets] nets without the tool set-up"
+    }
 }
 
 source [file join $block_dir setup.tcl]

@@ -21,6 +21,16 @@ set layer_adjustments {
 }
 
 # ---------------------------------------------------------------------------
+# Upper layers for long late nets
+# ---------------------------------------------------------------------------
+
+# Nets whose pins span more than this, driven from a pin with less setup
+# slack after the clock tree, are kept to met3 and met4.
+set upper_min_length 150
+set upper_slack      1.0
+set upper_layers     {met3 met4}
+
+# ---------------------------------------------------------------------------
 # Antennas and fill
 # ---------------------------------------------------------------------------
 

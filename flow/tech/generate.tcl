@@ -225,7 +225,7 @@ write_file [file join $out make_tracks.tcl] $text
 
 
 # ----------------------------------------------------------------------------
-# Wire RC, first estimate
+# Wire RC of the kit
 # ----------------------------------------------------------------------------
 
 # Tables of the extraction rules, by context: {distance coupling fringe resistance} per line.
@@ -257,27 +257,19 @@ proc at_distance {rows distance} {
     return [lrange [lindex $rows end] 1 3]
 }
 
-# Factors fitted to extraction of the routed block
-if {![file readable $rc_fit_file]} { fail "missing $rc_fit_file" }
-source $rc_fit_file
-foreach layer $rc_fit(layers) {
-    if {[llength $rc_fit($layer)] != 2} { fail "$rc_fit_file: no factor pair for $layer" }
-}
-
-# The rules count li1 as Metal 1, so met5 is Metal 6.
+# The rules count li1 as Metal 1, so met5 is Metal 6. A wire has neighbours
+# one free track away on both sides, and its capacitance is the mean of lying
+# alone on its layer and between full layers above and below. Resistance is
+# that of the RESOVER tables, which the extractor takes. The last column of
+# the coupling tables holds only half of it.
 set tables [rule_tables $kit(rcx_max)]
-set text "$banner\n"
-append text "# Per-layer wire RC from [file tail $kit(rcx_max)] (max RC, the slow corner's), in pF and kilohm per um.\n"
-append text "# A wire has neighbours one free track away on both sides, and counts as the mean of lying\n"
-append text "# alone on its layer and between full layers above and below. Signal layers then take the\n"
-append text "# factors of [file tail $rc_fit_file], fitted to extraction of the routed block.\n"
 set index 1
 foreach layer $routing {
     set alone "Metal $index OVER 0"
     if {$index == 1} { set alone "Metal 1 OVER 0"; set within "Metal 1 UNDER 2" } \
     elseif {$index == 6} { set within "Metal 6 OVER 5" } \
     else { set within "Metal $index OVER [expr {$index - 1}] UNDER [expr {$index + 1}]" }
-    foreach context [list $alone $within] {
+    foreach context [list $alone $within "Metal $index RESOVER 0"] {
         if {![dict exists $tables $context] || ![llength [dict get $tables $context]]} { fail "no table '$context' in $kit(rcx_max)" }
     }
     lassign $layer_data($layer,PITCH) x_pitch y_pitch
@@ -286,21 +278,55 @@ foreach layer $routing {
     set spacing [expr {2 * $pitch - $width}]
     set capacitance 0.0
     foreach context [list $alone $within] {
-        lassign [at_distance [dict get $tables $context] $spacing] coupling fringe resistance
-        set both_edges [expr {2 * ($coupling + $fringe)}]
-        set capacitance [expr {$capacitance + $both_edges / 2}]
+        lassign [at_distance [dict get $tables $context] $spacing] coupling fringe
+        set capacitance [expr {$capacitance + $coupling + $fringe}]
     }
-    if {[info exists rc_fit($layer)]} {
-        lassign $rc_fit($layer) cap_factor res_factor
-        set capacitance [expr {$capacitance * $cap_factor}]
-        set resistance  [expr {$resistance * $res_factor}]
-    }
-    set layer_rc($layer) [list $capacitance $resistance]
-    append text [format "set_layer_rc -layer %-4s -capacitance %.4e -resistance %.4e\n" $layer $capacitance $resistance]
+    set resistance [lindex [dict get $tables "Metal $index RESOVER 0"] 0 3]
+    set kit_rc($layer) [list $capacitance $resistance]
     incr index
 }
 foreach cut {mcon via via2 via3 via4} {
-    append text [format "set_layer_rc -via %-4s -resistance %.4e\n" $cut [expr {$cut_ohms($cut) / 1000.0}]]
+    set kit_rc($cut) [list 0 [expr {$cut_ohms($cut) / 1000.0}]]
+}
+
+set text "$banner\n# Wire RC of the kit in pF and kilohm, per um on a layer and per cut on a via layer\n"
+foreach layer $routing {
+    append text [format "layer %-4s %.4e %.4e\n" $layer {*}$kit_rc($layer)]
+}
+foreach cut {mcon via via2 via3 via4} {
+    append text [format "via   %-4s %.4e %.4e\n" $cut {*}$kit_rc($cut)]
+}
+write_file [file join $out rc_kit.txt] $text
+
+# ----------------------------------------------------------------------------
+# Wire RC, fitted
+# ----------------------------------------------------------------------------
+
+if {![file readable $rc_fit_file]} { fail "missing $rc_fit_file" }
+source $rc_fit_file
+foreach name [concat $rc_fit(layers) $rc_fit(vias)] {
+    if {![info exists kit_rc($name)]} { fail "$rc_fit_file: $name is no routing or via layer" }
+}
+foreach layer $rc_fit(layers) {
+    if {[llength $rc_fit($layer)] != 2} { fail "$rc_fit_file: no capacitance and resistance for $layer" }
+}
+
+# The extractor takes a via's resistance from the database, which
+# set_layer_rc -via overwrites, while sign-off takes the kit's. Vias therefore
+# keep the kit's value here, and their fitted values stay in the fit's record.
+set text "$banner\n"
+append text "# Wire RC in pF and kilohm, per um on a layer and per cut on a via layer. Signal layers take\n"
+append text "# the values of [file tail $rc_fit_file], fitted to extraction with [file tail $kit(rcx_max)]\n"
+append text "# (max RC, the slow corner's). Other layers and every via take the kit's.\n"
+foreach layer $routing {
+    lassign $kit_rc($layer) capacitance resistance
+    if {$layer in $rc_fit(layers)} {
+        lassign $rc_fit($layer) capacitance resistance
+    }
+    append text [format "set_layer_rc -layer %-4s -capacitance %.4e -resistance %.4e\n" $layer $capacitance $resistance]
+}
+foreach cut {mcon via via2 via3 via4} {
+    append text [format "set_layer_rc -via %-4s -resistance %.4e\n" $cut [lindex $kit_rc($cut) 1]]
 }
 append text "set_wire_rc -signal -layers {met2 met3}\n"
 append text "set_wire_rc -clock -layers {met3 met4}\n"
@@ -310,22 +336,25 @@ write_file [file join $out set_rc.tcl] $text
 # Setup margin per stage
 # ----------------------------------------------------------------------------
 
-# With the fitted RC the estimate of each layer is within rc_fit(tolerance) of extraction, so
-# global route keeps that share of the wire delay that a worst path may carry. The tree and
-# the placement add what their later stages change beyond the wires: the clock arrivals once
-# the tree is built, and the detours and repair buffers of global routing.
-set path_wire_ns    2.50
+# Global route keeps the share of a worst path's wire delay that the fit
+# misses on a net's capacitance (rc_fit(misfit)). The wire delay is the
+# 90th percentile, over the 200 worst endpoints of layout run L21, of the
+# setup slack that the extracted wires take. The tree and the placement add
+# allowances for what their later stages change beyond the wires: clock
+# arrivals once the tree is built, detours and repair on the global routes.
+if {![info exists rc_fit(misfit)]} { fail "$rc_fit_file has no misfit" }
+set path_wire_ns    1.33
 set tree_change_ns  0.05
 set route_change_ns 0.10
-set margin(global_route) [expr {$rc_fit(tolerance) * $path_wire_ns}]
+set margin(global_route) [expr {ceil(100.0 * $rc_fit(misfit) * $path_wire_ns) / 100.0}]
 set margin(cts)          [expr {$margin(global_route) + $tree_change_ns}]
 set margin(placement)    [expr {$margin(cts) + $route_change_ns}]
 set margin(floorplan)    [expr {$margin(placement) + 0.10}]
 set margin(synthesis)    [expr {$margin(floorplan) + 0.10}]
 
 set text "$banner\n# Setup slack in ns that a stage keeps in hand for later stages, from [file tail $rc_fit_file]:\n"
-append text [format "# global route %.2f = tolerance %.2f x %.2f ns of wire delay on a worst path,\n" \
-    $margin(global_route) $rc_fit(tolerance) $path_wire_ns]
+append text [format "# global route %.2f = misfit %.3f x %.2f ns of wire delay on a worst path,\n" \
+    $margin(global_route) $rc_fit(misfit) $path_wire_ns]
 append text [format "# tree + %.2f ns for clock arrivals, placement + %.2f ns for route detours and repair.\n" \
     $tree_change_ns $route_change_ns]
 foreach stage {synthesis floorplan placement cts global_route} {
