@@ -36,10 +36,18 @@ L18   90,405    final         +0.440     0         +0.107    2         0      53
 L19   90,405    final         +0.417     0         +0.098    1         0      53.6% routed  r06_signoff_and_freeze
 L20   90,405    final         +0.481     0         +0.095    2         0      56.8%         r07_outline_eco_supply
 L21   90,405    final         +0.514     0         +0.095    0         0      60.6% routed  r07_outline_eco_supply
+L19b  90,405    final         +0.417     0         +0.098    0         0                    r08_wire_fit
+L22   90,405    final         +0.414     0         +0.116    0         0                    r08_wire_fit
+L23   90,405    final         +0.377     0         +0.116    0         0      58.0%         r08_wire_fit
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
-doc/correlation.rst. L15 to L19 kept 1 or 2 tracks of global-route overflow,
-which detailed routing closed with no marker. Every run ran the flow at 8
-threads; a run through the final stage took 3.5 minutes without scan and 7.5
-with it, and a fresh checkout rebuilt L19's final DEF byte for byte.
+doc/correlation.rst. L19b rebuilds L19's commit as the check layout of the
+fit, and L22 and L23 are the first layouts with the fitted RC. The mutant
+runs M0 to M2 are recorded in r10_mutants, and the hand-off views of L23 in
+r09_views. L15 to L19 kept 1 or 2 tracks of global-route overflow,
+which detailed routing closed with no marker. Every run up to L21 ran the
+flow at 8 threads; a run through the final stage took 3.5 minutes without
+scan and 7.5 with it, and a fresh checkout rebuilt L19's final DEF byte for
+byte. L19b ran at 4 threads, L22 at 4 and at 8 with the same final DEF, and
+L23 at 8 in about 5 minutes.
