@@ -136,16 +136,8 @@ $(FINAL_DIR)/$(BLOCK).gds: $(FINAL_DIR)/gds.sha256 $(FINAL_DIR)/$(BLOCK).odb
 	@GDS_DESIGN=$(BLOCK) GDS_DEF=$(FINAL_DIR)/$(BLOCK).def GDS_OUT=$@ GDS_KIT=$(TECH_DIR)/kit.tcl \
 	    $(PYTHON_EXE) $(FLOW_LIB)/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 30 $(FINAL_DIR)/gds.log; exit 1; }
 
-# Hand-off views, one session for each corner
-$(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/final.sha256 $(FLOW_LIB)/views.tcl FORCE
-	$(stamp)
-$(VIEWS_DIR)/$(BLOCK).slow.lib: $(VIEWS_DIR)/views.sha256 $(FINAL_DIR)/$(BLOCK).odb
-	$(call run_stage,$(FLOW_LIB)/views.tcl,$(VIEWS_DIR)/views_slow.log,VIEW_CORNER=slow)
-$(VIEWS_DIR)/$(BLOCK).fast.lib: $(VIEWS_DIR)/views.sha256 $(FINAL_DIR)/$(BLOCK).odb
-	$(call run_stage,$(FLOW_LIB)/views.tcl,$(VIEWS_DIR)/views_fast.log,VIEW_CORNER=fast)
-$(VIEWS_DIR)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).gds
-	@mkdir -p $(@D)
-	@ln -f $< $@
+# Hand-off views and their read-back
+include flow/views.mk
 
 # Picture of the routed layout, before fill, which would hide the wires
 $(LAYOUT_DIR)/final.png: $(ROUTE_DIR)/eco.odb $(FLOW_LIB)/image.tcl
@@ -166,7 +158,6 @@ global_route: $(ROUTE_DIR)/global.odb
 route: $(ROUTE_DIR)/route.odb
 eco: $(ROUTE_DIR)/eco.odb
 final: $(FINAL_DIR)/$(BLOCK).odb $(FINAL_DIR)/$(BLOCK).gds $(FINAL_DIR)/antenna_open.log
-views: $(VIEWS_DIR)/$(BLOCK).slow.lib $(VIEWS_DIR)/$(BLOCK).fast.lib $(VIEWS_DIR)/$(BLOCK).gds
 
 LAYOUT_TARGETS += cts route eco final views
 

@@ -1,0 +1,558 @@
+#!/usr/bin/env python3
+# ============================================================================
+# views_check.py
+# Read-back of the hand-off views, model against flat timing
+# ============================================================================
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "views_check.tcl"
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
+
+# Pin edges and layers of the floorplan, by port pattern
+PIN_PLAN = [
+    (re.compile(r"^(rx_.*|sample_clk|sample_rst_n)$"), "west", "met3"),
+    (re.compile(r"^(host_.*|clk|rst_n)$"), "north", "met2"),
+    (re.compile(r"^sym_.*$"), "east", "met3"),
+    (re.compile(r"^(test_mode|scan_.*)$"), "south", "met2"),
+]
+SUPPLY_LAYER = "met5"
+SUPPLY_DEPTH = 4.0
+OBSTRUCTED = {"met1", "met2", "met3", "met4"}
+
+# GDS layer of each metal of the kit, whose datatype 20 is drawing and 16 pin
+GDS_METALS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
+
+# Ports of the func model without arcs: static in function, or held at 0
+NO_ARCS = re.compile(r"^(test_mode|scan_en|scan_out\[\d+\])$")
+CLOCKS = {"clk", "sample_clk"}
+RESETS = {"rst_n", "sample_rst_n"}
+
+# Warnings that a run may give, each with its reason
+ALLOWED_WARNINGS = [
+    # Fill and tap cells have no Liberty view, so the tools say so when they
+    # link the netlist with physical cells, and the timer makes them black boxes.
+    re.compile(r"Warning 198: .* module sky130_fd_sc_hd__(fill_\d+|tapvpwrvgnd_1) not found\. Creating black box"),
+    re.compile(r"\[WARNING ORD-2011\] LEF master sky130_fd_sc_hd__(fill_\d+|tapvpwrvgnd_1) has no liberty cell"),
+    # The kit's cell LEF opens with a statement that LEF 5.6 dropped.
+    re.compile(r"\(LEFPARS-2008\): NOWIREEXTENSIONATPIN statement is obsolete"),
+]
+ERROR = re.compile(r"(\[ERROR|^Error|\bError\b:)")
+WARNING = re.compile(r"(\[WARNING|\bWarning\b)")
+PHYSICAL_ONLY = re.compile(r"^sky130_fd_sc_hd__(fill_\d+|tapvpwrvgnd_1|decap_\d+|diode_2)$")
+
+
+class Failure(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def kit_paths(tech_dir):
+    path = tech_dir / "kit.tcl"
+    if not path.is_file():
+        raise Failure(f"no kit file {path}")
+    kit = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"set tech\((\w+)\)\s+(\S+)", line)
+        if match:
+            kit[match.group(1)] = match.group(2)
+    if "sram" not in kit:
+        raise Failure(f"{path}: no tech(sram)")
+
+    # The run-time copies of the cell and SRAM views stand beside the kit file.
+    kit["cell_lef_run"] = str(tech_dir / "sky130_fd_sc_hd.lef")
+    kit["sram_lef_run"] = str(tech_dir / f"{kit['sram']}.lef")
+    kit["sram_lib_run"] = str(tech_dir / f"{kit['sram']}.lib")
+    for key in ("tech_lef", "cell_lef_run", "sram_lef_run", "sram_lib_run", "lib_slow", "lib_typical", "lib_fast"):
+        if key not in kit or not Path(kit[key]).is_file():
+            raise Failure(f"{path}: no file for tech({key})")
+    return kit
+
+
+def view_files(views, block):
+    files = {f"lib_{corner}": views / f"{block}.{corner}.lib" for corner in CORNERS}
+    files.update({f"spef_{corner}": views / f"{block}.{corner}.spef" for corner in CORNERS})
+    files.update({f"sdc_{mode}": views / f"{block}.{mode}.sdc" for mode in MODES})
+    files.update({"lef": views / f"{block}.lef", "netlist": views / f"{block}.v",
+                  "physical": views / f"{block}.physical.v", "gds": views / f"{block}.gds"})
+    for path in files.values():
+        if not path.is_file() or path.stat().st_size == 0:
+            raise Failure(f"missing view {path}")
+    return files
+
+
+def netlist_ports(path, block):
+    text = path.read_text(errors="replace")
+    header = re.search(r"^module\s+" + re.escape(block) + r"\b.*?;(.*?)^\s*(wire|reg|supply|sky130_|\w+\s+\\?\S+\s*\()",
+                       text, re.MULTILINE | re.DOTALL)
+    if header is None:
+        raise Failure(f"{path}: no module {block}")
+    ports = []
+    for direction, width, name in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;",
+                                             header.group(1), re.MULTILINE):
+        ports.append((direction, width, name))
+    if not ports:
+        raise Failure(f"{path}: no ports in module {block}")
+    return ports
+
+
+def port_bits(ports):
+    bits = {}
+    for direction, width, name in ports:
+        if width:
+            high, low = (int(value) for value in width.strip("[]").split(":"))
+            bits.update({f"{name}[{bit}]": direction for bit in range(min(high, low), max(high, low) + 1)})
+        else:
+            bits[name] = direction
+    return bits
+
+
+def write_holder(path, block, ports):
+    names = [name for _, _, name in ports]
+    lines = [f"// Generated by scripts/views_check.py: {block} with every port joined by name",
+             f"module {block}_holder ({', '.join(names)});"]
+    for direction, width, name in ports:
+        lines.append(f"  {direction} {width + ' ' if width else ''}{name};")
+    lines.append(f"  {block} u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def sdc_figures(path):
+    text = path.read_text()
+    periods = dict(re.findall(r"create_clock -name (\w+) -period ([\d.]+)", text))
+    setup = re.search(r"set_clock_uncertainty -setup ([\d.]+)", text)
+    hold = re.search(r"set_clock_uncertainty -hold ([\d.]+)", text)
+    load = re.search(r"set_load -pin_load ([\d.]+)", text)
+    early = re.search(r"^set_timing_derate -early ([\d.]+)$", text, re.MULTILINE)
+    late = re.search(r"^set_timing_derate -late ([\d.]+)$", text, re.MULTILINE)
+    if set(periods) != CLOCKS or not (setup and hold and load and early and late):
+        raise Failure(f"{path}: clocks, uncertainty, port load or derates not found")
+    return {"clk": float(periods["clk"]), "sample_clk": float(periods["sample_clk"]),
+            "setup": float(setup.group(1)), "hold": float(hold.group(1)), "load": float(load.group(1)),
+            "early": float(early.group(1)), "late": float(late.group(1))}
+
+
+def die_size(def_path):
+    with open(def_path) as source:
+        units = None
+        for line in source:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and units:
+                x0, y0, x1, y1 = (int(value) for value in match.groups())
+                return (x1 - x0) / units, (y1 - y0) / units
+            if line.startswith("COMPONENTS"):
+                break
+    raise Failure(f"{def_path}: no DIEAREA")
+
+
+# ----------------------------------------------------------------------------
+# Tool runs
+# ----------------------------------------------------------------------------
+
+class Runner:
+    def __init__(self, work, threads, timeout, log):
+        self.work = work
+        self.threads = threads
+        self.timeout = timeout
+        self.log = log
+
+    def run(self, name, tool, step, env):
+        log_path = self.work / f"{name}.log"
+        command = [tool, "-no_init", "-no_splash", "-exit", "-threads", str(self.threads), str(SCRIPT)]
+        environment = {"PATH": "/usr/local/bin:/usr/bin:/bin", "HOME": str(Path.home()), "CHECK_STEP": step}
+        environment.update({key: str(value) for key, value in env.items()})
+        try:
+            result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                    text=True, timeout=self.timeout, cwd=ROOT)
+        except subprocess.TimeoutExpired as expired:
+            log_path.write_text(expired.stdout or "")
+            raise Failure(f"{name}: {tool} ran past {self.timeout} s")
+        except FileNotFoundError:
+            raise Failure(f"{name}: no {tool} on PATH")
+        log_path.write_text(result.stdout)
+
+        records = []
+        problems = []
+        for line in result.stdout.splitlines():
+            if line.startswith("VIEWS_CHECK "):
+                records.append(line.split()[1:])
+            elif ERROR.search(line):
+                problems.append(line.strip())
+            elif WARNING.search(line) and not any(pattern.search(line) for pattern in ALLOWED_WARNINGS):
+                problems.append(line.strip())
+        if result.returncode != 0:
+            problems.append(f"exit status {result.returncode}")
+        if ["done", step] not in records:
+            problems.append("the script did not reach its end")
+        self.log(f"{name}: {tool}, {len(records)} records, {len(problems)} problems ({log_path})")
+        if problems:
+            for problem in problems[:10]:
+                self.log(f"  {problem}")
+            raise Failure(f"{name}: {problems[0]}")
+        return records
+
+
+def select(records, kind):
+    return [record[1:] for record in records if record[0] == kind]
+
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+
+def compare_ports(label, ports, expected, problems):
+    if ports != expected:
+        missing = sorted(set(expected) - set(ports))
+        extra = sorted(set(ports) - set(expected))
+        changed = sorted(name for name in set(ports) & set(expected) if ports[name] != expected[name])
+        problems.append(f"{label}: ports differ from the netlist's (missing {missing[:5]}, extra {extra[:5]}, "
+                        f"direction {changed[:5]})")
+
+
+def check_abstract(records, expected, size, problems, log):
+    lef_size = select(records, "lef_size")
+    if not lef_size:
+        problems.append("abstract: no size")
+        return
+    width, height = (float(value) for value in lef_size[0])
+    log(f"abstract: {width} x {height} um")
+    if size and (abs(width - size[0]) > 1e-3 or abs(height - size[1]) > 1e-3):
+        problems.append(f"abstract: size {width} x {height} um, the layout's die is {size[0]} x {size[1]} um")
+
+    shapes = {}
+    io_types = {}
+    for name, io_type, signal_type, layer, x0, y0, x1, y1 in select(records, "lef_pin"):
+        shapes.setdefault(name, []).append((signal_type, layer, float(x0), float(y0), float(x1), float(y1)))
+        io_types[name] = io_type
+    signal = {name: io_types[name].lower() for name in shapes
+              if all(shape[0] == "SIGNAL" for shape in shapes[name])}
+    compare_ports("abstract", signal, expected, problems)
+
+    for name in sorted(signal):
+        plan = [(edge, layer) for pattern, edge, layer in PIN_PLAN if pattern.match(name)]
+        if not plan:
+            problems.append(f"abstract: pin {name} has no edge in the plan")
+            continue
+        edge, layer = plan[0]
+        for _, shape_layer, x0, y0, x1, y1 in shapes[name]:
+            touches = {"west": x0 <= 1e-3, "east": x1 >= width - 1e-3,
+                       "south": y0 <= 1e-3, "north": y1 >= height - 1e-3}[edge]
+            if shape_layer != layer or not touches:
+                problems.append(f"abstract: pin {name} on {shape_layer} at ({x0}, {y0}) ({x1}, {y1}), "
+                                f"planned on {layer} at the {edge} edge")
+                break
+
+    # Supply pins: the ends of the met5 straps, at the west and east edges
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = shapes.get(name, [])
+        if not pin or any(shape[0] != use for shape in pin):
+            problems.append(f"abstract: no {use.lower()} pin {name}")
+            continue
+        layers = sorted({shape[1] for shape in pin})
+        west = sorted((y0, y1) for _, _, x0, y0, x1, y1 in pin if x0 <= 1e-3 and x1 < width / 2)
+        east = sorted((y0, y1) for _, _, x0, y0, x1, y1 in pin if x1 >= width - 1e-3 and x0 > width / 2)
+        depths = sorted({round(x1 - x0, 3) for _, _, x0, _, x1, _ in pin})
+        log(f"abstract: {name} {len(pin)} shapes on {', '.join(layers)}, {len(west)} west and {len(east)} east, "
+            f"{', '.join(str(depth) for depth in depths)} um deep")
+        if layers != [SUPPLY_LAYER] or not west or west != east or len(west) + len(east) != len(pin) \
+                or depths != [SUPPLY_DEPTH]:
+            problems.append(f"abstract: {name} on {layers}, {len(west)} west and {len(east)} east ends "
+                            f"of {len(pin)} shapes, depths {depths} um")
+
+    obstructed = {layer for (layer,) in select(records, "lef_obstruction")}
+    log(f"abstract: obstructions on {', '.join(sorted(obstructed))}")
+    if not OBSTRUCTED <= obstructed:
+        problems.append(f"abstract: obstructions on {sorted(obstructed)}, wanted {sorted(OBSTRUCTED)}")
+
+    holder = dict(select(records, "holder_pin"))
+    open_pins = sorted(name for name in expected if holder.get(name, "-") == "-")
+    log(f"abstract: holder instance has {len(holder)} pins, {len(open_pins)} signal ports unjoined")
+    if open_pins:
+        problems.append(f"abstract: holder ports not joined to the block: {open_pins[:5]}")
+
+
+def check_libraries(label, records, expected, problems, log):
+    libraries = {}
+    for library, name, direction in select(records, "port"):
+        # A bus is listed whole besides its bits.
+        if f"{name}[0]" not in expected:
+            libraries.setdefault(library, {})[name] = direction
+    log(f"{label}: libraries {', '.join(sorted(libraries))}")
+    for library, ports in sorted(libraries.items()):
+        compare_ports(f"{label} {library}", ports, expected, problems)
+    return libraries
+
+
+def check_arcs(corner, records, expected, problems, log):
+    arcs = {}
+    for source, target, role in select(records, "arc"):
+        pin = target if role in ("setup", "hold", "recovery", "removal") else source
+        if role.startswith("Reg_Clk") or role in ("Latch_En_to_Q", "combinational"):
+            pin = target
+        arcs.setdefault(pin.split("/", 1)[-1], set()).add(role)
+    bare = []
+    for name, direction in sorted(expected.items()):
+        if name in CLOCKS or NO_ARCS.match(name):
+            continue
+        roles = arcs.get(name, set())
+        wanted = {"setup", "hold"} if direction == "input" else {"Reg_Clk_to_Q"}
+        if name in RESETS:
+            wanted = {"setup"} if "setup" in roles else {"recovery"}
+        if not wanted <= roles:
+            bare.append(name)
+    log(f"model {corner}: {sum(len(roles) for roles in arcs.values())} kinds of arc on {len(arcs)} pins, "
+        f"{len(bare)} budget ports without them")
+    if bare:
+        problems.append(f"model {corner}: ports without arcs: {bare[:5]}")
+
+
+def check_gds(path, block, sram, sram_count, size, problems, log):
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        raise Failure("no klayout module in this Python, so the GDS cannot be read")
+    layout = kdb.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise Failure(f"{path}: {error}")
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [block]:
+        problems.append(f"gds: top cells {tops[:5]}, wanted {block} alone")
+        return
+    top = layout.top_cell()
+    box = top.dbbox()
+    log(f"gds: top cell {block}, {box.width():.3f} x {box.height():.3f} um at ({box.left:.3f}, {box.bottom:.3f})")
+    if size and (abs(box.left) > 1e-3 or abs(box.bottom) > 1e-3 or abs(box.width() - size[0]) > 1e-3
+                 or abs(box.height() - size[1]) > 1e-3):
+        problems.append(f"gds: {block} spans {box}, the layout's die is {size[0]} x {size[1]} um")
+
+    # The SRAM layouts are merged, once for each macro of the netlist.
+    macro = layout.cell(sram)
+    placed = sum(1 for instance in top.each_inst() if instance.cell.name == sram)
+    drawn = 0 if macro is None else sum(1 for layer in layout.layer_indexes() if not macro.bbox_per_layer(layer).empty())
+    log(f"gds: {placed} instances of {sram}, {drawn} layers drawn in it")
+    if placed != sram_count or drawn == 0:
+        problems.append(f"gds: {placed} instances of {sram} with {drawn} layers drawn, the netlist has {sram_count}")
+
+    # Pin shapes must lie on drawn metal, or a top's wire can stop short.
+    for name, number in GDS_METALS.items():
+        pin_layer = layout.find_layer(number, 16)
+        if pin_layer is None:
+            continue
+        drawing_layer = layout.find_layer(number, 20)
+        pins = kdb.Region(top.shapes(pin_layer))
+        drawn_metal = kdb.Region() if drawing_layer is None else kdb.Region(top.begin_shapes_rec(drawing_layer))
+        bare = pins - drawn_metal
+        log(f"gds: {name} {pins.count()} pin shapes, {bare.count()} off drawn metal")
+        if not bare.is_empty():
+            problems.append(f"gds: {bare.count()} {name} pin shapes off drawn metal")
+
+
+def read_back(args, files, kit, runner, log):
+    problems = []
+    ports = netlist_ports(files["netlist"], args.block)
+    expected = port_bits(ports)
+    log(f"netlist: {len(expected)} signal ports")
+    holder = runner.work / f"{args.block}_holder.v"
+    write_holder(holder, args.block, ports)
+
+    lef_env = {"CHECK_BLOCK": args.block, "CHECK_TECH_LEF": kit["tech_lef"], "CHECK_CELL_LEF": kit["cell_lef_run"],
+               "CHECK_MACRO_LEF": kit["sram_lef_run"], "CHECK_MACRO_LIB": kit["sram_lib_run"]}
+
+    # Layout tool
+    records = runner.run("layout_abstract", "openroad", "abstract", {
+        **lef_env, "CHECK_LEF": files["lef"], "CHECK_HOLDER": holder,
+        **{f"CHECK_LIB_{corner.upper()}": files[f"lib_{corner}"] for corner in CORNERS}})
+    size = die_size(args.def_file) if args.def_file else None
+    check_abstract(records, expected, size, problems, log)
+    libraries = check_libraries("layout Liberty", records, expected, problems, log)
+    if len(libraries) != len(CORNERS):
+        problems.append(f"layout Liberty: {len(libraries)} libraries read, {len(CORNERS)} written")
+
+    masters = {}
+    for kind in ("netlist", "physical"):
+        records = runner.run(f"layout_{kind}", "openroad", "netlist",
+                             {**lef_env, "CHECK_KIT_LIB": kit["lib_slow"], "CHECK_NETLIST": files[kind]})
+        linked = {name: direction for _, name, direction in select(records, "port")}
+        if kind == "physical":
+            linked = {name: direction for name, direction in linked.items() if name not in ("VDD", "VSS")}
+        compare_ports(f"layout {kind} netlist", linked, expected, problems)
+        masters[kind] = {name: int(count) for name, count in select(records, "master")}
+        log(f"layout {kind} netlist: {sum(masters[kind].values())} instances of {len(masters[kind])} masters")
+    logic = {name: count for name, count in masters["physical"].items() if not PHYSICAL_ONLY.match(name)}
+    physical_only = sorted(name for name in masters["netlist"] if PHYSICAL_ONLY.match(name))
+    if physical_only:
+        problems.append(f"netlist: physical-only cells {physical_only[:5]}")
+    if logic != masters["netlist"]:
+        problems.append("netlist: the two netlists differ in their logic cells")
+    if not any(name.startswith("sky130_fd_sc_hd__fill_") for name in masters["physical"]):
+        problems.append("physical netlist: no fill cells")
+
+    # GDS
+    check_gds(files["gds"], args.block, kit["sram"], masters["physical"].get(kit["sram"], 0), size, problems, log)
+
+    # Timer
+    for corner in CORNERS:
+        records = runner.run(f"timer_model_{corner}", "sta", "model", {
+            **model_env(args.block, files, corner, holder)})
+        check_libraries(f"timer Liberty {corner}", records, expected, problems, log)
+        check_arcs(corner, records, expected, problems, log)
+        if "estimate" not in files[f"lib_{corner}"].read_text(errors="replace")[:20000]:
+            problems.append(f"{files[f'lib_{corner}']}: no note on the estimated SRAM figures")
+
+    for mode in MODES:
+        records = runner.run(f"timer_{mode}", "sta", "flat", {
+            "CHECK_BLOCK": args.block, "CHECK_KIT_LIB": kit["lib_slow"], "CHECK_MACRO_LIB": kit["sram_lib_run"],
+            "CHECK_NETLIST": files["netlist"], "CHECK_SDC": files[f"sdc_{mode}"]})
+        log(f"timer {mode}: logic netlist linked, {files[f'sdc_{mode}'].name} read")
+
+    for corner in CORNERS:
+        records = runner.run(f"timer_flat_{corner}", "sta", "flat", {
+            **flat_env(args.block, files, kit, corner), "CHECK_NO_DRIVER": "0"})
+        slacks = dict(select(records, "worst_slack"))
+        log(f"timer flat {corner}: {files[f'spef_{corner}'].name} read, worst setup {float(slacks['max']):.3f} ns, "
+            f"hold {float(slacks['min']):.3f} ns")
+    return problems
+
+
+def model_env(block, files, corner, holder):
+    figures = sdc_figures(files["sdc_func"])
+    return {"CHECK_BLOCK": block, "CHECK_LIB": files[f"lib_{corner}"], "CHECK_HOLDER": holder,
+            "CHECK_CLK_PERIOD": figures["clk"], "CHECK_SAMPLE_CLK_PERIOD": figures["sample_clk"],
+            "CHECK_SETUP_UNCERTAINTY": figures["setup"], "CHECK_HOLD_UNCERTAINTY": figures["hold"],
+            "CHECK_PORT_LOAD": figures["load"], "CHECK_EARLY_DERATE": figures["early"],
+            "CHECK_LATE_DERATE": figures["late"]}
+
+
+def flat_env(block, files, kit, corner):
+    return {"CHECK_BLOCK": block, "CHECK_KIT_LIB": kit[f"lib_{corner}"], "CHECK_MACRO_LIB": kit["sram_lib_run"],
+            "CHECK_NETLIST": files["physical"], "CHECK_SDC": files["sdc_func"], "CHECK_SPEF": files[f"spef_{corner}"]}
+
+
+# ----------------------------------------------------------------------------
+# Model arcs against flat timing
+# ----------------------------------------------------------------------------
+
+def arcs_from_slacks(records, expected, figures):
+    # A port budget of zero turns each slack into the arc it stands for.
+    arcs = {}
+    for name, delay, slack in select(records, "port_slack"):
+        if slack == "none":
+            continue
+        period = figures["sample_clk" if name.startswith("rx_") or name in ("scan_in[0]", "scan_out[0]") else "clk"]
+        value = float(slack)
+        if expected[name] == "input":
+            arc = period - figures["setup"] - value if delay == "max" else -value - figures["hold"]
+            kind = "setup" if delay == "max" else "hold"
+        else:
+            arc = period - figures["setup"] - value if delay == "max" else value + figures["hold"]
+            kind = "clock-to-output late" if delay == "max" else "clock-to-output early"
+        arcs[(name, kind)] = arc
+    return arcs
+
+
+def compare_arcs(args, files, kit, runner, log):
+    problems = []
+    ports = netlist_ports(files["netlist"], args.block)
+    expected = port_bits(ports)
+    holder = runner.work / f"{args.block}_holder.v"
+    write_holder(holder, args.block, ports)
+    figures = sdc_figures(files["sdc_func"])
+
+    rows = []
+    for corner in args.corners:
+        flat = runner.run(f"arcs_flat_{corner}", "sta", "flat", {
+            **flat_env(args.block, files, kit, corner), "CHECK_NO_DRIVER": "1", "CHECK_PORT_SLACKS": "1"})
+        model = runner.run(f"arcs_model_{corner}", "sta", "model", model_env(args.block, files, corner, holder))
+        flat_arcs = arcs_from_slacks(flat, expected, figures)
+        model_arcs = arcs_from_slacks(model, expected, figures)
+        if set(flat_arcs) != set(model_arcs):
+            only = sorted(set(flat_arcs) ^ set(model_arcs))
+            problems.append(f"{corner}: arcs in one view only: {only[:5]}")
+        # A model is optimistic where it asks less of the top than flat
+        # timing does: smaller setup, hold and late clock-to-output, larger
+        # early clock-to-output. Optimism could hide a violation at the top,
+        # so it has the tighter bound.
+        differences = []
+        for key in sorted(set(flat_arcs) & set(model_arcs)):
+            difference = model_arcs[key] - flat_arcs[key]
+            optimism = difference if key[1] == "clock-to-output early" else -difference
+            differences.append(abs(difference))
+            rows.append((corner, key[0], key[1], model_arcs[key], flat_arcs[key], difference))
+            if optimism > args.optimism or -optimism > args.pessimism:
+                problems.append(f"{corner}: {key[0]} {key[1]} model {model_arcs[key]:.3f} ns, "
+                                f"flat {flat_arcs[key]:.3f} ns")
+        log(f"arcs {corner}: {len(differences)} arcs compared, largest difference "
+            f"{max(differences, default=0.0) * 1000:.1f} ps")
+
+    log(f"{'corner':8} {'port':18} {'arc':22} {'model ns':>9} {'flat ns':>9} {'diff ps':>8}")
+    for corner, name, kind, model_value, flat_value, difference in rows:
+        log(f"{corner:8} {name:18} {kind:22} {model_value:9.3f} {flat_value:9.3f} {difference * 1000:8.1f}")
+    return problems
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=("read", "arcs"))
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--block", default="lugo_rake")
+    parser.add_argument("--tech", type=Path, required=True)
+    parser.add_argument("--def", dest="def_file", type=Path, help="final DEF, whose die the abstract must match")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=["slow", "fast"])
+    parser.add_argument("--optimism", type=float, default=0.010, help="ns that a model arc may be optimistic")
+    parser.add_argument("--pessimism", type=float, default=0.030, help="ns that a model arc may be pessimistic")
+    parser.add_argument("--log", type=Path, required=True)
+    args = parser.parse_args()
+
+    key = "views_check" if args.step == "read" else "views_arcs"
+    args.log.parent.mkdir(parents=True, exist_ok=True)
+    with open(args.log, "w") as log_file:
+        def log(line):
+            print(line)
+            log_file.write(line + "\n")
+            log_file.flush()
+
+        try:
+            files = view_files(args.views, args.block)
+            kit = kit_paths(args.tech)
+            work = args.views / ("check" if args.step == "read" else "arcs")
+            work.mkdir(exist_ok=True)
+            runner = Runner(work, args.threads, args.timeout, log)
+            if args.step == "read":
+                problems = read_back(args, files, kit, runner, log)
+            else:
+                problems = compare_arcs(args, files, kit, runner, log)
+        except Failure as failure:
+            log(f"{key}: FAIL {failure}")
+            return 1
+        for problem in problems:
+            log(f"  {problem}")
+        if problems:
+            log(f"{key}: FAIL {len(problems)} problems, the first: {problems[0]}")
+            return 1
+        log(f"{key}: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
