@@ -24,19 +24,58 @@ proc read_extraction {tag} {
         extract_parasitics -ext_model_file $::rcx_rules($corner)
         write_spef [file join $::reports eco_$tag.$corner.spef]
     }
+    set ::extraction_tag $tag
+    read_last_extraction
+}
+
+proc read_last_extraction {} {
     foreach scene [get_scenes] {
         set corner [lindex [split [get_name $scene] _] end]
-        read_spef -corner [get_name $scene] [file join $::reports eco_$tag.$corner.spef]
+        read_spef -corner [get_name $scene] [file join $::reports eco_$::extraction_tag.$corner.spef]
     }
 }
 
-# Violations at the stage's trigger levels, as a dict
+# Runs script with the case analysis of case_ports lifted in every mode. The
+# timer gives constant nets no slew, but sign-off judges their limits (scan_en
+# reached 0.58 ns against 0.5 on L23 with none counted here). The parasitics
+# are read again each time, or the timer keeps the nets for constant.
+proc with_cases_lifted {script} {
+    set cases [mode_cases]
+    dict for {mode values} $cases {
+        if {$mode ne ""} {
+            set_mode $mode
+        }
+        unset_case_analysis [get_ports [dict keys $values]]
+    }
+    read_last_extraction
+    set result [uplevel 1 $script]
+    dict for {mode values} $cases {
+        if {$mode ne ""} {
+            set_mode $mode
+        }
+        dict for {port value} $values {
+            set_case_analysis $value [get_ports $port]
+        }
+    }
+    if {[dict size $cases] > 1} {
+        set_mode [lindex [dict keys $cases] 0]
+    }
+    read_last_extraction
+    return $result
+}
+
+# Violations at the stage's trigger levels, as a dict; limits count on every
+# net, the constant ones included
 proc violations {} {
+    set limits [with_cases_lifted {
+        report_check_types -max_slew -max_capacitance -violators
+        list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+    }]
     dict create \
         setup [worst_of max] \
         hold [worst_of min] \
-        slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]
+        slew [lindex $limits 0] \
+        capacitance [lindex $limits 1]
 }
 
 proc report_violations {when found} {
@@ -52,7 +91,6 @@ proc needs_repair {found} {
 read_extraction before
 set before [violations]
 report_violations before $before
-report_check_types -max_slew -max_capacitance -violators
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -93,9 +131,43 @@ for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} 
     # Repairs on the extracted parasitics; nets that they add or change are
     # estimated from the placement until they are routed.
     global_route -start_incremental
+    # The constant nets' buffers of global routing are held against setup
+    # repair, which does not time them. Their hold is lifted for this repair
+    # alone, since a detour of the detailed route can leave one short of its
+    # load, and set again on them and on the cells that the repair adds.
     if {[dict get $found slew] > 0 || [dict get $found capacitance] > 0} {
-        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
-            {*}[router_options repair_design]
+        set held_cells {}
+        foreach inst [$block getInsts] {
+            if {[$inst isDoNotTouch]} {
+                lappend held_cells [$inst getName]
+                $inst setDoNotTouch 0
+            }
+        }
+        set held_nets {}
+        foreach net [$block getNets] {
+            if {[$net isDoNotTouch]} {
+                lappend held_nets [$net getName]
+                $net setDoNotTouch 0
+            }
+        }
+        set names_before [instance_names]
+        with_cases_lifted {
+            repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+                {*}[router_options repair_design]
+        }
+        foreach name $held_cells {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                $inst setDoNotTouch 1
+            }
+        }
+        foreach name $held_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 1
+            }
+        }
+        puts "eco round $round: [llength $held_cells] held cells open to limit repair, [hold_new_cells $names_before] new cells held"
     }
 
     # Each repair only where its own check fails: on L20 hold repair with
@@ -175,7 +247,6 @@ for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} 
     read_extraction round$round
     set found [violations]
     report_violations "round $round" $found
-    report_check_types -max_slew -max_capacitance -violators
 }
 if {$changed_cells == 0} {
     puts "eco: no violation at the trigger levels; the routed database is kept as it is"
