@@ -58,7 +58,8 @@ set rc_fit_file [file join [file dirname [file normalize [info script]]] rc_fit.
 
 if {[lindex $argv 0] eq "--inputs"} {
     foreach key [lsort [array names kit]] { puts $kit($key) }
-    puts $rc_fit_file
+    # Relative to the checkout, so that a checkout elsewhere keeps its stamp
+    puts [file join flow tech rc_fit.tcl]
     exit 0
 }
 if {[llength $argv] != 1} { fail "usage: tclsh flow/tech/generate.tcl OUTDIR | --inputs" }
