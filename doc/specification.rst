@@ -488,7 +488,7 @@ combiner inactive. The symbol on offer stays until the decoder takes it.
 Floorplan
 =========
 
-The die is 2760 x 2300 um (6.35 mm2, aspect 1.2:1). Its width holds three
+The die is 2710 x 2240 um (6.07 mm2, aspect 1.21:1). Its width holds three
 macro columns and two fields of logic, and its height two macro pairs and the
 middle band. Each SRAM macro (683.1 x 416.54 um) is used through port 0 only,
 whose data pins (din0, dout0, wmask0, addr0[1:0]) lie on the south edge of
@@ -505,11 +505,11 @@ Column                Width um  Contents
 ====================  ========  ============================================
 West keep-out         34.04     routing to the west column's control pins
 West sample column    683.10    SB0/SB1 north, SB2/SB3 south
-Channel               109.94    strip nets of both sample columns
+Channel               80.04     strip nets of both sample columns
 East sample column    683.10    SB4/SB5 north, SB6/SB7 south
-Finger field          532.68    fingers, tracker, weighting, host link
+Finger field          512.42    fingers, tracker, weighting, host link
 Deskew column         683.10    DB0/DB1 north, DB2/DB3 south
-East keep-out         34.04
+East keep-out         34.20
 ====================  ========  ============================================
 
 The following table gives the rows from south to north. Each macro's top edge
@@ -521,15 +521,15 @@ Row                   Height um  Contents
 ====================  =========  ===========================================
 South keep-out        25.86
 South lower macros    416.54     SB3, SB7, DB3 (MX)
-South strips          100.96     interface registers of the south pairs
+South strips          73.39      interface registers of the south pairs
 South upper macros    416.54     SB2, SB6, DB2 (R0)
-Middle band           383.86     FIFO, NCO, resamplers, phase writer, read
+Middle band           377.00     FIFO, NCO, resamplers, phase writer, read
                                  sequencer (west); deskew control and
                                  combiner (east)
 North lower macros    416.54     SB1, SB5, DB1 (MX)
-North strips          100.96     interface registers of the north pairs
+North strips          73.39      interface registers of the north pairs
 North upper macros    416.54     SB0, SB4, DB0 (R0)
-North keep-out        22.20
+North keep-out        24.30
 ====================  =========  ===========================================
 
 Every macro has a 10 um halo and stands at least 20 um from the die edge.
@@ -537,8 +537,8 @@ The core ends under the outer halos, so no row shorter than 14 um lies beside
 a macro, and taps stand every 14 um along each row.
 
 Channels are sized from the nets that cross them. A global route of the
-first placement took 173 to 185 nets through the channel, which has 358
-tracks on met2 and met4 (about 50%), and 66 to 91 nets through each
+first placement took 173 to 185 nets through the channel, which now has
+260 tracks on met2 and met4 (about 70%), and 66 to 91 nets through each
 keep-out, which has 111 (at most 82% at the south-west corner, where detours
 round the macros add to the control nets). Soft placement blockages cover the
 channel beside each macro row and the last 30 um at both ends of every pair
@@ -549,7 +549,10 @@ Utilization is the area of standard cells and taps over the area of the rows
 that no macro, halo or hard blockage covers, per region. At the first
 placement the regions reached 29 to 57% (R02). Scan added 11.8% of cell area,
 which took three regions to 61 to 62% on the first 2700 x 2250 um die, so
-the die grew to its present size (R05).
+the die grew to 2760 x 2300 um (R05). The outline goal of the
+specification's limits (at most 6,150,000 um2) then narrowed the strips and
+the channel, the sparsest regions, to the present die at 56.8% placed
+(layout run L21, R07); the fitted wire RC of layout run L24 placed 58.0%.
 
 Pins stand on their interface's edge: rx_*, sample_clk and sample_rst_n on
 the west edge of the middle band (met3), host_*, clk and rst_n on the north
