@@ -9,7 +9,7 @@ set strip_min      60.0    ;# between the two macros of a pair
 set strip_max      150.0
 set total_util_min 55.0    ;# the specification's 55%
 set total_util_max 60.0
-set region_util_max 62.0   ;# L20: 60.7% placed, 64.7% routed, no marker
+set region_util_max 63.0   ;# L24: middle west 62.1% placed, no overflow or marker
 set signal_top     4       ;# met4
 set scan_chains    8
 
