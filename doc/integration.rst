@@ -1,74 +1,265 @@
 .. ===========================================================================
-.. integration.rst  Notes for the modem top's integration
+.. integration.rst  Notes for placing the block in the modem top
 .. ===========================================================================
 
 LUGO-RAKE integration notes
 ###########################
+
+LUGO-RAKE is the resampling finger tracker of the modem's WCDMA receiver. It
+is delivered to the modem top as one hard block with its own clock trees,
+power grid and scan chains. Its ports and registers are specified in the
+LUGO-RAKE interface document, and its floorplan and clocking in the
+LUGO-RAKE specification. The figures below are those of layout run L24, the
+release layout, of its sign-off run, and of the views built from its final
+database (run record R09), as each row names.
 
 .. sectnum::
 
 Hand-off views
 ==============
 
-The block is delivered as the views below, all built by ``make views`` from
-the routed database. The Liberty files are written one corner per session
-from an SDC without ``set_driving_cell``, so that the fast view carries the
-fast clock-to-output.
+``make views`` builds the views from the final database into
+``build/layout/views/``. None of them is kept in the repository. The
+following table lists them.
 
-=============================  ==============================================
-View                           File under build/layout/views/
-=============================  ==============================================
-GDS                            lugo_rake.gds
-Abstract                       lugo_rake.lef
-Timing, slow                   lugo_rake.slow.lib (ss_100C_1v60)
-Timing, fast                   lugo_rake.fast.lib (ff_n40C_1v95)
-Netlist                        lugo_rake.v (scan stitched, fill excluded)
-Parasitics                     lugo_rake.slow.spef, lugo_rake.fast.spef
-Constraints                    lugo_rake.sdc, and constraints/func.sdc and
-                               constraints/shift.sdc of this repository
-=============================  ==============================================
+=================================  ===========================================================
+File                               Contents
+=================================  ===========================================================
+lugo_rake.gds                      final GDS with the SRAM layouts merged, the one that DRC
+                                   and LVS passed (a link to the final stage's file)
+lugo_rake.lef                      abstract: size, pins, obstructions
+lugo_rake.slow.lib                 timing model at ss_100C_1v60
+lugo_rake.typical.lib              timing model at tt_025C_1v80
+lugo_rake.fast.lib                 timing model at ff_n40C_1v95
+lugo_rake.v                        netlist without physical-only cells
+lugo_rake.physical.v               netlist with fill, tap, decap and diode cells and supplies
+lugo_rake.slow.spef                parasitics extracted with the kit's maximum rules
+lugo_rake.typical.spef             parasitics extracted with the kit's nominal rules
+lugo_rake.fast.spef                parasitics extracted with the kit's minimum rules
+lugo_rake.func.sdc                 func mode constraints, written out with each port budget's
+                                   reference pin resolved
+lugo_rake.shift.sdc                shift mode constraints, written out in the same way
+=================================  ===========================================================
 
-Every figure that rests on the SRAM macros is an estimate, because the kit
-gives them a typical Liberty view only. Sign-off derates them by 10% at the
-slow and fast corners.
+Each timing model is written in a session of its own, with only its corner
+loaded, from the extracted final timing and from the func constraints
+without ``set_driving_cell``, so that no port driver is counted into its
+arcs. ``make views_check`` reads every view back in the layout tool and in
+the timer, and ``make views_arcs`` compares the models' port arcs with flat
+timing of the netlist (run record R09).
 
-Outline, pins and power
-=======================
+Outline and pins
+================
 
-The die is 2760 x 2300 um. Pins sit on the die edge of their interface: the
-transceiver ports (rx_*, sample_clk, sample_rst_n) on the west edge of the
-middle band, the host link and clk and rst_n on the north edge of the finger
-field, the symbol stream on the east edge of the middle band, and the test
-ports on the south edge of the finger field. West and east pins are on met3,
-north and south pins on met2. Signals use met1 to met4 only.
+The block is a rectangle with its origin at the lower left corner. The
+following table gives its outline.
 
-The supply pins are the met5 horizontal straps, VDD and VSS, across the whole
-die. The top must strap them on met5 or above. The block's own static IR drop
-counts against the 3% per rail that the specification sets for the block; in
-the modem the top's drop adds to it, so the top's grid has the rest of the
-budget.
+=====================  =================  ==========================
+Figure                 Value              Source
+=====================  =================  ==========================
+Width x height         2710 x 2240 um     layout run L24, LEF SIZE
+Area                   6.0704 mm2         sign-off of L24
+Aspect                 1.21:1
+Cell utilization       58.0% placed       layout run L24
+=====================  =================  ==========================
 
-Clocks and constraints
-======================
+Every signal pin lies on the die edge of its interface. Pins on the north and
+south edges are met2 (0.14 x 0.485 um), pins on the west and east edges are
+met3 (0.8 x 0.3 um). The following table gives the pins by interface, with
+the span that they take along the edge (LEF of L24).
 
-``clk`` (106 MHz) and ``sample_clk`` (15.36 MHz) are asynchronous. Every
-crossing is inside the block, through two-stage synchronizers, and is bounded
-by a maximum delay of one core period with the hold check removed. Port
-budgets in the SDC count from the mean clock arrival at the registers, as the
-specification's limits do. Each port is driven by sky130_fd_sc_hd__buf_4 and
-loaded with 20 fF in the constraints.
+==============  ======  =====  ============================================  ===========================
+Interface       Edge    Layer  Pins                                          Span um
+==============  ======  =====  ============================================  ===========================
+Transceiver     west    met3   rx_data[31:0], rx_valid, sample_clk,          y 953.6 to 1289.8
+                               sample_rst_n
+Host link       north   met2   host_in_data[31:0], host_in_valid,            x 1490.6 to 1611.2
+                               host_in_ready, host_out_data[31:0],
+                               host_out_valid, host_out_ready, clk, rst_n
+Decoder         east    met3   sym_data[31:0], sym_valid, sym_ready          y 1182.0 to 1299.3
+Test            south   met2   test_mode, scan_en, scan_in[7:0],             x 1490.6 to 1982.0
+                               scan_out[7:0]
+==============  ======  =====  ============================================  ===========================
 
-In shift mode (test_mode = 1, scan_en = 1) both clocks run at 25 MHz and
-every port is timed at 25% of the 40 ns period. Chain 0 (scan_in[0] to
-scan_out[0]) holds the sample-domain flops and is timed on sample_clk; chains
-1 to 7 are on clk. Lockup latches stand wherever a chain passes between clock
-branches.
+Every input pin of the abstract carries its antenna gate area and every
+output pin its diffusion area, so the top's antenna check counts the
+block's side of each net.
 
-Resets and test
-===============
+Power
+=====
 
-Each reset acts alone, as the interface document specifies: a sample-domain
-reset is seen by the core as a timeline break and answered with a LOST
-report, while the host link keeps running. In test mode the reset
-synchronizers pass the reset ports straight through and the SRAM chip selects
-are held inactive. scan_out is 0 in function.
+The block has one supply pair, VDD and VSS, at 1.8 V. Its grid has met1
+rails, met4 straps over the standard-cell regions and horizontal met5 straps
+1.6 um wide across the whole die, which also feed the SRAMs' met4 rings. The
+supply pins are the two ends of every met5 strap. The following table gives
+them.
+
+=====  ======  ======  ================================  ===========================
+Net    Layer   Pins    Position                          Size
+=====  ======  ======  ================================  ===========================
+VDD    met5    162     81 straps, y 40.0 to 2216.0 um    4 x 1.6 um at x 0 and 2706
+                       every 27.2 um, west and east end
+VSS    met5    162     81 straps, y 26.4 to 2202.4 um    4 x 1.6 um at x 0 and 2706
+                       every 27.2 um, west and east end
+=====  ======  ======  ================================  ===========================
+
+The top's grid must join every strap at both ends, at the west and the east
+edge of the block. Sign-off of L24 fed the supplies at exactly these pins,
+with 8 mW for each SRAM, and the block then takes the following share of
+the specification's static IR drop limit of 3% per rail.
+
+=====================================  ================================
+Figure                                 Value (sign-off of L24)
+=====================================  ================================
+Static IR drop, worst rail             11.7 mV (0.651%)
+Share left to the top's grid           2.35% (42.3 mV) per rail
+Block power                            280.3 mW
+=====================================  ================================
+
+The drops of the two levels add, so the top's own drop, from its supply
+sources to the strap ends, must stay within the share left to it. A feed at
+one end of each strap only, or at fewer straps, would raise the block's own
+drop above the figure here, which was not analysed.
+
+Clocks
+======
+
+The block has two clocks, each with its own tree inside the block. The
+following table gives the clock ports.
+
+===========  ======  ===========================  =====================================
+Port         Edge    Period                       Notes
+===========  ======  ===========================  =====================================
+clk          north   9.433 ns func, 40 ns shift   core clock, 106 MHz
+sample_clk   west    65.104 ns func, 40 ns shift  15.36 MHz, asynchronous to clk
+===========  ======  ===========================  =====================================
+
+Every crossing between the two clocks lies inside the block, behind
+two-stage synchronizers. The top must treat the clocks as asynchronous.
+
+The timing models give the insertion delay from each clock pin to the
+block's registers as the minimum and maximum clock tree path, which a top's
+tree builder can balance against. The following table gives them for a
+clock edge of 0 ns slew at the pin (views of L24, run record R09).
+
+========  ====================  ====================  ====================
+Corner    clk min / max ns      sample_clk min /      clk minimum
+                                max ns                period ns
+========  ====================  ====================  ====================
+slow      4.76 / 5.22           1.20 / 1.25           9.056
+typical   2.63 / 2.88           0.67 / 0.70           4.878 (estimate)
+fast      1.75 / 1.92           0.45 / 0.48           3.778 (estimate)
+========  ====================  ====================  ====================
+
+The sign-off run of L24 reported a clk latency of 5.29 ns and a skew of
+0.419 ns at the slow corner. At the typical and fast corners the worst clk path starts or ends at an
+SRAM, so the minimum period there rests on the SRAM's typical view.
+
+Resets
+======
+
+Each clock has its own active-low reset, asserted asynchronously and
+released through a reset synchronizer of its domain. No port accepts a
+transfer while the logic behind it is in reset. The following table gives
+what each reset does alone.
+
+=============  ================================================================================
+Reset          Effect when asserted alone
+=============  ================================================================================
+rst_n          The core domain is reset. host_in_ready, host_out_valid and sym_valid are low,
+               every register returns to its reset value and every finger is unassigned. The
+               sample side sees the FIFO emptied and stops writing until the core runs again.
+               host_in_ready is low at the first three rising edges of clk after rst_n
+               rises and high at the fourth.
+sample_rst_n   The sample domain is reset. The core keeps running and the host link answers.
+               The core sees the loss of the FIFO handshake as a timeline break and sends a
+               LOST report. Writing restarts once the core has seen the sample side leave
+               reset.
+=============  ================================================================================
+
+In test mode the reset synchronizers pass both reset ports straight through.
+The func constraints bound each reset port to the first synchronizer stage
+at one core period (9.433 ns) with no hold check, so the top may drive the
+resets from any clock or none.
+
+Port budgets
+============
+
+Each port has a budget of the clock period, outside the block, taken from
+the clock edge at the block's registers (their mean arrival, which the
+constraints find from the routed tree). The top's launching and capturing
+registers therefore count as clocked at the block's insertion delay, and
+the top's tree must be balanced to the block's for the budgets to hold. The
+following table gives the budgets of the func mode (ns, minimum and maximum
+external delay).
+
+==============================================  ==========  ============  =============
+Ports                                           Clock       Input         Output
+==============================================  ==========  ============  =============
+rx_data[31:0], rx_valid                         sample_clk  0.0 / 29.0
+host_in_data[31:0], host_in_valid,              clk         0.0 / 4.2
+host_out_ready
+host_in_ready, host_out_data[31:0],             clk                       0.0 / 3.8
+host_out_valid
+sym_ready                                       clk         0.0 / 4.2
+sym_data[31:0], sym_valid                       clk                       0.0 / 4.7
+test_mode, scan_en, scan_in[7:1]                clk         0.0 / 2.358
+scan_out[7:1]                                   clk                       0.0 / 2.358
+scan_in[0]                                      sample_clk  0.0 / 16.276
+scan_out[0]                                     sample_clk                0.0 / 16.276
+==============================================  ==========  ============  =============
+
+In the shift mode every port has 25% of the 40 ns period (0.0 / 10.0 ns),
+on sample_clk for rx_data, rx_valid, sample_rst_n, scan_in[0] and
+scan_out[0], and on clk for the rest. Both modes assume a
+sky130_fd_sc_hd__buf_4 driving every input and 20 fF on every output.
+
+Scan
+====
+
+All 15,930 flops of the block stand on eight scan chains. The following
+table gives them (chain file of L24).
+
+=======  ===========  ======  ==========  ===========
+Chain    Clock        Flops   Input       Output
+=======  ===========  ======  ==========  ===========
+0        sample_clk   558     scan_in[0]  scan_out[0]
+1 to 7   clk          2196    scan_in[n]  scan_out[n]
+=======  ===========  ======  ==========  ===========
+
+To shift, the tester holds test_mode and scan_en at 1 and both resets at 1
+(inactive), and runs both clocks at 25 MHz. A chain takes scan_in at each
+rising edge of its clock, and a bit applied before edge c appears at
+scan_out before edge c + L, where L is the chain's length. Lockup latches
+stand wherever a chain passes between clock branches (296 in all), so the
+chains hold across the skew between those branches. In function scan_out is 0.
+
+Keep-outs and routing
+=====================
+
+The abstract closes every layer from li1 to met5 over the whole outline,
+pins excepted, so the top places no cell and routes no wire over the block.
+Inside the block, signals use met1 to met4 and met5 carries only the supply
+straps over the whole die, so no layer over the block is free. The SRAMs
+stand at least 34 um from the west and east edges and 20 um from the north
+and south edges, and these keep-outs are routed by the block's own nets. The
+top reaches each signal pin from outside the outline on the pin's layer, and
+each supply pin with its met5 at the strap's end.
+
+Caveats
+=======
+
+The following points hold for every use of the views.
+
+- The kit gives the SRAM macros a typical Liberty view only. Every corner
+  takes it with the SDC's 10% derate, so every figure of a path that starts
+  or ends at an SRAM is an estimate. No port of the block has such a path
+  (views of L24), and the clk minimum periods marked above rest on one.
+- The models' setup and hold arcs hold the block's 5% derates, while their
+  clock-to-output arcs and clock tree paths are nominal. A top that applies
+  the block's derates (``set_timing_derate -early 0.95`` and ``-late 1.05``
+  on cell and net delays) reproduces the flat timing of the block's ports
+  (run record R09). A top without them reads each output about 0.3 ns
+  earlier at the slow corner for setup and later for hold than flat timing.
+- The written SDC files fix each port budget's reference register pin as the
+  timer found it with one corner loaded. Sign-off finds the pin afresh.
