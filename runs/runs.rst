@@ -37,8 +37,9 @@ L19   90,405    final         +0.417     0         +0.098    1         0      53
 L20   90,405    final         +0.481     0         +0.095    2         0      56.8%         r07_outline_eco_supply
 L21   90,405    final         +0.514     0         +0.095    0         0      60.6% routed  r07_outline_eco_supply
 L19b  90,405    final         +0.417     0         +0.098    0         0                    r08_wire_fit
-L22   90,405    final         +0.414     0         +0.116    0         0                    r08_wire_fit
-L23   90,405    final         +0.377     0         +0.116    0         0      58.0%         r08_wire_fit
+L22   90,906    final         +0.414     0         +0.105    0         0                    r08_wire_fit
+L23   90,906    final         +0.377     0         +0.108    0         0      58.0%         r08_wire_fit
+L24   90,906    final         +0.377     0         +0.108    0         0      58.0%         r11_release
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -50,4 +51,5 @@ which detailed routing closed with no marker. Every run up to L21 ran the
 flow at 8 threads; a run through the final stage took 3.5 minutes without
 scan and 7.5 with it, and a fresh checkout rebuilt L19's final DEF byte for
 byte. L19b ran at 4 threads, L22 at 4 and at 8 with the same final DEF, and
-L23 at 8 in about 5 minutes.
+L23 and L24 at 8 in about 5 minutes. L24 is L23 with the ECO stage's
+limit repair on constant nets, and the layout of release 1.0 (r11_release).
