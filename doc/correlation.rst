@@ -174,7 +174,9 @@ marker. The met2 and met3 ratios came within 10% (0.959 and 1.094), while
 met1 stayed at 0.857 and met4 at 1.233, so the target is still missed. The
 final setup slack fell from +0.414 ns (L22) to +0.377 ns. The flow keeps
 the layer range, since the detailed router moves these nets to the upper
-layers anyway, and L23 is the layout of the release.
+layers anyway. Layout run L24, the release layout, is L23 with the ECO
+stage's limit repair of 18 cells, and reads the same ratios but met4 at
+1.232 and the same stage figures.
 
 Stage margins
 =============
