@@ -147,5 +147,9 @@ Not run or not checked
 ======================
 
 ``make views_arcs`` was run on L24 in the working checkout (R09), not in the
-release clone, because it takes half an hour. CI was not run on the release
-commit here; its command is ``make ci`` through ``.ci/run``.
+release clone, because it takes half an hour. ``make ci THREADS=8``, the
+test command of ``.ci/run``, passed on the release clone with an empty HOME
+in 18 minutes on the built layout (ci-function and ci-layout SIGNOFF
+PARTIAL with the mutant bar open, flow gate PASS, every own check of CI
+passed); ``.ci/run`` itself, with its package installs and an empty build
+folder, was not run here.
