@@ -28,3 +28,11 @@ proc route_on_layers {nets low high} {
         set_net_routing -layers $low-$high [get_nets $nets]
     }
 }
+
+# Estimates on placed or globally routed nets foretell extraction from the
+# kit's rules (set_extraction_rules_file, laypnr's own). Without rules they
+# take set_rc.tcl's values per layer alone, which read the nets' total
+# capacitance 21% above extraction on layout run L24.
+proc estimate_from_rules {rules} {
+    set_extraction_rules_file $rules
+}
