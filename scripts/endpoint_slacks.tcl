@@ -35,7 +35,7 @@ if {$tree_built} {
     set ::clock_tree_built 1
 }
 read_sdc [setting CHECK_SDC $sdc_file]
-source $rc_tcl
+load_wire_values
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -37,7 +37,7 @@ if {![is_routed $block]} {
 }
 
 # Estimate, as the stages through global route make it
-source $rc_tcl
+load_wire_values
 estimate_parasitics -global_routing -spef_file [file join $out_dir estimated.spef]
 report_wire_length -net [get_nets *] -global_route -verbose -file [file join $out_dir global_lengths.txt]
 
