@@ -246,6 +246,49 @@ and south edges, and these keep-outs are routed by the block's own nets. The
 top reaches each signal pin from outside the outline on the pin's layer, and
 each supply pin with its met5 at the strap's end.
 
+Trial top
+=========
+
+``make views_top`` places the block in a small top built by the router and
+times it on the models (run record R12, on the views of layout run L24).
+The top's die has a margin of 31.28 um around the block, two steps of the
+15.64 um common multiple of the met2 and met3 pitches, so the block's pins
+stay on the top's tracks. Each port passes through a buffer of the kit in
+the margin. Every one of the 314 top nets was routed to its block pin on
+met1 to met4 with no router violation and no open net.
+
+Met5 straps of the top on the block's 27.2 um pitch, carried 4 um over each
+strap end, cover all 324 supply pins, and the router reports no violation
+at them. The router's own grid check, however, joins a block's pin only
+through a via or a port inside the pin's shape, and it takes all pins of one
+net as one part. A met5 pin under closed met4 takes neither, so the check
+reports every supply pin of the block as unconnected. A top that checks its
+grid with this tool must judge the block's supply pins by their geometry.
+
+The top's clocks are created on its clk and sample_clk ports and propagated
+into the block's clock pins. Each port budget of the func SDC is taken from
+the block's clock pin, with the block's insertion delay added to each input
+delay and taken from each output delay. The insertion delay is the middle of
+the model's least and greatest clock tree path. The following table gives
+the worst slack at the top on the views of L24 and of L25, the layout of
+this release (trial top of R12).
+
+=========  ==================  ==================  ===================================
+Corner     Setup ns L24 / L25  Hold ns L24 / L25   Insertion delay clk / sample_clk ns
+                                                   (L24)
+=========  ==================  ==================  ===================================
+slow       +0.493 / +0.364     +0.695 / +0.666     5.059 / 1.207
+typical    +2.660 / +2.574     +0.311 / +0.303     2.762 / 0.677
+fast       +3.507 / +3.479     +0.174 / +0.170     1.818 / 0.458
+=========  ==================  ==================  ===================================
+
+On L24, each port's slack differs from its flat figure by the delay of the
+top's driver, buffer and wires and the derates of its clock path, to within
+0.06 ns. The exceptions are the host_in data inputs at the slow corner (up
+to 0.11 ns), whose large pin loads take a slow edge from the top's buffer. The scan_out ports have no arc in the func
+models and stay unconstrained at the top, and the reset pins are timed for
+setup only, as the func SDC cuts their hold.
+
 Caveats
 =======
 

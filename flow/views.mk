@@ -11,7 +11,7 @@ export VIEWS_DIR
 VIEW_SDC_FILES = $(sort $(wildcard constraints/*.sdc /opt/signoff/sdc.tcl))
 VIEW_ENV       = THREADS=$(THREADS)
 
-.PHONY: views views_check views_arcs
+.PHONY: views views_check views_arcs views_top
 
 # ---------------------------------------------------------------------------
 # Views, one router session each
@@ -62,3 +62,26 @@ views_check: $(VIEW_FILES) scripts/views_check.py scripts/views_check.tcl
 
 views_arcs: $(VIEW_FILES) scripts/views_check.py scripts/views_check.tcl
 	$(VIEW_CHECK) arcs --corners slow typical fast --log $(VIEWS_DIR)/views_arcs.log
+
+# ---------------------------------------------------------------------------
+# Trial top on the views
+# ---------------------------------------------------------------------------
+
+# A top of the block's size plus a margin, routed to the block's pins through
+# the abstract and timed on the models at each corner. It reads only the
+# views and the technology set-up, so it names no file rule: a view that is
+# missing fails the run instead of rebuilding the layout.
+VIEWS_TOP_DIR   ?= $(LAYOUT_DIR)/views_top
+VIEWS_TOP_STEPS  = layout slow typical fast
+VIEWS_TOP_ENV    = THREADS=$(THREADS) BLOCK=$(BLOCK) VIEWS_DIR=$(VIEWS_DIR) TECH_DIR=$(TECH_DIR) VIEWS_TOP_DIR=$(VIEWS_TOP_DIR)
+
+views_top: $(FLOW_LIB)/views_top.tcl
+	@mkdir -p $(VIEWS_TOP_DIR)
+	@rm -f $(foreach step,$(VIEWS_TOP_STEPS),$(VIEWS_TOP_DIR)/$(step).log $(VIEWS_TOP_DIR)/$(step).out) $(VIEWS_TOP_DIR)/$(BLOCK)_top.odb
+	@for step in $(VIEWS_TOP_STEPS); do \
+	  echo "views_top: $$step"; \
+	  $(VIEWS_TOP_ENV) TOP_STEP=$$step $(call run_router,$(FLOW_LIB)/views_top.tcl,$(VIEWS_TOP_DIR)/$$step.log) \
+	    > $(VIEWS_TOP_DIR)/$$step.out 2>&1 \
+	    || echo "VIEWS_TOP problem the router session ended with status $$?" >> $(VIEWS_TOP_DIR)/$$step.log; \
+	done
+	@$(VIEWS_TOP_ENV) TOP_STEP=verdict tclsh $(FLOW_LIB)/views_top.tcl
