@@ -12,6 +12,13 @@ set ::clock_tree_built 1
 load_timing
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Slew is counted and repaired against the stage's own limit in every mode.
+dict for {mode path} $mode_sdc {
+    set_mode $mode
+    set_max_transition $eco_slew_limit [current_design]
+}
+set_mode [lindex [dict keys $mode_sdc] 0]
+
 set reports [file join $layout_dir 5_route]
 set block [ord::get_db_block]
 

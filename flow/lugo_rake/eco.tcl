@@ -14,5 +14,10 @@ set eco_hold_margin  0.05
 set eco_slew_margin  10
 set eco_cap_margin   10
 
+# Slew limit of this stage, 5% under the SDC's 0.5 ns. Sign-off read
+# 0.5195 ns on a pin of L25 where the flow's final extraction read 0.500 ns
+# and this stage none over the limit.
+set eco_slew_limit 0.475
+
 set eco_rounds         2
 set eco_antenna_rounds 3
