@@ -18,6 +18,12 @@ are set in the technology set-up (``set_rc.tcl``), which
 ``flow/tech/rc_fit.tcl``. Sign-off and the flow's own extraction use
 OpenRCX with the kit's max rules at the slow corner.
 
+From layout run L25 on, every estimate of the flow and of its checks also
+reads the kit's max rules, after ``set_rc.tcl``, and the router then
+foretells extraction from them in place of the values per layer (section
+3.2). The fitted values stay in the set-up and are what a stage takes where
+the tool set-up is missing.
+
 The signal layers met1 to met4 take the fitted capacitance and resistance.
 Every via layer keeps the kit's resistance, because the extractor reads a
 via's resistance from the database, where ``set_layer_rc -via`` writes it,
@@ -178,6 +184,30 @@ layers anyway. Layout run L24, the release layout, is L23 with the ECO
 stage's limit repair of 18 cells, and reads the same ratios but met4 at
 1.232 and the same stage figures.
 
+Estimates from the extraction rules
+-----------------------------------
+
+The values per layer gave L24's nets a total capacitance of 1,535 pF on the
+global routes, 21% over the 1,266 pF of the final extraction, while the
+router's estimate from the kit's max rules gave 1,246 pF on the same routes.
+Layout run L25 takes the rules in every stage (run record R13). The
+following table gives its ratios beside L24's.
+
+=======  ====================  ====================
+Layer    L24, layer values     L25, rules
+=======  ====================  ====================
+met1     0.857 (0.404, 1.416)  0.757 (0.331, 1.166)
+met2     0.959 (0.469, 1.434)  0.852 (0.412, 1.194)
+met3     1.094 (0.640, 2.195)  0.949 (0.558, 1.782)
+met4     1.232 (0.739, 2.622)  1.014 (0.622, 2.171)
+=======  ====================  ====================
+
+Met3 and met4 are now within 10%, and met1 and met2 read 24% and 15% fast.
+The global routes of the met1 nets keep 80% of their routed met1 length on
+met1 and put the rest on the upper layers. The target stays open. The fit of
+section 2 still holds on L25 within 4.0% on capacitance and 0.6% on
+resistance (16,950 nets).
+
 Stage margins
 =============
 
@@ -218,14 +248,17 @@ The following table gives the results on L21 (earlier set-up), on L22 (the
 fit and the new margins) and on L23 (with the layer range). The check times
 every stage in the router, the sign-off reference included.
 
-======================================  ==============  ==============  ==============
-Figure                                  L21             L22             L23
-======================================  ==============  ==============  ==============
-endpoints meeting a margin, failing     0               0               0
-200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean
-200 worst beyond 0.25 ns                65              154             158
-largest difference                      -0.775 ns       -1.588 ns       -1.243 ns
-======================================  ==============  ==============  ==============
+======================================  ==============  ==============  ==============  ==============  ==============
+Figure                                  L21             L22             L23             L25             L26
+======================================  ==============  ==============  ==============  ==============  ==============
+endpoints meeting a margin, failing     0               0               0               0               0
+200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean
+200 worst beyond 0.25 ns                65              154             158             2               5
+largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns
+======================================  ==============  ==============  ==============  ==============  ==============
+
+L25 and L26 estimate from the extraction rules, and L26 also gives the
+clock nets met3 to met4 in global routing, which it did not hold to.
 
 No endpoint escapes its margin, but global route reads further below
 sign-off with the fit, since the fitted resistance of met3 and met4 is 1.4
@@ -251,9 +284,13 @@ the global routes (``clkbuf_3_1_0`` of the resampler branch 0.279 against
 delay on met3 and 1.37 on met4, against 1.08 and 1.25 for signal nets, so
 the clock tree is estimated slower still. The estimate takes one value per
 layer for every net, and the clock nets, which have fewer neighbours, carry
-less capacitance per um than the signal nets on which the fit is made. The
-target stays open with the earlier set-up's L21 as its best figure, since
-its lower resistance on met3 and met4 happened to offset these loads.
+less capacitance per um than the signal nets on which the fit is made. With
+the extraction rules (L25) the mean difference falls to -0.008 ns and two
+endpoints remain beyond 0.25 ns, by 18 and 9 ps. Both are launched from one
+branch of finger 2's gated clock, whose net ``clknet_3_1_0__000774_`` is
+globally routed on met1 and met2 (566 of 745 um) and detail-routed on met3
+and met4 (576 of 704 um), with 0.104 pF estimated and 0.163 pF extracted.
+The target stays open with L25 as its best figure.
 
 Layouts
 =======
@@ -269,4 +306,6 @@ L19b     commit 4e7598c, outline 2760 x 2300 um    +0.417 / +0.477
 L21      commit ea0476f, outline 2710 x 2240 um    +0.514 / +0.468
 L22      L21 with the fit and the new margins      +0.414 / +0.488
 L23      L22 with the layer range for late nets    +0.377 / +0.502
+L25      L24 with estimates from the rules         +0.137 / +0.486
+L26      L25 with clock layers in global routing   +0.082 / +0.493
 =======  ========================================  ===================================

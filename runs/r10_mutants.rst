@@ -137,6 +137,18 @@ Mutant   Reason
 With 25 of 30 the all-module bar of 26 is still missed, and the open item
 stays in the pending list with the new count.
 
+Proof time
+==========
+
+The sign-off configuration's ``patience`` factor multiplies the time-outs
+of the sign-off's tools. A mutant run with ``patience = 10`` in a scratch
+configuration (M3, same draw and testbench) was started to see whether the
+proofs of survivors 11, 14, 21 and 22 would then finish. The proof and
+spread commands of that run kept their CPU limits of 20 s and 33 s
+(``prlimit --cpu=20`` and ``--cpu=33`` in their command files), as in M2, so
+the factor does not reach them. The run was stopped before its verdict,
+and the configuration was not kept.
+
 Netlists and what was not run
 =============================
 

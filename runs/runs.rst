@@ -40,6 +40,9 @@ L19b  90,405    final         +0.417     0         +0.098    0         0        
 L22   90,906    final         +0.414     0         +0.105    0         0                    r08_wire_fit
 L23   90,906    final         +0.377     0         +0.108    0         0      58.0%         r08_wire_fit
 L24   90,906    final         +0.377     0         +0.108    0         0      58.0%         r11_release
+L25   90,906    final         +0.137     0         +0.088    0         0      57.2%         r13_estimate_rules
+L26   90,906    final         +0.082     0         +0.111    0         0                    r13_estimate_rules
+L27   90,906    final         +0.137     0         +0.088    0         0      57.2%         r13_estimate_rules
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -53,3 +56,7 @@ scan and 7.5 with it, and a fresh checkout rebuilt L19's final DEF byte for
 byte. L19b ran at 4 threads, L22 at 4 and at 8 with the same final DEF, and
 L23 and L24 at 8 in about 5 minutes. L24 is L23 with the ECO stage's
 limit repair on constant nets, and the layout of release 1.0 (r11_release).
+L25 estimates wires from the kit's extraction rules in every stage, L26
+adds clock layers in global routing and was taken back, and L27 is L25 with
+the ECO stage's slew limit of 0.475 ns, the layout of release 1.1; all three
+ran at 8 threads in about 5 minutes (r13_estimate_rules).
