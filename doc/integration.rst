@@ -9,9 +9,9 @@ LUGO-RAKE is the resampling finger tracker of the modem's WCDMA receiver. It
 is delivered to the modem top as one hard block with its own clock trees,
 power grid and scan chains. Its ports and registers are specified in the
 LUGO-RAKE interface document, and its floorplan and clocking in the
-LUGO-RAKE specification. The figures below are those of layout run L24, the
+LUGO-RAKE specification. The figures below are those of layout run L27, the
 release layout, of its sign-off run, and of the views built from its final
-database (run record R09), as each row names.
+database (run records R09 and R13), as each row names.
 
 .. sectnum::
 
@@ -57,16 +57,16 @@ following table gives its outline.
 =====================  =================  ==========================
 Figure                 Value              Source
 =====================  =================  ==========================
-Width x height         2710 x 2240 um     layout run L24, LEF SIZE
-Area                   6.0704 mm2         sign-off of L24
+Width x height         2710 x 2240 um     layout run L27, LEF SIZE
+Area                   6.0704 mm2         sign-off of L27
 Aspect                 1.21:1
-Cell utilization       58.0% placed       layout run L24
+Cell utilization       57.2% placed       layout run L27
 =====================  =================  ==========================
 
 Every signal pin lies on the die edge of its interface. Pins on the north and
 south edges are met2 (0.14 x 0.485 um), pins on the west and east edges are
 met3 (0.8 x 0.3 um). The following table gives the pins by interface, with
-the span that they take along the edge (LEF of L24).
+the span that they take along the edge (LEF of L27).
 
 ==============  ======  =====  ============================================  ===========================
 Interface       Edge    Layer  Pins                                          Span um
@@ -104,16 +104,16 @@ VSS    met5    162     81 straps, y 26.4 to 2202.4 um    4 x 1.6 um at x 0 and 2
 =====  ======  ======  ================================  ===========================
 
 The top's grid must join every strap at both ends, at the west and the east
-edge of the block. Sign-off of L24 fed the supplies at exactly these pins,
+edge of the block. Sign-off of L27 fed the supplies at exactly these pins,
 with 8 mW for each SRAM, and the block then takes the following share of
 the specification's static IR drop limit of 3% per rail.
 
 =====================================  ================================
-Figure                                 Value (sign-off of L24)
+Figure                                 Value (sign-off of L27)
 =====================================  ================================
-Static IR drop, worst rail             11.7 mV (0.651%)
-Share left to the top's grid           2.35% (42.3 mV) per rail
-Block power                            280.3 mW
+Static IR drop, worst rail             12.0 mV (0.668%)
+Share left to the top's grid           2.33% (42.0 mV) per rail
+Block power                            280.4 mW
 =====================================  ================================
 
 The drops of the two levels add, so the top's own drop, from its supply
@@ -140,20 +140,25 @@ two-stage synchronizers. The top must treat the clocks as asynchronous.
 The timing models give the insertion delay from each clock pin to the
 block's registers as the minimum and maximum clock tree path, which a top's
 tree builder can balance against. The following table gives them for a
-clock edge of 0 ns slew at the pin (views of L24, run record R09).
+clock edge of 0 ns slew at the pin (views of L27, built as in run record
+R09).
 
 ========  ====================  ====================  ====================
 Corner    clk min / max ns      sample_clk min /      clk minimum
                                 max ns                period ns
 ========  ====================  ====================  ====================
-slow      4.76 / 5.22           1.20 / 1.25           9.056
-typical   2.63 / 2.88           0.67 / 0.70           4.878 (estimate)
-fast      1.75 / 1.92           0.45 / 0.48           3.778 (estimate)
+slow      4.39 / 4.81           1.00 / 1.04           9.296
+typical   2.40 / 2.66           0.56 / 0.59           4.805
+fast      1.58 / 1.76           0.38 / 0.39           3.366 (estimate)
 ========  ====================  ====================  ====================
 
-The sign-off run of L24 reported a clk latency of 5.29 ns and a skew of
-0.419 ns at the slow corner. At the typical and fast corners the worst clk path starts or ends at an
-SRAM, so the minimum period there rests on the SRAM's typical view.
+The sign-off run of L27 reported a mean clk arrival of 4.96 ns and a skew of
+0.598 ns at the slow corner. At the fast corner the worst clk path starts or
+ends at an SRAM, so the minimum period there rests on the SRAM's typical
+view. The insertion delay is about 0.4 ns shorter than on L24, whose views
+gave 4.76 / 5.22 ns and whose sign-off gave a mean clk arrival of 5.29 ns at
+the slow corner, since the clock tree stage now sees wire loads estimated
+from the extraction rules (run record R13).
 
 Resets
 ======
@@ -218,7 +223,7 @@ Scan
 ====
 
 All 15,930 flops of the block stand on eight scan chains. The following
-table gives them (chain file of L24).
+table gives them (chain file of L27).
 
 =======  ===========  ======  ==========  ===========
 Chain    Clock        Flops   Input       Output
@@ -231,7 +236,7 @@ To shift, the tester holds test_mode and scan_en at 1 and both resets at 1
 (inactive), and runs both clocks at 25 MHz. A chain takes scan_in at each
 rising edge of its clock, and a bit applied before edge c appears at
 scan_out before edge c + L, where L is the chain's length. Lockup latches
-stand wherever a chain passes between clock branches (296 in all), so the
+stand wherever a chain passes between clock branches (323 in all), so the
 chains hold across the skew between those branches. In function scan_out is 0.
 
 Keep-outs and routing
@@ -270,11 +275,11 @@ into the block's clock pins. Each port budget of the func SDC is taken from
 the block's clock pin, with the block's insertion delay added to each input
 delay and taken from each output delay. The insertion delay is the middle of
 the model's least and greatest clock tree path. The following table gives
-the worst slack at the top on the views of L24 and of L25, the layout of
+the worst slack at the top on the views of L24 and of L27, the layout of
 this release (trial top of R12).
 
 =========  ==================  ==================  ===================================
-Corner     Setup ns L24 / L25  Hold ns L24 / L25   Insertion delay clk / sample_clk ns
+Corner     Setup ns L24 / L27  Hold ns L24 / L27   Insertion delay clk / sample_clk ns
                                                    (L24)
 =========  ==================  ==================  ===================================
 slow       +0.493 / +0.364     +0.695 / +0.666     5.059 / 1.207
@@ -297,7 +302,7 @@ The following points hold for every use of the views.
 - The kit gives the SRAM macros a typical Liberty view only. Every corner
   takes it with the SDC's 10% derate, so every figure of a path that starts
   or ends at an SRAM is an estimate. No port of the block has such a path
-  (views of L24), and the clk minimum periods marked above rest on one.
+  (views of L27), and the clk minimum period marked above rests on one.
 - The models' setup and hold arcs hold the block's 5% derates, while their
   clock-to-output arcs and clock tree paths are nominal. A top that applies
   the block's derates (``set_timing_derate -early 0.95`` and ``-late 1.05``

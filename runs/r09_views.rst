@@ -190,3 +190,32 @@ All 286 arcs of each corner lie within 17.5 ps (slow), 5.1 ps (typical) and
 2.0 ps (fast) of flat timing, the largest being the model's pessimistic
 sym_ready hold at slow. ``make views_arcs`` took 29 minutes at 8 threads,
 most of it in the system, and stays out of ``make checks``.
+
+Views of L27
+============
+
+The views of layout run L27, the layout of release 1.1 (run record R13),
+were built by ``make checks THREADS=4``, which reads them back, and then
+compared with flat timing by ``make views_arcs THREADS=4``. The read-back
+passes, and the comparison fails on one arc:
+
+.. code-block:: text
+
+   timer flat slow: lugo_rake.slow.spef read, worst setup 0.141 ns, hold 0.486 ns
+   timer flat typical: lugo_rake.typical.spef read, worst setup 2.534 ns, hold 0.186 ns
+   timer flat fast: lugo_rake.fast.spef read, worst setup 3.190 ns, hold 0.088 ns
+   views_check: PASS
+   slow     host_out_ready     hold                       3.436     3.380     56.0
+   typical  host_out_ready     hold                       1.907     1.887     19.7
+   views_arcs: FAIL 1 problems, the first: slow: host_out_ready hold model 3.436 ns, flat 3.380 ns
+
+The model asks host_out_ready to hold 56 ps longer after clk than flat
+timing does at the slow corner, which is on the safe side for the top but
+beyond the check's allowance of 30 ps for pessimism. Every other arc lies
+within 19.7 ps (typical) and 6.0 ps (fast). The model's value is the fall
+constraint of its hold table at zero slew (3.43625 ns). The flat path runs
+from the port through two hold buffers to ``u_host_link.host_out_valid``,
+whose capture clock arrives at 4.790 ns behind a clock buffer with a
+0.411 ns output slew; no clock reconvergence credit applies to it. Why the
+model writer comes out 56 ps higher was not found. The check stays failing
+and is listed in ``signoff/pending``.
