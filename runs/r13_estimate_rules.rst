@@ -161,7 +161,75 @@ The final report lists no slew over the limit, and setup and hold stay at
 +0.137 and +0.088 ns. Every own check but the two correlations passes on
 L27 (``make checks THREADS=4``), whose figures equal L25's but for met2
 (0.853) and the 90th percentile of met4 (2.148). L27 is the layout of
-release 1.1, and its sign-off runs are given in the README.
+release 1.1.
+
+Sign-off and release 1.1
+========================
+
+Commit af19bd4 was cloned beside the locked limits into a new folder with an
+empty build folder, and ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``
+was run there. It built the layout again (final DEF equal to L27's) and took
+the sign-off in 29 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 305 s
+   PASS  slack        48 of 48 items passed, 309 s
+   PASS  ir           2 of 2 items passed, 824 s
+   OPEN  mutants      1 of 2 items passed, 980 s
+   PASS  drc          3 of 3 items passed, 1720 s
+   SIGNOFF OPEN lugo_rake (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures were committed as runs/signoff.csv in 5e90204. A second clone of
+the release commit 172237a, on the same build folder, ran ``signoff run
+signoff/lugo_rake.toml --release -j 8`` (29 minutes), which compared the
+lock and the record and failed on the mutant bar alone:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 16 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  coverage     3 of 3 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  grid         7 of 7 items passed, 107 s
+   PASS  antenna      1 of 1 items passed, 152 s
+   PASS  crossings    7 of 7 items passed, 162 s
+   PASS  placement    4 of 4 items passed, 166 s
+   PASS  macros       7 of 7 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  parasitics   3 of 3 items passed, 319 s
+   PASS  electrical   19 of 19 items passed, 320 s
+   PASS  slack        48 of 48 items passed, 323 s
+   PASS  corners      12 of 12 items passed, 324 s
+   PASS  exceptions   3 of 3 items passed, 619 s
+   PASS  constrained  19 of 19 items passed, 620 s
+   PASS  clocks       16 of 16 items passed, 620 s
+   PASS  sdc          21 of 21 items passed, 620 s
+   PASS  routing      6 of 6 items passed, 657 s
+   PASS  power        4 of 4 items passed, 661 s
+   PASS  gatesim      24 of 24 items passed, 808 s
+   PASS  ir           2 of 2 items passed, 845 s
+   FAIL  mutants      1 of 2 items passed, 1000 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  lvs          10 of 10 items passed, 1025 s
+   PASS  rtl          7 of 7 items passed, 1331 s
+   PASS  drc          3 of 3 items passed, 1709 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_chip_cycles=26.292 synth_cells=90894 die_area_um2=6.0704e+06 cell_area_um2=1.2656e+06 power_mw=280.35 period_ns=9.433 setup_slack_ns=0.2066 hold_slack_ns=0.08407 ...
+   SIGNOFF FAIL lugo_rake (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+``make checks THREADS=4`` on the release clone passed every own check but
+the two correlation targets, which signoff/pending lists. Release 1.1 is
+commit 172237a. The block is not signed off: the mutant bar is missed by
+one, and the wire correlation, stage correlation and Liberty arc items stay
+open in signoff/pending with their figures and causes.
 
 Failed or unchecked
 ===================
