@@ -17,8 +17,8 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1 is declared on the commit that adds this section; release 1.0
-(commit 48d02fd, layout run L24) is superseded. Since 1.0 every stage of
+Release 1.1 is declared on commit 172237a; release 1.0 (commit 48d02fd,
+layout run L24) is superseded. Since 1.0 every stage of
 the flow estimates its wires from the kit's extraction rules, which brought
 the 200 worst endpoints after global route from 158 to 2 beyond 0.25 ns of
 sign-off, and the ECO stage repairs slew against 0.475 ns
@@ -28,8 +28,10 @@ on a 2710 x 2240 um die (6.07 mm2, 57.2% of the free rows placed), layout
 run L27. It is **not signed off**. The sign-off run of L27 from a clean
 checkout (commit af19bd4) ends SIGNOFF OPEN with 28 checks passed, the lock
 and every layout, timing, power, IR, DRC and LVS check among them, and the
-all-module mutant bar open. A release run allows no open item and
-therefore ends SIGNOFF FAIL on that item alone (`runs/r13_estimate_rules.rst`).
+all-module mutant bar open. The release run on commit 172237a
+(`signoff run --release`) passes 29 checks, the lock and the record among
+them, and ends SIGNOFF FAIL on that item alone, since a release allows no
+open item (`runs/r13_estimate_rules.rst`).
 Four items stay open in `signoff/pending`, each with its best figure and
 its cause:
 
