@@ -241,3 +241,10 @@ router's own net layer range was not tried on clock nets. The stage margins
 were not derived again for the rules and stay those of R08. The fast corner
 takes the slow corner's rules in the estimates, which was not measured
 against a fast extraction.
+
+``.ci/run`` was run on commit c171ad4 in a new clone with an empty HOME and
+an empty build folder. It installed its packages, built the layout (final
+DEF equal to L27's) and passed in 23 minutes (ci-function and ci-layout
+SIGNOFF PARTIAL with the mutant bar open, flow gate PASS, every own check of
+CI passed). ``make views_arcs`` and ``make views_top`` were run on L27 in the
+working checkout, not in the release clone.
