@@ -36,3 +36,12 @@ proc route_on_layers {nets low high} {
 proc estimate_from_rules {rules} {
     set_extraction_rules_file $rules
 }
+
+# Times each input of a gate on its own, as sign-off's timer does
+# (set_joint_inputs, laypnr's own). By default the router times inputs that
+# carry one signal as switching together, which speeds some early edges: on
+# layout run L27 it took 82 ps off an o22ai_1 behind host_out_ready and gave
+# that port's slow Liberty model a hold arc 56 ps above flat timing.
+proc gate_inputs_one_by_one {} {
+    set_joint_inputs 0
+}
