@@ -47,6 +47,9 @@ if {[file exists $router_hook]} {
     proc estimate_from_rules {rules} {
         puts "settings.tcl: estimates from set_rc.tcl alone without the tool set-up"
     }
+    proc gate_inputs_one_by_one {} {
+        puts "settings.tcl: gate inputs timed as the router's default without the tool set-up"
+    }
 }
 
 source [file join $block_dir setup.tcl]

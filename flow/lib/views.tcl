@@ -69,6 +69,12 @@ if {$view_session in {slow typical fast}} {
     load_timing
     set_propagated_clock [all_clocks]
     read_spef $spef
+
+    # Each input of a gate is timed on its own, as sign-off's timer times
+    # it. The router's default takes inputs that carry one signal as
+    # switching together, which gave host_out_ready's slow model a hold arc
+    # 56 ps above flat timing on layout run L27 (runs/r09_views.rst).
+    gate_inputs_one_by_one
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     foreach clock {clk sample_clk} {
