@@ -31,8 +31,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set upper_nets {}
+set clock_upper_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] < 2} {
         continue
     }
     set xs {}
@@ -52,6 +53,10 @@ foreach net [$block getNets] {
     if {$driver eq "" || $span < $upper_min_length} {
         continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_upper_nets [$net getName]
+        continue
+    }
     set slack [get_property [get_pins $driver] slack_max]
     if {[string is double -strict $slack] && $slack < $upper_slack} {
         lappend upper_nets [$net getName]
@@ -59,6 +64,13 @@ foreach net [$block getNets] {
 }
 puts "upper layers: [llength $upper_nets] nets over $upper_min_length um with slack under $upper_slack ns"
 route_on_layers $upper_nets {*}$upper_layers
+
+# Clock nets over the same span go there too. Without it their global
+# routes ran on met1 and met2 where detailed routing took met3 and met4 with
+# up to 57% more load, and launch clocks read late at sign-off (layout run
+# L27: 2 of the 200 worst endpoints beyond 0.25 ns of sign-off slack).
+puts "upper layers: [llength $clock_upper_nets] clock nets over $upper_min_length um"
+route_on_layers $clock_upper_nets {*}$upper_layers
 
 global_route -allow_congestion -verbose \
     -congestion_report_file [file join $reports congestion.rpt]
