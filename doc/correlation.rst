@@ -208,6 +208,15 @@ met1 and put the rest on the upper layers. The target stays open. The fit of
 section 2 still holds on L25 within 4.0% on capacitance and 0.6% on
 resistance (16,950 nets).
 
+L29, the release layout, which also keeps long clock nets to met3 and met4,
+reads met1 0.758 (0.341, 1.182), met2 0.859 (0.413, 1.205), met3 0.959
+(0.570, 1.780) and met4 1.009 (0.645, 2.152). Grouped instead by the layer
+that carries at least half of each net's global route, which the estimate
+saw, the nets read met1 1.065, met2 1.026, met3 0.747 and met4 0.840: the
+lower layers come within 10% and the upper ones read fast. This points at
+the nets that detailed routing moves between layers rather than at one
+layer's values.
+
 Stage margins
 =============
 
@@ -248,17 +257,19 @@ The following table gives the results on L21 (earlier set-up), on L22 (the
 fit and the new margins) and on L23 (with the layer range). The check times
 every stage in the router, the sign-off reference included.
 
-======================================  ==============  ==============  ==============  ==============  ==============
-Figure                                  L21             L22             L23             L25             L26
-======================================  ==============  ==============  ==============  ==============  ==============
-endpoints meeting a margin, failing     0               0               0               0               0
-200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean
-200 worst beyond 0.25 ns                65              154             158             2               5
-largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns
-======================================  ==============  ==============  ==============  ==============  ==============
+======================================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                                  L21             L22             L23             L25             L26             L29
+======================================  ==============  ==============  ==============  ==============  ==============  ==============
+endpoints meeting a margin, failing     0               0               0               0               0               0
+200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean
+200 worst beyond 0.25 ns                65              154             158             2               5               0
+largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns
+======================================  ==============  ==============  ==============  ==============  ==============  ==============
 
 L25 and L26 estimate from the extraction rules, and L26 also gives the
-clock nets met3 to met4 in global routing, which it did not hold to.
+clock nets met3 to met4 in global routing, which it did not hold to. L28
+and L29 hold every clock net over 150 um to met3 and met4 by the router's
+net layer range, and L29 adds the ECO stage's slew repair to L28.
 
 No endpoint escapes its margin, but global route reads further below
 sign-off with the fit, since the fitted resistance of met3 and met4 is 1.4
@@ -290,7 +301,13 @@ endpoints remain beyond 0.25 ns, by 18 and 9 ps. Both are launched from one
 branch of finger 2's gated clock, whose net ``clknet_3_1_0__000774_`` is
 globally routed on met1 and met2 (566 of 745 um) and detail-routed on met3
 and met4 (576 of 704 um), with 0.104 pF estimated and 0.163 pF extracted.
-The target stays open with L25 as its best figure.
+
+Layout run L28 keeps every clock net whose pins span more than 150 um (789
+nets) to met3 and met4 from global route on, as the long late signal nets
+have been since L23. The global route of ``clknet_3_1_0__000774_`` then
+lies on met3 and met4 but for its pin accesses, no endpoint remains beyond
+0.25 ns (mean -0.003 ns, largest +0.214 ns), and the target passes on L28
+and on L29, the release layout (run record R14).
 
 Layouts
 =======
@@ -308,4 +325,6 @@ L22      L21 with the fit and the new margins      +0.414 / +0.488
 L23      L22 with the layer range for late nets    +0.377 / +0.502
 L25      L24 with estimates from the rules         +0.137 / +0.486
 L26      L25 with clock layers in global routing   +0.082 / +0.493
+L28      L27, long clock nets on met3 and met4     +0.298 / +0.496
+L29      L28 with the ECO slew limit of 0.44 ns    +0.298 / +0.496
 =======  ========================================  ===================================

@@ -553,7 +553,8 @@ the die grew to 2760 x 2300 um (R05). The outline goal of the
 specification's limits (at most 6,150,000 um2) then narrowed the strips and
 the channel, the sparsest regions, to the present die at 56.8% placed
 (layout run L21, R07); the fitted wire RC of layout run L24 placed 58.0%,
-and the estimates from the extraction rules of layout run L27 57.2%.
+and the estimates from the extraction rules of layout run L27 57.2%, which
+layout run L29, the layout of release 1.2, keeps.
 
 Pins stand on their interface's edge: rx_*, sample_clk and sample_rst_n on
 the west edge of the middle band (met3), host_*, clk and rst_n on the north

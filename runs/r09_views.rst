@@ -219,3 +219,56 @@ whose capture clock arrives at 4.790 ns behind a clock buffer with a
 0.411 ns output slew; no clock reconvergence credit applies to it. Why the
 model writer comes out 56 ps higher was not found. The check stays failing
 and is listed in ``signoff/pending``.
+
+Gate inputs timed one by one (views of L27 again)
+=================================================
+
+The hold path of host_out_ready was timed once more in the router, on the
+final database of L27 with the slow SPEF and the model constraints, and in
+the timer, on the physical netlist with the same SPEF. The router's worst
+falling path ended at ``u_host_link.reply_read_pointer[0]`` with a slack of
+-3.486 ns, which is the model's 3.436 ns plus the 0.05 ns hold uncertainty.
+The timer reached the same register 78 ps later, and the difference lay in
+one gate:
+
+.. code-block:: text
+
+   router   _094011_/Y (sky130_fd_sc_hd__o22ai_1)   0.0976 ns   rising, from B2
+   timer    _094011_/Y (sky130_fd_sc_hd__o22ai_1)   0.1753 ns   rising, from B2
+   router   report_dcalc B2 v -> Y ^: Table value = 0.1845, Inputs that switch together: delay -0.0817
+
+Both inputs A2 and B2 of the gate are driven from host_out_ready's net, and
+the router times inputs that carry one signal as switching together, which
+takes 82 ps off the rising edge. Sign-off's timer, like the timer of the
+check, times each input on its own. The hold arc that the router's model
+writer derives thus asks 56 ps more than flat timing does.
+
+The Liberty sessions now time each input of a gate on its own
+(``gate_inputs_one_by_one`` in ``flow/lib/views.tcl``, whose router
+command lies in the tool set-up). With the views rebuilt from L27 by ``make
+views THREADS=8`` (5 minutes), the slow model gives host_out_ready a hold
+arc of 3.381 ns (rise 3.291 ns), and no other hold or setup value of the
+slow model moved by more than 5.1 ps. ``make views_arcs THREADS=8`` then
+passed:
+
+.. code-block:: text
+
+   arcs slow: 286 arcs compared, largest difference 5.1 ps
+   arcs typical: 286 arcs compared, largest difference 2.7 ps
+   arcs fast: 286 arcs compared, largest difference 2.1 ps
+   views_arcs: PASS
+
+``make views_top THREADS=8`` on these views passed with the same figures
+as before (slow setup +0.364, hold +0.667 ns; fast hold +0.170 ns). The
+check had failed on this arc before the change, as the record above shows.
+
+Views of L29
+============
+
+The views of layout run L29, the layout of release 1.2 (run record R14),
+were built by ``make checks THREADS=4`` with the gate inputs timed one by
+one, read back (``views_check: PASS``), and compared with flat timing by
+``make views_arcs THREADS=8``, which passed with every arc within 5.2 ps
+(slow), 2.5 ps (typical) and 2.1 ps (fast). The slow model gives a clk
+minimum period of 9.135 ns, the typical 4.874 ns and the fast 3.336 ns, the
+last resting on an SRAM path.

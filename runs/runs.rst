@@ -43,6 +43,8 @@ L24   90,906    final         +0.377     0         +0.108    0         0      58
 L25   90,906    final         +0.137     0         +0.088    0         0      57.2%         r13_estimate_rules
 L26   90,906    final         +0.082     0         +0.111    0         0                    r13_estimate_rules
 L27   90,906    final         +0.137     0         +0.088    0         0      57.2%         r13_estimate_rules
+L28   90,906    final         +0.298     0         +0.103    0         0      57.2%         r14_clock_layers
+L29   90,906    final         +0.298     0         +0.103    0         0      57.2%         r14_clock_layers
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -59,4 +61,8 @@ limit repair on constant nets, and the layout of release 1.0 (r11_release).
 L25 estimates wires from the kit's extraction rules in every stage, L26
 adds clock layers in global routing and was taken back, and L27 is L25 with
 the ECO stage's slew limit of 0.475 ns, the layout of release 1.1; all three
-ran at 8 threads in about 5 minutes (r13_estimate_rules).
+ran at 8 threads in about 5 minutes (r13_estimate_rules). L28 keeps long
+clock nets to met3 and met4 from global route on, which closed the stage
+correlation target, and failed sign-off on one SRAM pin's slew; L29 is L28
+with the ECO stage's slew limit of 0.44 ns, the layout of release 1.2. Both
+ran at 8 threads, L28 also at 4 with the same final DEF (r14_clock_layers).

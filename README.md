@@ -17,34 +17,34 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1 is declared on commit 172237a; release 1.0 (commit 48d02fd,
-layout run L24) is superseded. Since 1.0 every stage of
-the flow estimates its wires from the kit's extraction rules, which brought
-the 200 worst endpoints after global route from 158 to 2 beyond 0.25 ns of
-sign-off, and the ECO stage repairs slew against 0.475 ns
-(`runs/r13_estimate_rules.rst`). The block is placed, routed and checked at
-full size (NUM_FINGERS = 12, 90,894 synthesized cells, twelve SRAM macros)
-on a 2710 x 2240 um die (6.07 mm2, 57.2% of the free rows placed), layout
-run L27. It is **not signed off**. The sign-off run of L27 from a clean
-checkout (commit af19bd4) ends SIGNOFF OPEN with 28 checks passed, the lock
-and every layout, timing, power, IR, DRC and LVS check among them, and the
-all-module mutant bar open. The release run on commit 172237a
-(`signoff run --release`) passes 29 checks, the lock and the record among
-them, and ends SIGNOFF FAIL on that item alone, since a release allows no
-open item (`runs/r13_estimate_rules.rst`).
-Four items stay open in `signoff/pending`, each with its best figure and
-its cause:
+Release 1.2 is declared on the commit that adds this section; releases 1.1 (commit
+172237a, layout run L27) and 1.0 (commit 48d02fd, layout run L24) are
+superseded. Since 1.1 the global routes keep long clock nets to met3 and
+met4, as detailed routing routes them, which closed the stage correlation
+target; the ECO stage repairs slew against 0.44 ns; and the Liberty views
+time each gate input on its own, as sign-off's timer does, which closed the
+comparison of the models with flat timing (`runs/r14_clock_layers.rst`).
+The block is placed, routed and checked at full size (NUM_FINGERS = 12,
+90,894 synthesized cells, twelve SRAM macros) on a 2710 x 2240 um die
+(6.07 mm2, 57.2% of the free rows placed), layout run L29. It is **not
+signed off**. The sign-off run of L29 from a clean checkout (commit 059c328)
+ends SIGNOFF OPEN with 28 checks passed, the lock and every layout, timing,
+power, IR, DRC and LVS check among them, and the all-module mutant bar open.
+A release run allows no open item; its result on this commit is recorded
+in `runs/r14_clock_layers.rst`.
+Two items stay open in `signoff/pending`, each with its best figure and its
+cause:
 
 | Open item | Best figure | Reason |
 |---|---|---|
 | Mutants, all modules | 25 of 30 caught (26 needed), mutant run M2 | survivors 14 and 21 change no port (a clock gate's enable in DRX idle, a flag in a cycle where nothing reads it), and the proof that would set them aside does not finish within its fixed CPU limit; 7, 11 and 22 are out of a bench's reach; three attempts (`runs/r10_mutants.rst`) |
-| Wire correlation | median estimated over extracted delay met1 0.757, met2 0.853, met3 0.949, met4 1.014 (L27), within 10% needed | detailed routing moves nets to other layers than their global routes and its routes are 11% to 35% shorter; four attempts (`runs/r08_wire_fit.rst`, `runs/r13_estimate_rules.rst`) |
-| Stage correlation | no endpoint that met its margin fails sign-off; 2 of the 200 worst after global route beyond 0.25 ns (0.268 and 0.259 ns, L27), mean -0.008 ns | one branch of finger 2's gated clock is globally routed on met1 and met2 and detail-routed on met3 and met4 with 57% more load; four attempts (`runs/r13_estimate_rules.rst`) |
-| Liberty arcs against flat timing | 285 of 286 arcs per corner within the allowance; host_out_ready hold at slow 56 ps pessimistic (30 ps allowed) | the cause in the model writer was not found, and no fix was tried (`runs/r09_views.rst`) |
+| Wire correlation | median estimated over extracted delay met1 0.758, met2 0.859, met3 0.959, met4 1.009 (L29), within 10% needed | detailed routing moves nets to other layers than their global routes and its routes are 11% to 35% shorter; grouped by their global routes' layer, met1 and met2 come within 10% and met3 and met4 read fast; four attempts (`runs/r08_wire_fit.rst`, `runs/r13_estimate_rules.rst`, `runs/r14_clock_layers.rst`) |
 
-Every other own check passes on L27 (`make checks`). The hand-off views
-(`make views`) are built from the final database and read back, and a trial
-top routes to them and times them at every corner (`make views_top`,
+Every other own check passes on L29 (`make checks`), the stage correlation
+and the read-back of the views among them. The hand-off views (`make
+views`) are built from the final database; their models lie within 5.2 ps
+of flat timing at every port (`make views_arcs`), and a trial top routes to
+them and times them at every corner (`make views_top`,
 `runs/r12_integration_trial.rst`). The integration notes are
 [doc/integration.rst](doc/integration.rst), and the wire fit and stage
 margins are in [doc/correlation.rst](doc/correlation.rst).
@@ -52,23 +52,23 @@ margins are in [doc/correlation.rst](doc/correlation.rst).
 ## Targets
 
 The following table gives the specification's targets against the figures
-of the sign-off run of layout run L27 from a clean checkout (commit
-af19bd4, recorded in `runs/signoff.csv`) and of the own checks on the same
+of the sign-off run of layout run L29 from a clean checkout (commit
+059c328, recorded in `runs/signoff.csv`) and of the own checks on the same
 layout, unless another run is named.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV, 0.28 ns uncertainty | 106 MHz (9.433 ns) | +0.207 ns worst slack (func; shift +5.01) | met |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.084 ns worst | met |
+| Core clock, setup at ss_100C_1v60 with 5% OCV, 0.28 ns uncertainty | 106 MHz (9.433 ns) | +0.378 ns worst slack (func; shift +5.03) | met |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.092 ns worst | met |
 | Sample clock, asynchronous | 15.36 MHz | timed, crossings through synchronizers | met |
 | Scan shift mode | 25 MHz, 8 chains | slack met; shift test 8 of 8 chains | met |
 | I/O budgets at the mean clock arrival | rx 29 ns in; host 4.2 in / 3.8 out; sym 4.7 out, ready 4.2 in | in the SDC, sign-off's sdc check | met |
 | Outline | 1.2:1, 55% utilization, under 7 mm2; goal at most 6,150,000 um2 | 2710 x 2240 um, 6.07 mm2; 57.2% placed | met |
 | Layers | signals met1-met4, power met4-met5 | routing and layer rules pass | met |
-| Static IR drop, 8 mW per SRAM | 3% per rail | 0.668% (12.0 mV), fed at both ends of every met5 strap | met |
+| Static IR drop, 8 mW per SRAM | 3% per rail | 0.673% (12.1 mV), fed at both ends of every met5 strap | met |
 | DRX idle standard-cell power | at most 15% of full load | 14.3 mW against 160.6 mW, 8.9% (typical corner, netlist activity) | met |
-| Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.757, met2 0.853, met3 0.949, met4 1.014 | open |
-| Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 2 of 200 beyond 0.25 ns | open |
+| Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.758, met2 0.859, met3 0.959, met4 1.009 | open |
+| Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 0 of 200 beyond 0.25 ns (largest 0.214 ns) | met |
 | Throughput | at most 27.6 core cycles per chip | 26.292 (capacity run) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | open |
 | Coverage | 90% of lines and branches | 97.97% lines, 96.52% branches | met |
