@@ -234,3 +234,36 @@ holds to about 0.05 mW; L27, L28 and L29 gave the same figures. The figures
 of the failed sign-off of L28 were not committed. ``make views_arcs`` and
 ``make views_top`` ran in the working checkout on L29, not in the release
 clone.
+
+Release 1.2
+===========
+
+A clone of the release commit 619750c, on the build folder of the sign-off
+run above (final DEF equal to L29's), ran ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release`` (37 minutes). It compared the lock and the
+record and failed on the mutant bar alone:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 20 s
+   PASS  electrical   19 of 19 items passed, 357 s
+   PASS  slack        48 of 48 items passed, 365 s
+   PASS  clocks       16 of 16 items passed, 636 s
+   PASS  power        4 of 4 items passed, 790 s
+   PASS  ir           2 of 2 items passed, 974 s
+   FAIL  mutants      1 of 2 items passed, 1159 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  lvs          10 of 10 items passed, 1387 s
+   PASS  rtl          7 of 7 items passed, 1660 s
+   PASS  drc          3 of 3 items passed, 2184 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_chip_cycles=26.292 synth_cells=90894 die_area_um2=6.0704e+06 ... setup_slack_ns=0.37767 hold_slack_ns=0.092426 ...
+   SIGNOFF FAIL lugo_rake (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The 16 other checks passed as well. Release 1.2 is commit 619750c. The
+block is not signed off: the mutant bar is missed by one, and the wire
+correlation target stays open in signoff/pending with its figures and
+cause.

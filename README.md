@@ -17,7 +17,7 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.2 is declared on the commit that adds this section; releases 1.1 (commit
+Release 1.2 is declared on commit 619750c; releases 1.1 (commit
 172237a, layout run L27) and 1.0 (commit 48d02fd, layout run L24) are
 superseded. Since 1.1 the global routes keep long clock nets to met3 and
 met4, as detailed routing routes them, which closed the stage correlation
@@ -30,8 +30,10 @@ The block is placed, routed and checked at full size (NUM_FINGERS = 12,
 signed off**. The sign-off run of L29 from a clean checkout (commit 059c328)
 ends SIGNOFF OPEN with 28 checks passed, the lock and every layout, timing,
 power, IR, DRC and LVS check among them, and the all-module mutant bar open.
-A release run allows no open item; its result on this commit is recorded
-in `runs/r14_clock_layers.rst`.
+The release run on commit 619750c (`signoff run --release`) passes 29
+checks, the lock and the record among them, and ends SIGNOFF FAIL on the
+mutant bar alone, since a release allows no open item
+(`runs/r14_clock_layers.rst`).
 Two items stay open in `signoff/pending`, each with its best figure and its
 cause:
 
