@@ -235,11 +235,12 @@ one gate:
 
    router   _094011_/Y (sky130_fd_sc_hd__o22ai_1)   0.0976 ns   rising, from B2
    timer    _094011_/Y (sky130_fd_sc_hd__o22ai_1)   0.1753 ns   rising, from B2
-   router   report_dcalc B2 v -> Y ^: Table value = 0.1845, Inputs that switch together: delay -0.0817
 
-Both inputs A2 and B2 of the gate are driven from host_out_ready's net, and
-the router times inputs that carry one signal as switching together, which
-takes 82 ps off the rising edge. Sign-off's timer, like the timer of the
+Both inputs A2 and B2 of the gate are driven from host_out_ready's net. In
+both tools the delay calculation of the arc from B2 takes 0.1845 ns from the
+cell's table (0.1753 ns with the 5% early derate), and the router then takes
+82 ps off it, since it times inputs that carry one signal as switching
+together (its report, in the tool set-up's log excerpts). Sign-off's timer, like the timer of the
 check, times each input on its own. The hold arc that the router's model
 writer derives thus asks 56 ps more than flat timing does.
 
