@@ -267,3 +267,9 @@ The 16 other checks passed as well. Release 1.2 is commit 619750c. The
 block is not signed off: the mutant bar is missed by one, and the wire
 correlation target stays open in signoff/pending with its figures and
 cause.
+
+``.ci/run`` was run on the release commit 619750c in a new clone with an
+empty HOME and an empty build folder. It installed its packages, built the
+layout (final DEF equal to L29's) and passed in 27 minutes (ci-function and
+ci-layout SIGNOFF PARTIAL with the mutant bar open, flow gate PASS, every own
+check of CI passed).
