@@ -44,8 +44,8 @@ cause:
 
 Every other own check passes on L29 (`make checks`), the stage correlation
 and the read-back of the views among them. The hand-off views (`make
-views`) are built from the final database; their models lie within 5.2 ps
-of flat timing at every port (`make views_arcs`), and a trial top routes to
+views`) are built from the final database; on L29 their models lie within
+5.2 ps of flat timing at every port (`make views_arcs`), and a trial top routes to
 them and times them at every corner (`make views_top`,
 `runs/r12_integration_trial.rst`). The integration notes are
 [doc/integration.rst](doc/integration.rst), and the wire fit and stage
