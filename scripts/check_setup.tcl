@@ -34,6 +34,9 @@ if {[file exists $router_hook]} {
     proc estimate_from_rules {rules} {
         puts "check_setup.tcl: estimates from set_rc.tcl alone without the tool set-up"
     }
+    proc gate_inputs_one_by_one {} {
+        error "check_setup.tcl: gate inputs cannot be timed one by one without the tool set-up"
+    }
 }
 
 proc load_wire_values {} {

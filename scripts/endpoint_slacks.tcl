@@ -55,6 +55,12 @@ switch -- $stage {
     }
 }
 
+# The reference times each input of a gate on its own, as sign-off's timer
+# does, where the stages keep the router's default.
+if {$stage eq "signoff"} {
+    gate_inputs_one_by_one
+}
+
 set channel [open $out_path w]
 set source_path [expr {$stage eq "signoff" ? "def" : "db"}]
 puts $channel "# $stage [file tail [setting CHECK_[string toupper $source_path] {}]]"
