@@ -281,7 +281,7 @@ proc check_clock {nets cycles label} {
 }
 
 proc standard_cell_power {report_path} {
-    report_power -format json > $report_path
+    report_power -format json -digits 6 > $report_path
     set channel [open $report_path]
     set groups [json::json2dict [read $channel]]
     close $channel
