@@ -217,6 +217,21 @@ lower layers come within 10% and the upper ones read fast. This points at
 the nets that detailed routing moves between layers rather than at one
 layer's values.
 
+Layer swaps in detailed routing
+-------------------------------
+
+Split by the main layer of both routes, the L29 nets that keep their layer
+read met1 0.940, met2 0.960, met3 0.884 and met4 0.941. The detailed router
+keeps each net within the gcells of its global route but chooses the layer
+of each run itself, and moves runs between the two layers of one direction:
+812 nets routed mainly on met1 were globally routed on met3 (0.404), 615 on
+met2 on met4 (0.418), and 514 and 594 nets the other way (1.803 and 2.046).
+Layout run L30 kept every net whose pins span more than 100 um to met3 and
+met4, so that neither route could swap them. Its detailed route did not
+converge (75,784 markers after six iterations, against none for L29) and
+setup after repair on the global routes fell from +0.388 to +0.138 ns, so
+the range was not kept (run record R15). The target stays open.
+
 Stage margins
 =============
 
@@ -255,7 +270,9 @@ must lie within 0.25 ns of their sign-off slack.
 
 The following table gives the results on L21 (earlier set-up), on L22 (the
 fit and the new margins) and on L23 (with the layer range). The check times
-every stage in the router, the sign-off reference included.
+every stage in the router, the sign-off reference included; since run
+record R15 the reference times each input of a gate on its own, as
+sign-off's timer does, which moved no figure of L29.
 
 ======================================  ==============  ==============  ==============  ==============  ==============  ==============
 Figure                                  L21             L22             L23             L25             L26             L29
@@ -327,4 +344,5 @@ L25      L24 with estimates from the rules         +0.137 / +0.486
 L26      L25 with clock layers in global routing   +0.082 / +0.493
 L28      L27, long clock nets on met3 and met4     +0.298 / +0.496
 L29      L28 with the ECO slew limit of 0.44 ns    +0.298 / +0.496
+L30      L29, every net over 100 um on met3-met4   stopped in detailed routing
 =======  ========================================  ===================================

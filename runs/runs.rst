@@ -45,6 +45,7 @@ L26   90,906    final         +0.082     0         +0.111    0         0        
 L27   90,906    final         +0.137     0         +0.088    0         0      57.2%         r13_estimate_rules
 L28   90,906    final         +0.298     0         +0.103    0         0      57.2%         r14_clock_layers
 L29   90,906    final         +0.298     0         +0.103    0         0      57.2%         r14_clock_layers
+L30   90,906    global route  +0.138     0         +0.110    0         75784                 r15_layer_swaps
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -65,4 +66,8 @@ ran at 8 threads in about 5 minutes (r13_estimate_rules). L28 keeps long
 clock nets to met3 and met4 from global route on, which closed the stage
 correlation target, and failed sign-off on one SRAM pin's slew; L29 is L28
 with the ECO stage's slew limit of 0.44 ns, the layout of release 1.2. Both
-ran at 8 threads, L28 also at 4 with the same final DEF (r14_clock_layers).
+ran at 8 threads, L28 also at 4 with the same final DEF (r14_clock_layers). L30 is L29's commit with every net whose pins span more than 100 um kept
+to met3 and met4, rebuilt from global route at 8 threads; its detailed
+route still held 75,784 markers after six iterations and was stopped, and
+its row gives the global-route figures after repair with those markers
+(r15_layer_swaps).

@@ -40,14 +40,19 @@ cause:
 | Open item | Best figure | Reason |
 |---|---|---|
 | Mutants, all modules | 25 of 30 caught (26 needed), mutant run M2 | survivors 14 and 21 change no port (a clock gate's enable in DRX idle, a flag in a cycle where nothing reads it), and the proof that would set them aside does not finish within its fixed CPU limit; 7, 11 and 22 are out of a bench's reach; three attempts (`runs/r10_mutants.rst`) |
-| Wire correlation | median estimated over extracted delay met1 0.758, met2 0.859, met3 0.959, met4 1.009 (L29), within 10% needed | detailed routing moves nets to other layers than their global routes and its routes are 11% to 35% shorter; grouped by their global routes' layer, met1 and met2 come within 10% and met3 and met4 read fast; four attempts (`runs/r08_wire_fit.rst`, `runs/r13_estimate_rules.rst`, `runs/r14_clock_layers.rst`) |
+| Wire correlation | median estimated over extracted delay met1 0.758, met2 0.859, met3 0.959, met4 1.009 (L29), within 10% needed | detailed routing keeps each net in its global route's gcells but swaps runs between met1 and met3 or met2 and met4, whose resistance differs sevenfold; nets that keep their layer read 0.88 to 0.96, nets moved down 0.40 to 0.42; keeping every net over 100 um on met3 and met4 (L30) did not route; five attempts (`runs/r08_wire_fit.rst`, `runs/r13_estimate_rules.rst`, `runs/r14_clock_layers.rst`, `runs/r15_layer_swaps.rst`) |
 
 Every other own check passes on L29 (`make checks`), the stage correlation
 and the read-back of the views among them. The hand-off views (`make
 views`) are built from the final database; on L29 their models lie within
 5.2 ps of flat timing at every port (`make views_arcs`), and a trial top routes to
 them and times them at every corner (`make views_top`,
-`runs/r12_integration_trial.rst`). The integration notes are
+`runs/r12_integration_trial.rst`); both also passed in a clone of the
+release commit. The flow's extraction reads some nets along the SRAMs up to
+33% lighter than sign-off's, so sign-off reads 0.481 ns of slew at one SRAM
+address pin where the flow reads 0.373 ns; L29 passes with 0.019 ns in hand,
+and the ECO stage's 0.44 ns limit does not cover that spread on later
+layouts (`runs/r15_layer_swaps.rst`). The integration notes are
 [doc/integration.rst](doc/integration.rst), and the wire fit and stage
 margins are in [doc/correlation.rst](doc/correlation.rst).
 
@@ -68,7 +73,7 @@ layout, unless another run is named.
 | Outline | 1.2:1, 55% utilization, under 7 mm2; goal at most 6,150,000 um2 | 2710 x 2240 um, 6.07 mm2; 57.2% placed | met |
 | Layers | signals met1-met4, power met4-met5 | routing and layer rules pass | met |
 | Static IR drop, 8 mW per SRAM | 3% per rail | 0.673% (12.1 mV), fed at both ends of every met5 strap | met |
-| DRX idle standard-cell power | at most 15% of full load | 14.3 mW against 160.6 mW, 8.9% (typical corner, netlist activity) | met |
+| DRX idle standard-cell power | at most 15% of full load | 14.314 mW against 160.981 mW, 8.9% (typical corner, netlist activity; `make idle_power` on L29, `runs/r15_layer_swaps.rst`) | met |
 | Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.758, met2 0.859, met3 0.959, met4 1.009 | open |
 | Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 0 of 200 beyond 0.25 ns (largest 0.214 ns) | met |
 | Throughput | at most 27.6 core cycles per chip | 26.292 (capacity run) | met |
