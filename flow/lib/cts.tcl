@@ -137,14 +137,17 @@ dict for {name gated_net} $macro_clocks {
     }
     set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
 
-    # A copy of the leaf buffer, on the leaf buffer's own input and placed
-    # beside it, drives the pin alone: the leaf wire reaches the macro's clock
-    # pin only round its halo, and its slew broke the limit there. Placed at
-    # the pin instead, the copy's input wire broke it one level up.
+    # A buffer on the leaf buffer's own input and placed beside it drives
+    # the pin alone: the leaf wire reaches the macro's clock pin only round
+    # its halo, and its slew broke the limit there. Placed at the pin
+    # instead, the buffer's input wire broke it one level up. It is the
+    # largest tree buffer, since its wire runs up to 670 um: a copy of a
+    # clkbuf_8 leaf gave 0.48 ns at sample bank 6 (layout run L31).
     set leaf_buffer [[$leaf getFirstOutput] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
     set index [llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] macro_clock_buffer_*]]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clock_buffer_$index]
+    set macro_clock_master [[ord::get_db] findMaster [lindex $tree_buffers end]]
+    set buffer [odb::dbInst_create $block $macro_clock_master macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed

@@ -15,7 +15,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Slew is counted and repaired against the stage's own limit in every mode.
 dict for {mode path} $mode_sdc {
     set_mode $mode
-    set_max_transition $eco_slew_limit [current_design]
+    set_max_transition $eco_clock_slew_limit [current_design]
+    set_max_transition -data_path $eco_slew_limit [all_clocks]
 }
 set_mode [lindex [dict keys $mode_sdc] 0]
 

@@ -14,12 +14,14 @@ set eco_hold_margin  0.05
 set eco_slew_margin  10
 set eco_cap_margin   10
 
-# Slew limit of this stage, 12% under the SDC's 0.5 ns. Sign-off read
-# 0.5195 ns on a pin of L25 where the flow's final extraction read 0.500 ns
-# (3.9% more), and 0.5046 ns on an SRAM address pin of L28 where it read
-# 0.4546 ns (11% more): sign-off's extraction gave that net, which runs
-# along the SRAM's edge, 0.110 pF of wire against the router's 0.098 pF.
-set eco_slew_limit 0.44
+# Slew limits of this stage, under the SDC's 0.5 ns. Timed on both
+# extractions of layout run L29, sign-off's read up to 1.172 times the
+# flow's slew on data pins of standard cells over 0.3 ns, and at most 1.08
+# times on clock pins, which this stage's repair does not resize; the SRAM
+# address pins, up to 1.289 times, carry 0.38 ns in the technology set-up's
+# Liberty.
+set eco_slew_limit       0.42
+set eco_clock_slew_limit 0.44
 
 set eco_rounds         2
 set eco_antenna_rounds 3
