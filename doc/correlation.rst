@@ -230,7 +230,14 @@ Layout run L30 kept every net whose pins span more than 100 um to met3 and
 met4, so that neither route could swap them. Its detailed route did not
 converge (75,784 markers after six iterations, against none for L29) and
 setup after repair on the global routes fell from +0.388 to +0.138 ns, so
-the range was not kept (run record R15). The target stays open.
+the range was not kept (run record R15). Four more runs routed without
+timing in detail, in global routing or both (L30b to L30e). The best, with
+both routers untimed, read met1 0.855, met2 0.895, met3 0.962 and met4
+1.013, and still swapped 515 and 614 nets down; with the SRAM clock
+buffers of run record R16 the same routers lost 2 ns of setup (L32), so
+the flow keeps both routers timed. L34, the layout of release 1.3, reads
+met1 0.756 (0.331, 1.187), met2 0.860 (0.405, 1.179), met3 0.962 (0.569,
+1.786) and met4 1.012 (0.639, 2.199). The target stays open.
 
 Stage margins
 =============
@@ -272,16 +279,17 @@ The following table gives the results on L21 (earlier set-up), on L22 (the
 fit and the new margins) and on L23 (with the layer range). The check times
 every stage in the router, the sign-off reference included; since run
 record R15 the reference times each input of a gate on its own, as
-sign-off's timer does, which moved no figure of L29.
+sign-off's timer does, which moved no figure of L29. L34 is the layout of
+release 1.3 (run record R16).
 
-======================================  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                                  L21             L22             L23             L25             L26             L29
-======================================  ==============  ==============  ==============  ==============  ==============  ==============
-endpoints meeting a margin, failing     0               0               0               0               0               0
-200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean
-200 worst beyond 0.25 ns                65              154             158             2               5               0
-largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns
-======================================  ==============  ==============  ==============  ==============  ==============  ==============
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                                  L21             L22             L23             L25             L26             L29             L34
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+endpoints meeting a margin, failing     0               0               0               0               0               0               0
+200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean  -0.001 ns mean
+200 worst beyond 0.25 ns                65              154             158             2               5               0               0
+largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns       +0.226 ns
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 L25 and L26 estimate from the extraction rules, and L26 also gives the
 clock nets met3 to met4 in global routing, which it did not hold to. L28
@@ -345,4 +353,5 @@ L26      L25 with clock layers in global routing   +0.082 / +0.493
 L28      L27, long clock nets on met3 and met4     +0.298 / +0.496
 L29      L28 with the ECO slew limit of 0.44 ns    +0.298 / +0.496
 L30      L29, every net over 100 um on met3-met4   stopped in detailed routing
+L34      L29 with the slew limits of R16           +0.176 / +0.491
 =======  ========================================  ===================================

@@ -131,6 +131,45 @@ keeps the global routes' layers or an estimate that foresees the router's
 choice of layer; neither is available in the flow, and the row stays open
 after five attempts.
 
+Routers without timing (runs L30b to L30e)
+------------------------------------------
+
+The router's own help states that its detailed route picks each run's
+layer by slack, and that nets it routes first without timing keep to their
+guides' layers. Four runs in the same work tree, each from L29's commit,
+tried this. L30b routes in detail without timing (``-no_timing``, a tool
+option given through the tool set-up's hook), L30c adds every net whose
+pins span more than 60 um (24,318 nets) as nets to route first, L30d also
+routes globally without timing (``-critical_nets_percentage 0``), and L30e
+is L30d with each net over 80 um of global route kept in detail to the
+pair of layers (met1-met2 or met3-met4) that carries most of its global
+route:
+
+==========  ======  ======  ======  ======  ================  ==================
+Run         met1    met2    met3    met4    Final setup (ns)  Markers, iter. 0
+==========  ======  ======  ======  ======  ================  ==================
+L29         0.758   0.859   0.959   1.009   +0.298            12,148
+L30b        0.840   0.875   0.956   0.999   +0.214            16,321
+L30c        0.800   0.906   1.005   1.040   -0.004            21,744
+L30d        0.855   0.895   0.962   1.013   +0.322            16,095
+L30e        0.704   0.829   1.100   1.105   +0.107            42,434
+==========  ======  ======  ======  ======  ================  ==================
+
+L30b, L30c and L30e closed detailed routing with no marker; the final
+count of L30d was not kept, as its work tree was reused. The swaps remain without
+timing: on L30d 515 nets routed mainly on met1 were globally routed on met3
+(0.441), and 614 on met2 on met4 (0.431), against 812 and 615 on L29. L30c
+left 53 slew violations after the ECO stage. L30e keeps the minority runs
+of each net on the wrong pair, which makes met1 worse. L30d, the best, was
+taken into layout run L31 on the main checkout together with the slew
+limits of run record R16; L32, which added the SRAM clock buffers of R16,
+read -0.509 ns after repair on the global routes and -2.012 ns final, with
+slews up to 1.73 ns in the ECO stage, which points at detours that the
+global route no longer kept off late nets. The cause was not traced
+further. With both routers timed again (L33) the same changes gave +0.311
+ns, so the routers keep their timing, and the wire target stays open
+after six attempts.
+
 Flow extraction against sign-off's
 ==================================
 
@@ -236,9 +275,11 @@ skew, and every port register stays within its window.
 Failed or unchecked
 ===================
 
-The wire correlation target stays open after five attempts, and the
+The wire correlation target stays open after six attempts, and the
 all-module mutant bar at 25 of 30 (run record R10). Run L30 was stopped in
-detailed routing and gives no final figures.
+detailed routing and gives no final figures. Runs L30b to L30e ran in a
+separate work tree and were not signed off; their wire figures come from
+``make wire_correlation`` on each.
 
 The ECO stage's slew limit does not cover the measured spread between the
 two extractions on SRAM pins and on the worst standard-cell pins (section

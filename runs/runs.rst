@@ -46,6 +46,14 @@ L27   90,906    final         +0.137     0         +0.088    0         0      57
 L28   90,906    final         +0.298     0         +0.103    0         0      57.2%         r14_clock_layers
 L29   90,906    final         +0.298     0         +0.103    0         0      57.2%         r14_clock_layers
 L30   90,906    global route  +0.138     0         +0.110    0         75784                 r15_layer_swaps
+L30b  90,906    final         +0.214     0         +0.105    0         0                    r15_layer_swaps
+L30c  90,906    final         -0.004               +0.084    0         0                    r15_layer_swaps
+L30d  90,906    final         +0.322     0         +0.106                                   r15_layer_swaps
+L30e  90,906    final         +0.107     0         +0.112    0         0                    r15_layer_swaps
+L31   90,906    final         +0.467     0         +0.112    0         0                    r16_slew_limits
+L32   90,906    final         -2.012               +0.111    0                              r16_slew_limits
+L33   90,906    final         +0.311     0         +0.110    0         0                    r16_slew_limits
+L34   90,906    final         +0.176     0         +0.105    0         0      57.2%         r16_slew_limits
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -70,4 +78,11 @@ ran at 8 threads, L28 also at 4 with the same final DEF (r14_clock_layers). L30 
 to met3 and met4, rebuilt from global route at 8 threads; its detailed
 route still held 75,784 markers after six iterations and was stopped, and
 its row gives the global-route figures after repair with those markers
-(r15_layer_swaps).
+(r15_layer_swaps). L30b to L30e ran in the same work tree from L29's commit, with the
+routers partly or wholly without timing (r15_layer_swaps); their TNS was
+not read where the final setup slack is negative, and L30d's final
+overflow and markers were not kept. L31 to L34 ran on the main checkout at
+8 threads: L31 takes L30d's routers with the first slew limits, L32 adds
+the SRAM clock buffers and lost 2 ns of setup, L33 times both routers
+again, and L34, with the SRAM's default slew limit, is the layout of
+release 1.3; a clean clone built its final DEF again (r16_slew_limits).
