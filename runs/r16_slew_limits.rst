@@ -132,6 +132,33 @@ ECO stage's slew repair explains in part (75 ps in the flow), and hold,
 IR drop (0.673%), power (281.3 mW) and clock skew (0.660 ns) as on L29.
 L34 is the layout of release 1.3.
 
+Release 1.3
+===========
+
+A clone of the release commit f74eece, on the build folder of the sign-off
+run above (final DEF equal to L34's), ran ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release`` (29 minutes). It compared the lock and the
+record and failed on the mutant bar alone:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 17 s
+   PASS  electrical   19 of 19 items passed, 290 s
+   PASS  slack        48 of 48 items passed, 312 s
+   PASS  clocks       16 of 16 items passed, 553 s
+   FAIL  mutants      1 of 2 items passed, 1012 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1717 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL lugo_rake (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` from an empty clone of f74eece, with an empty HOME, passed in
+23 minutes. Release 1.3 is declared on commit f74eece, layout run L34. The
+block is not signed off: the mutant bar and the wire correlation target
+stay open, each with its best figure and cause in signoff/pending.
+
 Failed or unchecked
 ===================
 

@@ -17,8 +17,7 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.3 is declared on layout run L34 (release commit named in
-`runs/r16_slew_limits.rst`); releases 1.2 (commit 619750c, layout run L29),
+Release 1.3 is declared on commit f74eece, layout run L34; releases 1.2 (commit 619750c, layout run L29),
 1.1 (commit 172237a, L27) and 1.0 (commit 48d02fd, L24) are superseded.
 Since 1.2 the slew limits of the flow come from the measured spread between
 the flow's extraction and sign-off's: the SRAM pins carry 0.38 ns in every
@@ -31,8 +30,10 @@ The block is placed, routed and checked at full size (NUM_FINGERS = 12,
 signed off**. The sign-off run of L34 from a clean checkout (commit 970a58d)
 ends SIGNOFF OPEN with 28 checks passed, the lock and every layout, timing,
 power, IR, DRC and LVS check among them, and the all-module mutant bar open.
-The release run (`signoff run --release`) is recorded in
-`runs/r16_slew_limits.rst`.
+The release run on commit f74eece (`signoff run --release`) passes 29
+checks, the lock and the record among them, and ends SIGNOFF FAIL on the
+mutant bar alone, since a release allows no open item
+(`runs/r16_slew_limits.rst`).
 Two items stay open in `signoff/pending`, each with its best figure and its
 cause:
 
