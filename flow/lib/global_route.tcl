@@ -159,6 +159,58 @@ foreach macro [$block getInsts] {
 puts "diodes at SRAM inputs: $sram_diodes"
 detailed_placement
 
+# ---------------------------------------------------------------------------
+# One layer each way for long nets
+# ---------------------------------------------------------------------------
+
+# Each long net is kept to one horizontal and one vertical layer, those that
+# carry most of its global route. With two layers each way open, detailed
+# routing took the global routes as corridors and moved runs between met1
+# and met3 or met2 and met4, whose resistance per um differs sevenfold, and
+# the estimate on the global routes then read such nets at 0.40 of their
+# extracted delay (layout run L34). Nets already kept to the upper layers
+# have one layer each way.
+set lengths_path [file join $reports global_lengths.txt]
+report_wire_length -net [get_nets *] -global_route -verbose -file $lengths_path
+set channel [open $lengths_path]
+set columns [regexp -all -inline {\S+} [gets $channel]]
+set positions {}
+foreach column {net total_wl met1_wl met2_wl met3_wl met4_wl} {
+    set position [lsearch -exact $columns $column]
+    if {$position < 0} {
+        error "global route lengths have no column $column"
+    }
+    lappend positions $position
+}
+set kept [dict create]
+foreach net [concat $upper_nets $clock_upper_nets] {
+    dict set kept $net 1
+}
+set pair_nets [dict create met1-met2 {} met2-met3 {} met3-met4 {}]
+while {[gets $channel line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != [llength $columns]} {
+        error "unparsed line in the global route lengths: $line"
+    }
+    lassign [lmap position $positions { lindex $fields $position }] net total met1 met2 met3 met4
+    if {$total < $pair_min_length || [dict exists $kept $net]} {
+        continue
+    }
+    set horizontal [expr {$met1 > $met3 ? 1 : 3}]
+    set vertical   [expr {$met2 > $met4 ? 2 : 4}]
+    if {$horizontal == 1 && $vertical == 4} {
+        set pair [expr {$met1 + $met2 > $met3 + $met4 ? "met1-met2" : "met3-met4"}]
+    } else {
+        set pair [format "met%d-met%d" [expr {min($horizontal, $vertical)}] [expr {max($horizontal, $vertical)}]]
+    }
+    dict lappend pair_nets $pair $net
+}
+close $channel
+dict for {pair nets} $pair_nets {
+    puts "one layer each way: [llength $nets] nets over $pair_min_length um on $pair"
+    route_on_layers $nets {*}[split $pair -]
+}
+
 # A full route after the repairs: the incremental one left a few gcell edges
 # over capacity that a complete rip-up clears.
 global_route -allow_congestion -verbose -congestion_iterations 100 \

@@ -8,15 +8,18 @@
 
 # Share of each layer's tracks that global routing leaves to the detailed
 # router, set here before global routing only, since the placer would take
-# them too and inflate the cells. Every layer keeps none. Horizontal demand
-# peaks across the pair strips, vertical demand in the channel between the
-# sample columns and at the corner of DB1 and the east middle band, and a
-# share of 0.05 to 0.45 on any layer left edges over capacity at one of
-# these, while the detailed router closed every run with tracks to spare.
+# them too and inflate the cells. Horizontal demand peaks across the pair
+# strips, vertical demand in the channel between the sample columns and at
+# the corner of DB1 and the east middle band. met3 keeps 30%: once long nets
+# keep their global route's layers, met3 carried 16% more wire than the
+# detailed router had chosen on its own, and its nets read 0.867 of their
+# extracted delay for the added coupling (layout run L35, 0.904 at 0.30 in
+# L37). The other layers keep none, since the detailed router closed every
+# run with tracks to spare there.
 set layer_adjustments {
     met1 0.00
     met2 0.00
-    met3 0.00
+    met3 0.30
     met4 0.00
 }
 
@@ -29,6 +32,10 @@ set layer_adjustments {
 set upper_min_length 150
 set upper_slack      1.0
 set upper_layers     {met3 met4}
+
+# Other nets whose global route is longer than this keep the horizontal and
+# the vertical layer that carry most of it.
+set pair_min_length 80
 
 # ---------------------------------------------------------------------------
 # Antennas and fill
