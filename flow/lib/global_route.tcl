@@ -216,6 +216,19 @@ dict for {pair nets} $pair_nets {
 global_route -allow_congestion -verbose -congestion_iterations 100 \
     -congestion_report_file [file join $reports congestion.rpt]
 
+# The full route moves nets that the repairs above had timed on other
+# routes, and a net that it lengthened left the slew limit to the ECO stage,
+# whose buffers then took 0.42 ns from the worst path (layout run L37).
+# Repair therefore runs again on these routes, which detailed routing keeps.
+estimate_parasitics -global_routing
+report_scene_slacks
+global_route -start_incremental
+repair_design_all_nets -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports congestion.rpt]
+
 # ---------------------------------------------------------------------------
 # Antenna diodes
 # ---------------------------------------------------------------------------
