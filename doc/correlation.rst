@@ -237,7 +237,43 @@ both routers untimed, read met1 0.855, met2 0.895, met3 0.962 and met4
 buffers of run record R16 the same routers lost 2 ns of setup (L32), so
 the flow keeps both routers timed. L34, the layout of release 1.3, reads
 met1 0.756 (0.331, 1.187), met2 0.860 (0.405, 1.179), met3 0.962 (0.569,
-1.786) and met4 1.012 (0.639, 2.199). The target stays open.
+1.786) and met4 1.012 (0.639, 2.199). The target stayed open there.
+
+One layer each way
+------------------
+
+From layout run L35 on, every net whose global route is longer than 80 um
+keeps, by the router's net layer range, the horizontal and the vertical
+layer that carry most of its global route (run record R17). The nets that
+are kept to met3 and met4 already have one layer each way. The detailed
+router then has no second layer of a direction to move a run to. With the
+layers kept, met3 carried 16% more routed wire than the detailed router had
+given it on its own, its nets' extracted capacitance rose from 0.219 to
+0.237 fF/um at the median while the estimate stayed at 0.221, and met3 read
+0.867. Global routing now leaves 30% of met3's tracks free (L37), which
+brought met3's wire back from 1,567 to 1,501 mm. L39 adds a second repair on
+the final global routes (section 5).
+
+The following table gives the median ratio with its 10th and 90th
+percentiles on the last layout with swaps and on the two layouts with the
+final settings.
+
+=======  ====================  ====================  ====================
+Layer    L34                   L37                   L39
+=======  ====================  ====================  ====================
+met1     0.756 (0.331, 1.187)  0.919 (0.732, 1.176)  0.919 (0.732, 1.169)
+met2     0.860 (0.405, 1.179)  0.943 (0.774, 1.152)  0.947 (0.774, 1.150)
+met3     0.962 (0.569, 1.786)  0.904 (0.672, 1.132)  0.905 (0.675, 1.130)
+met4     1.012 (0.639, 2.199)  0.945 (0.764, 1.103)  0.946 (0.757, 1.108)
+=======  ====================  ====================  ====================
+
+Every layer lies within 10% on both L37 and L39, which differ in the repair
+after global route and in 22 against 75 cells of the ECO stage, so the
+result holds from one layout to the next. Met3 keeps the least room. The
+estimate foretells extraction from the kit's rules and does not see a
+layer's density, so a floorplan that crowds met3 further can take it under
+0.9 again. The values per layer of section 2 do not enter the estimate
+(EST-0324 on L35) and were not fitted again.
 
 Stage margins
 =============
@@ -280,16 +316,17 @@ fit and the new margins) and on L23 (with the layer range). The check times
 every stage in the router, the sign-off reference included; since run
 record R15 the reference times each input of a gate on its own, as
 sign-off's timer does, which moved no figure of L29. L34 is the layout of
-release 1.3 (run record R16).
+release 1.3 (run record R16). L37 and L39 keep each long net's layers
+(section 3.4); L39 adds the second repair on the final global routes.
 
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                                  L21             L22             L23             L25             L26             L29             L34
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-endpoints meeting a margin, failing     0               0               0               0               0               0               0
-200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean  -0.001 ns mean
-200 worst beyond 0.25 ns                65              154             158             2               5               0               0
-largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns       +0.226 ns
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                                  L21             L22             L23             L25             L26             L29             L34             L37             L39
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+endpoints meeting a margin, failing     0               0               0               0               0               0               0               0               0
+200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean  -0.001 ns mean  +0.021 ns mean  -0.002 ns mean
+200 worst beyond 0.25 ns                65              154             158             2               5               0               0               3               0
+largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns       +0.226 ns       +0.426 ns       -0.183 ns
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 L25 and L26 estimate from the extraction rules, and L26 also gives the
 clock nets met3 to met4 in global routing, which it did not hold to. L28
@@ -334,6 +371,15 @@ lies on met3 and met4 but for its pin accesses, no endpoint remains beyond
 0.25 ns (mean -0.003 ns, largest +0.214 ns), and the target passes on L28
 and on L29, the release layout (run record R14).
 
+On L37 three endpoints of finger 3 lay beyond 0.25 ns, by up to +0.426 ns.
+The full global route after the layer assignment lengthened net
+``net26482``, which the repair before it had timed on its earlier route,
+and the ECO stage found it over its slew limit, buffered it twice and
+downsized its driver, which took 0.42 ns from the path. L39 repairs slew,
+load, setup and hold once more on the final global routes. Its ECO stage
+found 6 slew violations in place of 37, and the target passes with a mean
+of -0.002 ns and a largest difference of -0.183 ns (run record R17).
+
 Layouts
 =======
 
@@ -354,4 +400,7 @@ L28      L27, long clock nets on met3 and met4     +0.298 / +0.496
 L29      L28 with the ECO slew limit of 0.44 ns    +0.298 / +0.496
 L30      L29, every net over 100 um on met3-met4   stopped in detailed routing
 L34      L29 with the slew limits of R16           +0.176 / +0.491
+L35      L34, one layer each way for long nets     +0.171 / +0.510
+L37      L35, 30% of met3 left out in global route +0.172 / +0.512
+L39      L37, repair on the final global routes    +0.399 / +0.509
 =======  ========================================  ===================================

@@ -54,6 +54,11 @@ L31   90,906    final         +0.467     0         +0.112    0         0        
 L32   90,906    final         -2.012               +0.111    0                              r16_slew_limits
 L33   90,906    final         +0.311     0         +0.110    0         0                    r16_slew_limits
 L34   90,906    final         +0.176     0         +0.105    0         0      57.2%         r16_slew_limits
+L35   90,906    final         +0.171     0         +0.112    1         0                    r17_layer_pairs
+L36   90,906    final         +0.372     0         +0.114              0                    r17_layer_pairs
+L37   90,906    final         +0.172     0         +0.110    0         0                    r17_layer_pairs
+L38   90,906    final         +0.066     0         +0.107              0                    r17_layer_pairs
+L39   90,906    final         +0.399     0         +0.111    0         0      57.2%         r17_layer_pairs
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -85,4 +90,11 @@ overflow and markers were not kept. L31 to L34 ran on the main checkout at
 8 threads: L31 takes L30d's routers with the first slew limits, L32 adds
 the SRAM clock buffers and lost 2 ns of setup, L33 times both routers
 again, and L34, with the SRAM's default slew limit, is the layout of
-release 1.3; a clean clone built its final DEF again (r16_slew_limits).
+release 1.3; a clean clone built its final DEF again (r16_slew_limits). L35 to L39 ran on the main checkout at 8 threads
+and keep each long net to one horizontal and one vertical layer from its
+global route: L35 alone, L36 and L37 with 0.15 and 0.30 of met3's tracks
+left out of global routing, L38 with the layers taken from the first global
+routes (not kept), and L39, which is L37 with a second repair on the final
+global routes (r17_layer_pairs). The overflow of L37 and L39 is that on
+real tracks; both kept 172 tracks over met3's reduced capacity, and the
+final overflow of L36 and L38 was not kept.
