@@ -216,6 +216,32 @@ ps of flat timing at the slow, typical and fast corners and a trial top at
 ns (fast) of setup and hold. The typical view's minimum period of clk now
 rests on an SRAM path, as the fast view's did.
 
+Release 1.4
+===========
+
+A clone of the release commit a358349, on the build folder of the sign-off
+run above (final DEF equal to L39's), ran ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release`` (36 minutes). It compared the lock and the
+record and failed on the mutant bar alone:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 17 s
+   PASS  electrical   19 of 19 items passed, 298 s
+   PASS  slack        48 of 48 items passed, 301 s
+   FAIL  mutants      1 of 2 items passed, 954 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2110 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL lugo_rake (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` from an empty clone of a358349, with an empty HOME and an empty
+build folder, passed in 24 minutes. Release 1.4 is declared on commit
+a358349, layout run L39. The block is not signed off: the mutant bar stays
+open, with its best figure and cause in signoff/pending.
+
 Failed or unchecked
 ===================
 
@@ -228,3 +254,10 @@ and does not see the density of a layer; the met3 ratio of 0.905 depends on
 the share, and a floorplan that crowds met3 further can take it under 0.9
 again. The fitted values per layer in the technology set-up (fit of L21)
 were left as they are, since the estimate does not use them.
+
+L39 was timed in the router on sign-off's slow-corner extraction, each gate
+input on its own. The clock buffers of finger 4's gated branch
+(``clkbuf_4_4__f__000776_`` to ``clkbuf_4_7__f__000776_``) see up to 0.473
+ns of slew at their inputs against the 0.5 ns limit, as on L34 (0.472 ns).
+The ECO stage does not repair clock nets, and a limit for the clock tree
+stage was not tried.

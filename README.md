@@ -17,8 +17,7 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.4 is declared on layout run L39, on the commit that carries this
-README; releases 1.3 (commit f74eece, layout run L34), 1.2 (commit 619750c,
+Release 1.4 is declared on commit a358349, layout run L39; releases 1.3 (commit f74eece, layout run L34), 1.2 (commit 619750c,
 L29), 1.1 (commit 172237a, L27) and 1.0 (commit 48d02fd, L24) are
 superseded. Since 1.3 every long net keeps one horizontal and one vertical
 routing layer from its global route, global routing leaves 30% of met3's
@@ -33,6 +32,10 @@ The block is placed, routed and checked at full size (NUM_FINGERS = 12,
 signed off**. The sign-off run of L39 from a clean checkout (commit 1c9351a)
 ends SIGNOFF OPEN with 28 checks passed, the lock and every layout, timing,
 power, IR, DRC and LVS check among them, and the all-module mutant bar open.
+The release run on commit a358349 (`signoff run --release`) passes 29
+checks, the lock and the record among them, and ends SIGNOFF FAIL on the
+mutant bar alone, since a release allows no open item
+(`runs/r17_layer_pairs.rst`).
 One item stays open in `signoff/pending`, with its best figure and its
 cause:
 
@@ -47,8 +50,10 @@ within 5.2 ps of flat timing at every port (`make views_arcs`), and a trial
 top routes to them and times them at every corner (`make views_top`,
 `runs/r12_integration_trial.rst`). The wire correlation passes with the
 least room on met3 (0.905 against 0.9), and the estimate does not see a
-layer's density, so a change that crowds met3 can take it out again
-(`runs/r17_layer_pairs.rst`). The integration notes are
+layer's density, so a change that crowds met3 can take it out again.
+Timed on sign-off's extraction, the clock buffers of one gated finger branch
+see 0.473 ns of slew against the 0.5 ns limit, which the ECO stage does not
+repair (`runs/r17_layer_pairs.rst`). The integration notes are
 [doc/integration.rst](doc/integration.rst), and the wire figures and stage
 margins are in [doc/correlation.rst](doc/correlation.rst).
 
