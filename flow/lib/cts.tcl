@@ -72,7 +72,8 @@ set tree_buffers [read_list [file join $tech_dir cts_buffers.txt]]
 set root_buffer  [read_list [file join $tech_dir cts_root.txt]]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
-    -apply_ndr $clock_ndr {*}[router_options clock_tree_synthesis]
+    -apply_ndr $clock_ndr -distance_between_buffers $clock_buffer_distance \
+    {*}[router_options clock_tree_synthesis]
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins on their interface registers' leaf net

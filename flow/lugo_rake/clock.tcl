@@ -33,6 +33,16 @@ set clock_max_skew 0.25
 # stopped later repairs on this kit (ODB-0445, GRT-0183).
 set clock_ndr none
 
+# Longest way between two cells of the tree, in microns. Without a bound,
+# branch nets of the gated trees ran up to 1,480 um of global route behind
+# one clkbuf_16, and the inputs of finger 4's gated branch buffers saw 0.473
+# ns of slew on sign-off's extraction against the SDC's 0.5 ns (layout run
+# L39). At 700 um the worst clock slew on the flow's extraction fell from
+# 0.436 to 0.404 ns, for 123 more tree buffers and 0.25 ns more insertion
+# delay; 400 um added 1.5 ns of insertion delay, and 1,000 um left 0.464 ns
+# (trials of layout run L40).
+set clock_buffer_distance 700
+
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------

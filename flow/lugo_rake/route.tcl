@@ -10,16 +10,20 @@
 # router, set here before global routing only, since the placer would take
 # them too and inflate the cells. Horizontal demand peaks across the pair
 # strips, vertical demand in the channel between the sample columns and at
-# the corner of DB1 and the east middle band. met3 keeps 30%: once long nets
+# the corner of DB1 and the east middle band. met3 keeps 40%: once long nets
 # keep their global route's layers, met3 carried 16% more wire than the
 # detailed router had chosen on its own, and its nets read 0.867 of their
 # extracted delay for the added coupling (layout run L35, 0.904 at 0.30 in
-# L37). The other layers keep none, since the detailed router closed every
-# run with tracks to spare there.
+# L37). At 0.40 met3 read 0.905 to 0.925 over two clock trees where 0.30
+# read 0.895 to 0.905; at 0.50 the horizontal wires moved on to met1, which
+# then read 0.892 to 0.898 (trials of layout run L40). The estimate does not
+# see a layer's density, so the two horizontal layers share the error. The
+# other layers keep none, since the detailed router closed every run with
+# tracks to spare there.
 set layer_adjustments {
     met1 0.00
     met2 0.00
-    met3 0.30
+    met3 0.40
     met4 0.00
 }
 
