@@ -250,30 +250,34 @@ router then has no second layer of a direction to move a run to. With the
 layers kept, met3 carried 16% more routed wire than the detailed router had
 given it on its own, its nets' extracted capacitance rose from 0.219 to
 0.237 fF/um at the median while the estimate stayed at 0.221, and met3 read
-0.867. Global routing now leaves 30% of met3's tracks free (L37), which
+0.867. Global routing then left 30% of met3's tracks free (L37), which
 brought met3's wire back from 1,567 to 1,501 mm. L39 adds a second repair on
-the final global routes (section 5).
+the final global routes (section 5). L40 builds the clock tree with at most
+700 um between two of its cells, which took met3 to 0.895 at the same
+share, and leaves 40% of met3's tracks free (run record R18).
 
 The following table gives the median ratio with its 10th and 90th
-percentiles on the last layout with swaps and on the two layouts with the
-final settings.
+percentiles on the last layout with swaps and on three layouts with one
+layer each way.
 
-=======  ====================  ====================  ====================
-Layer    L34                   L37                   L39
-=======  ====================  ====================  ====================
-met1     0.756 (0.331, 1.187)  0.919 (0.732, 1.176)  0.919 (0.732, 1.169)
-met2     0.860 (0.405, 1.179)  0.943 (0.774, 1.152)  0.947 (0.774, 1.150)
-met3     0.962 (0.569, 1.786)  0.904 (0.672, 1.132)  0.905 (0.675, 1.130)
-met4     1.012 (0.639, 2.199)  0.945 (0.764, 1.103)  0.946 (0.757, 1.108)
-=======  ====================  ====================  ====================
+=======  ====================  ====================  ====================  ====================
+Layer    L34                   L37                   L39                   L40
+=======  ====================  ====================  ====================  ====================
+met1     0.756 (0.331, 1.187)  0.919 (0.732, 1.176)  0.919 (0.732, 1.169)  0.908 (0.712, 1.145)
+met2     0.860 (0.405, 1.179)  0.943 (0.774, 1.152)  0.947 (0.774, 1.150)  0.937 (0.757, 1.144)
+met3     0.962 (0.569, 1.786)  0.904 (0.672, 1.132)  0.905 (0.675, 1.130)  0.905 (0.678, 1.143)
+met4     1.012 (0.639, 2.199)  0.945 (0.764, 1.103)  0.946 (0.757, 1.108)  0.951 (0.755, 1.105)
+=======  ====================  ====================  ====================  ====================
 
-Every layer lies within 10% on both L37 and L39, which differ in the repair
-after global route and in 22 against 75 cells of the ECO stage, so the
-result holds from one layout to the next. Met3 keeps the least room. The
-estimate foretells extraction from the kit's rules and does not see a
-layer's density, so a floorplan that crowds met3 further can take it under
-0.9 again. The values per layer of section 2 do not enter the estimate
-(EST-0324 on L35) and were not fitted again.
+Every layer lies within 10% on L37, L39 and L40, which differ in the repair
+after global route, in the clock tree and in met3's share. Met3 and met1
+keep the least room. The estimate foretells extraction from the kit's rules
+and does not see a layer's density, so the two horizontal layers share its
+error: at a met3 share of 0.50 met3 read 0.921 to 0.924 and met1 fell to
+0.892 to 0.898 (run record R18). A floorplan that crowds the horizontal
+layers further can take either under 0.9 again. The values per layer of
+section 2 do not enter the estimate (EST-0324 on L35) and were not fitted
+again.
 
 Stage margins
 =============
@@ -316,17 +320,19 @@ fit and the new margins) and on L23 (with the layer range). The check times
 every stage in the router, the sign-off reference included; since run
 record R15 the reference times each input of a gate on its own, as
 sign-off's timer does, which moved no figure of L29. L34 is the layout of
-release 1.3 (run record R16). L37 and L39 keep each long net's layers
-(section 3.4); L39 adds the second repair on the final global routes.
+release 1.3 (run record R16). L37, L39 and L40 keep each long net's
+layers (section 3.4); L39 adds the second repair on the final global
+routes, and L40 the clock tree's buffer distance and met3's share of run
+record R18.
 
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                                  L21             L22             L23             L25             L26             L29             L34             L37             L39
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-endpoints meeting a margin, failing     0               0               0               0               0               0               0               0               0
-200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean  -0.001 ns mean  +0.021 ns mean  -0.002 ns mean
-200 worst beyond 0.25 ns                65              154             158             2               5               0               0               3               0
-largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns       +0.226 ns       +0.426 ns       -0.183 ns
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                                  L21             L22             L23             L25             L26             L29             L34             L37             L39             L40
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+endpoints meeting a margin, failing     0               0               0               0               0               0               0               0               0               0
+200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean  -0.001 ns mean  +0.021 ns mean  -0.002 ns mean  +0.003 ns mean
+200 worst beyond 0.25 ns                65              154             158             2               5               0               0               3               0               0
+largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns       +0.226 ns       +0.426 ns       -0.183 ns       +0.133 ns
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 L25 and L26 estimate from the extraction rules, and L26 also gives the
 clock nets met3 to met4 in global routing, which it did not hold to. L28
@@ -387,20 +393,21 @@ The following table lists the layouts of this record. L19b, L21 and the
 first build of L22 ran ``make final THREADS=4``; L22 at 8 threads gave the
 same final DEF, and L23 ran at 8 threads.
 
-=======  ========================================  ===================================
-Run      Source                                    Final setup / hold, func slow (ns)
-=======  ========================================  ===================================
-L19b     commit 4e7598c, outline 2760 x 2300 um    +0.417 / +0.477
-L21      commit ea0476f, outline 2710 x 2240 um    +0.514 / +0.468
-L22      L21 with the fit and the new margins      +0.414 / +0.488
-L23      L22 with the layer range for late nets    +0.377 / +0.502
-L25      L24 with estimates from the rules         +0.137 / +0.486
-L26      L25 with clock layers in global routing   +0.082 / +0.493
-L28      L27, long clock nets on met3 and met4     +0.298 / +0.496
-L29      L28 with the ECO slew limit of 0.44 ns    +0.298 / +0.496
-L30      L29, every net over 100 um on met3-met4   stopped in detailed routing
-L34      L29 with the slew limits of R16           +0.176 / +0.491
-L35      L34, one layer each way for long nets     +0.171 / +0.510
-L37      L35, 30% of met3 left out in global route +0.172 / +0.512
-L39      L37, repair on the final global routes    +0.399 / +0.509
-=======  ========================================  ===================================
+=======  ==========================================  ===================================
+Run      Source                                      Final setup / hold, func slow (ns)
+=======  ==========================================  ===================================
+L19b     commit 4e7598c, outline 2760 x 2300 um      +0.417 / +0.477
+L21      commit ea0476f, outline 2710 x 2240 um      +0.514 / +0.468
+L22      L21 with the fit and the new margins        +0.414 / +0.488
+L23      L22 with the layer range for late nets      +0.377 / +0.502
+L25      L24 with estimates from the rules           +0.137 / +0.486
+L26      L25 with clock layers in global routing     +0.082 / +0.493
+L28      L27, long clock nets on met3 and met4       +0.298 / +0.496
+L29      L28 with the ECO slew limit of 0.44 ns      +0.298 / +0.496
+L30      L29, every net over 100 um on met3-met4     stopped in detailed routing
+L34      L29 with the slew limits of R16             +0.176 / +0.491
+L35      L34, one layer each way for long nets       +0.171 / +0.510
+L37      L35, 30% of met3 left out in global route   +0.172 / +0.512
+L39      L37, repair on the final global routes      +0.399 / +0.509
+L40      L39, tree buffer distance, met3 share 0.40  +0.461 / +0.486
+=======  ==========================================  ===================================

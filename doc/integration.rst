@@ -9,12 +9,13 @@ LUGO-RAKE is the resampling finger tracker of the modem's WCDMA receiver. It
 is delivered to the modem top as one hard block with its own clock trees,
 power grid and scan chains. Its ports and registers are specified in the
 LUGO-RAKE interface document, and its floorplan and clocking in the
-LUGO-RAKE specification. The figures below are those of layout run L39, the
+LUGO-RAKE specification. The figures below are those of layout run L40, the
 release layout, of its sign-off run, and of the views built from its final
-database (run records R09, R13, R14, R16 and R17), as each row names. L39
-keeps the floorplan, pins and scan chains of L29 and L34, the layouts of
-releases 1.2 and 1.3, and keeps each long net to one routing layer in each
-direction.
+database (run records R09, R13, R14, R16, R17 and R18), as each row names.
+L40 keeps the floorplan, pins and scan chains of L29, L34 and L39, the
+layouts of releases 1.2 to 1.4, keeps each long net to one routing layer in
+each direction, and builds the clock tree with at most 700 um between two
+of its cells.
 
 .. sectnum::
 
@@ -61,16 +62,16 @@ following table gives its outline.
 =====================  =================  ==========================
 Figure                 Value              Source
 =====================  =================  ==========================
-Width x height         2710 x 2240 um     layout run L39, LEF SIZE
-Area                   6.0704 mm2         sign-off of L39
+Width x height         2710 x 2240 um     layout run L40, LEF SIZE
+Area                   6.0704 mm2         sign-off of L40
 Aspect                 1.21:1
-Cell utilization       57.2% placed       layout run L39
+Cell utilization       57.2% placed       layout run L40
 =====================  =================  ==========================
 
 Every signal pin lies on the die edge of its interface. Pins on the north and
 south edges are met2 (0.14 x 0.485 um), pins on the west and east edges are
 met3 (0.8 x 0.3 um). The following table gives the pins by interface, with
-the span that they take along the edge (LEF of L39).
+the span that they take along the edge (LEF of L40).
 
 ==============  ======  =====  ============================================  ===========================
 Interface       Edge    Layer  Pins                                          Span um
@@ -108,16 +109,16 @@ VSS    met5    162     81 straps, y 26.4 to 2202.4 um    4 x 1.6 um at x 0 and 2
 =====  ======  ======  ================================  ===========================
 
 The top's grid must join every strap at both ends, at the west and the east
-edge of the block. Sign-off of L39 fed the supplies at exactly these pins,
+edge of the block. Sign-off of L40 fed the supplies at exactly these pins,
 with 8 mW for each SRAM, and the block then takes the following share of
 the specification's static IR drop limit of 3% per rail.
 
 =====================================  ================================
-Figure                                 Value (sign-off of L39)
+Figure                                 Value (sign-off of L40)
 =====================================  ================================
-Static IR drop, worst rail             12.1 mV (0.675%)
-Share left to the top's grid           2.33% (41.9 mV) per rail
-Block power                            281.7 mW
+Static IR drop, worst rail             11.9 mV (0.659%)
+Share left to the top's grid           2.34% (42.1 mV) per rail
+Block power                            280.6 mW
 =====================================  ================================
 
 The drops of the two levels add, so the top's own drop, from its supply
@@ -144,25 +145,27 @@ two-stage synchronizers. The top must treat the clocks as asynchronous.
 The timing models give the insertion delay from each clock pin to the
 block's registers as the minimum and maximum clock tree path, which a top's
 tree builder can balance against. The following table gives them for a
-clock edge of 0 ns slew at the pin (views of L39, built as in run record
+clock edge of 0 ns slew at the pin (views of L40, built as in run record
 R09).
 
 ========  ====================  ====================  ====================
 Corner    clk min / max ns      sample_clk min /      clk minimum
                                 max ns                period ns
 ========  ====================  ====================  ====================
-slow      4.41 / 4.92           1.00 / 1.04           9.034
-typical   2.42 / 2.71           0.57 / 0.59           4.765 (estimate)
-fast      1.59 / 1.78           0.38 / 0.40           3.532 (estimate)
+slow      4.87 / 5.24           1.02 / 1.04           8.972
+typical   2.65 / 2.87           0.57 / 0.59           4.734 (estimate)
+fast      1.74 / 1.88           0.39 / 0.40           3.606 (estimate)
 ========  ====================  ====================  ====================
 
-The sign-off run of L39 reported a mean clk arrival of 4.96 ns at the
-registers, which span 0.695 ns, at the slow corner. At the typical and fast
+The sign-off run of L40 reported a mean clk arrival of 5.27 ns at the
+registers, which span 0.576 ns, at the slow corner. At the typical and fast
 corners the worst clk path starts or ends at an SRAM, so the minimum period
-there rests on the SRAM's typical view. The insertion delay is about 0.35 ns shorter than on L24, whose views
-gave 4.76 / 5.22 ns and whose sign-off gave a mean clk arrival of 5.29 ns at
-the slow corner, since the clock tree stage now sees wire loads estimated
-from the extraction rules (run record R13).
+there rests on the SRAM's typical view. The clk insertion delay at the slow
+corner is 0.3 to 0.45 ns longer than on L39 (views 4.41 / 4.92 ns, mean
+arrival 4.96 ns at sign-off), since the tree now keeps at most 700 um
+between two of its cells (run record R18), and close to that of L24 (4.76 /
+5.22 ns, mean 5.29 ns), whose tree stage saw wire loads estimated from
+fitted values rather than the extraction rules (run record R13).
 
 Resets
 ======
@@ -227,7 +230,7 @@ Scan
 ====
 
 All 15,930 flops of the block stand on eight scan chains. The following
-table gives them (chain file of L39).
+table gives them (chain file of L40).
 
 =======  ===========  ======  ==========  ===========
 Chain    Clock        Flops   Input       Output
@@ -279,16 +282,16 @@ into the block's clock pins. Each port budget of the func SDC is taken from
 the block's clock pin, with the block's insertion delay added to each input
 delay and taken from each output delay. The insertion delay is the middle of
 the model's least and greatest clock tree path. The following table gives
-the worst slack at the top on the views of L24 and of L39, the layout of
-this release (trial top of R12, run again on L39 as in run record R17).
+the worst slack at the top on the views of L24 and of L40, the layout of
+this release (trial top of R12, run again on L40 as in run record R18).
 
 =========  ==================  ==================  ===================================
-Corner     Setup ns L24 / L39  Hold ns L24 / L39   Insertion delay clk / sample_clk ns
+Corner     Setup ns L24 / L40  Hold ns L24 / L40   Insertion delay clk / sample_clk ns
                                                    (L24)
 =========  ==================  ==================  ===================================
-slow       +0.493 / +0.603     +0.695 / +0.655     5.059 / 1.207
-typical    +2.660 / +2.692     +0.311 / +0.295     2.762 / 0.677
-fast       +3.507 / +3.552     +0.174 / +0.166     1.818 / 0.458
+slow       +0.493 / +0.575     +0.695 / +0.660     5.059 / 1.207
+typical    +2.660 / +2.680     +0.311 / +0.300     2.762 / 0.677
+fast       +3.507 / +3.556     +0.174 / +0.169     1.818 / 0.458
 =========  ==================  ==================  ===================================
 
 On L24, each port's slack differs from its flat figure by the delay of the
@@ -306,7 +309,7 @@ The following points hold for every use of the views.
 - The kit gives the SRAM macros a typical Liberty view only. Every corner
   takes it with the SDC's 10% derate, so every figure of a path that starts
   or ends at an SRAM is an estimate. No port of the block has such a path
-  (views of L39), and the clk minimum periods marked above rest on one.
+  (views of L40), and the clk minimum periods marked above rest on one.
 - The models' setup and hold arcs hold the block's 5% derates, while their
   clock-to-output arcs and clock tree paths are nominal. A top that applies
   the block's derates (``set_timing_derate -early 0.95`` and ``-late 1.05``

@@ -59,6 +59,15 @@ L36   90,906    final         +0.372     0         +0.114              0        
 L37   90,906    final         +0.172     0         +0.110    0         0                    r17_layer_pairs
 L38   90,906    final         +0.066     0         +0.107              0                    r17_layer_pairs
 L39   90,906    final         +0.399     0         +0.111    0         0      57.2%         r17_layer_pairs
+L40a  90,906    cts                                                                         r18_clock_branches
+L40b  90,906    cts           +0.292     0         +0.110                                   r18_clock_branches
+L40c  90,906    final         +0.364     0         +0.111    0         0                    r18_clock_branches
+L40d  90,906    final         +0.082     0         +0.087    0         0                    r18_clock_branches
+L40e  90,906    final         +0.407     0         +0.112    0         0                    r18_clock_branches
+L40f  90,906    final         +0.292     0         +0.114    0         0                    r18_clock_branches
+L40g  90,906    final         +0.187     0         +0.111    0         0                    r18_clock_branches
+L40h  90,906    final         +0.619     0         +0.113    0         0                    r18_clock_branches
+L40   90,906    final         +0.461     0         +0.112    0         0      57.2%         r18_clock_branches
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -97,4 +106,12 @@ left out of global routing, L38 with the layers taken from the first global
 routes (not kept), and L39, which is L37 with a second repair on the final
 global routes (r17_layer_pairs). The overflow of L37 and L39 is that on
 real tracks; both kept 172 tracks over met3's reduced capacity, and the
-final overflow of L36 and L38 was not kept.
+final overflow of L36 and L38 was not kept. L40a to L40h start from L39's
+placement in a separate work tree, with the stage scripts called directly
+(the clock tree at 8 threads, later stages at 7): L40a and L40b change the
+clock tree's slew limit and buffer distance and were judged after the tree
+(L40a's slack was not kept), and L40c to L40h combine buffer distances of
+700 and 1,000 um or a sharper aim at the registers with met3 shares of 0.30
+to 0.50. L40, with a buffer distance of 700 um and a met3 share of 0.40,
+ran on the main checkout at 8 threads and gave the same final DEF as its
+trial (r18_clock_branches). Their overflow is that on real tracks.

@@ -17,25 +17,22 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.4 is declared on commit a358349, layout run L39; releases 1.3 (commit f74eece, layout run L34), 1.2 (commit 619750c,
-L29), 1.1 (commit 172237a, L27) and 1.0 (commit 48d02fd, L24) are
-superseded. Since 1.3 every long net keeps one horizontal and one vertical
-routing layer from its global route, global routing leaves 30% of met3's
-tracks free, and repair runs again on the final global routes. The detailed
-router no longer moves runs between met1 and met3 or met2 and met4, so the
-estimated wire delay now lies within 10% of extraction on every layer, and
-final setup rose from +0.176 to +0.399 ns in the flow
-(`runs/r17_layer_pairs.rst`).
+Release 1.5 is declared on layout run L40, on the commit that carries this
+README; releases 1.4 (commit a358349, layout run L39), 1.3 (commit f74eece, L34), 1.2
+(commit 619750c, L29), 1.1 (commit 172237a, L27) and 1.0 (commit 48d02fd,
+L24) are superseded. Since 1.4 the clock tree keeps at most 700 um between
+two of its cells, which split the long branch nets of the gated trees: the
+worst clock slew on sign-off's extraction fell from 0.473 to 0.420 ns
+against the 0.5 ns limit. Global routing now leaves 40% of met3's tracks
+free, which keeps met3's estimated wire delay within 10% of extraction
+with the new tree (`runs/r18_clock_branches.rst`).
 The block is placed, routed and checked at full size (NUM_FINGERS = 12,
 90,894 synthesized cells, twelve SRAM macros) on a 2710 x 2240 um die
-(6.07 mm2, 57.2% of the free rows placed), layout run L39. It is **not
-signed off**. The sign-off run of L39 from a clean checkout (commit 1c9351a)
-ends SIGNOFF OPEN with 28 checks passed, the lock and every layout, timing,
-power, IR, DRC and LVS check among them, and the all-module mutant bar open.
-The release run on commit a358349 (`signoff run --release`) passes 29
-checks, the lock and the record among them, and ends SIGNOFF FAIL on the
-mutant bar alone, since a release allows no open item
-(`runs/r17_layer_pairs.rst`).
+(6.07 mm2, 57.2% of the free rows placed), layout run L40. It is **not
+signed off**. The sign-off run of L40 from a clean checkout (commit
+f03f01a) ends SIGNOFF OPEN with 28 checks passed, the lock and every
+layout, timing, power, IR, DRC and LVS check among them, and the all-module
+mutant bar open.
 One item stays open in `signoff/pending`, with its best figure and its
 cause:
 
@@ -43,40 +40,40 @@ cause:
 |---|---|---|
 | Mutants, all modules | 25 of 30 caught (26 needed), mutant run M2 | survivors 14 and 21 change no port (a clock gate's enable in DRX idle, a flag in a cycle where nothing reads it), and the proof that would set them aside does not finish within its fixed CPU limit; 7, 11 and 22 are out of a bench's reach; three attempts (`runs/r10_mutants.rst`) |
 
-Every own check passes on L39 (`make checks`), the wire and stage
+Every own check passes on L40 (`make checks`), the wire and stage
 correlation and the read-back of the views among them. The hand-off views
-(`make views`) are built from the final database; on L39 their models lie
-within 5.2 ps of flat timing at every port (`make views_arcs`), and a trial
+(`make views`) are built from the final database; on L40 their models lie
+within 6.0 ps of flat timing at every port (`make views_arcs`), and a trial
 top routes to them and times them at every corner (`make views_top`,
 `runs/r12_integration_trial.rst`). The wire correlation passes with the
-least room on met3 (0.905 against 0.9), and the estimate does not see a
-layer's density, so a change that crowds met3 can take it out again.
-Timed on sign-off's extraction, the clock buffers of one gated finger branch
-see 0.473 ns of slew against the 0.5 ns limit, which the ECO stage does not
-repair (`runs/r17_layer_pairs.rst`). The integration notes are
-[doc/integration.rst](doc/integration.rst), and the wire figures and stage
-margins are in [doc/correlation.rst](doc/correlation.rst).
+least room on met3 (0.905) and met1 (0.908) against 0.9. The estimate does
+not see a layer's density, so the two horizontal layers share its error: a
+larger met3 share took met1 under 0.9, and a change that crowds either
+layer can take it out again (`runs/r18_clock_branches.rst`). The
+integration notes are [doc/integration.rst](doc/integration.rst), and the
+wire figures and stage margins are in
+[doc/correlation.rst](doc/correlation.rst).
 
 ## Targets
 
 The following table gives the specification's targets against the figures
-of the sign-off run of layout run L39 from a clean checkout (commit
-1c9351a, recorded in `runs/signoff.csv`) and of the own checks on the same
+of the sign-off run of layout run L40 from a clean checkout (commit
+f03f01a, recorded in `runs/signoff.csv`) and of the own checks on the same
 layout, unless another run is named.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV, 0.28 ns uncertainty | 106 MHz (9.433 ns) | +0.542 ns worst slack (func; shift +4.96) | met |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.100 ns worst | met |
+| Core clock, setup at ss_100C_1v60 with 5% OCV, 0.28 ns uncertainty | 106 MHz (9.433 ns) | +0.531 ns worst slack (func; shift +4.91) | met |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.102 ns worst | met |
 | Sample clock, asynchronous | 15.36 MHz | timed, crossings through synchronizers | met |
 | Scan shift mode | 25 MHz, 8 chains | slack met; shift test 8 of 8 chains | met |
 | I/O budgets at the mean clock arrival | rx 29 ns in; host 4.2 in / 3.8 out; sym 4.7 out, ready 4.2 in | in the SDC, sign-off's sdc check | met |
 | Outline | 1.2:1, 55% utilization, under 7 mm2; goal at most 6,150,000 um2 | 2710 x 2240 um, 6.07 mm2; 57.2% placed | met |
 | Layers | signals met1-met4, power met4-met5 | routing and layer rules pass | met |
-| Static IR drop, 8 mW per SRAM | 3% per rail | 0.675% (12.1 mV), fed at both ends of every met5 strap | met |
-| DRX idle standard-cell power | at most 15% of full load | 14.381 mW against 161.631 mW, 8.9% (typical corner, netlist activity) | met |
-| Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.919, met2 0.947, met3 0.905, met4 0.946 | met |
-| Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 0 of 200 beyond 0.25 ns (largest 0.183 ns) | met |
+| Static IR drop, 8 mW per SRAM | 3% per rail | 0.659% (11.9 mV), fed at both ends of every met5 strap | met |
+| DRX idle standard-cell power | at most 15% of full load | 13.927 mW against 160.392 mW, 8.7% (typical corner, netlist activity) | met |
+| Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.908, met2 0.937, met3 0.905, met4 0.951 | met |
+| Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 0 of 200 beyond 0.25 ns (largest 0.133 ns) | met |
 | Throughput | at most 27.6 core cycles per chip | 26.292 (capacity run) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | open |
 | Coverage | 90% of lines and branches | sign-off's coverage check passes (3 of 3 items); 97.97% lines and 96.52% branches were read at the RTL freeze, before the last testbench changes | met |
