@@ -184,6 +184,32 @@ minutes) lie within 5.5, 6.0 and 2.0 ps of flat timing at the slow, typical
 and fast corners, and the trial top reads setup +0.575, +2.680 and +3.556
 ns and hold +0.660, +0.300 and +0.169 ns.
 
+Release 1.5
+===========
+
+A clone of the release commit b72d31a, on the build folder of the sign-off
+run above (final DEF equal to L40's), ran ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release`` (32 minutes). It compared the lock and the
+record and failed on the mutant bar alone:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 20 s
+   PASS  electrical   19 of 19 items passed, 328 s
+   PASS  slack        48 of 48 items passed, 331 s
+   FAIL  mutants      1 of 2 items passed, 1075 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1865 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL lugo_rake (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` from an empty clone of b72d31a, with an empty HOME and an empty
+build folder, passed in 24 minutes. Release 1.5 is declared on commit
+b72d31a, layout run L40. The block is not signed off: the mutant bar stays
+open, with its best figure and cause in signoff/pending.
+
 Failed or unchecked
 ===================
 

@@ -17,8 +17,8 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.5 is declared on layout run L40, on the commit that carries this
-README; releases 1.4 (commit a358349, layout run L39), 1.3 (commit f74eece, L34), 1.2
+Release 1.5 is declared on commit b72d31a, layout run L40; releases 1.4
+(commit a358349, layout run L39), 1.3 (commit f74eece, L34), 1.2
 (commit 619750c, L29), 1.1 (commit 172237a, L27) and 1.0 (commit 48d02fd,
 L24) are superseded. Since 1.4 the clock tree keeps at most 700 um between
 two of its cells, which split the long branch nets of the gated trees: the
@@ -33,6 +33,10 @@ signed off**. The sign-off run of L40 from a clean checkout (commit
 f03f01a) ends SIGNOFF OPEN with 28 checks passed, the lock and every
 layout, timing, power, IR, DRC and LVS check among them, and the all-module
 mutant bar open.
+The release run on commit b72d31a (`signoff run --release`) passes 29
+checks, the lock and the record among them, and ends SIGNOFF FAIL on the
+mutant bar alone, since a release allows no open item
+(`runs/r18_clock_branches.rst`).
 One item stays open in `signoff/pending`, with its best figure and its
 cause:
 
