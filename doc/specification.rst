@@ -564,8 +564,11 @@ edge of the finger field (met2), sym_* on the east edge of the middle band
 
 The power grid has met1 rails, met4 vertical straps 1.6 um wide over the
 standard-cell regions (each net every 54.28 um, stopping at the halos) and
-met5 horizontal straps 1.6 um wide every 27.2 um over the whole die, which
+met5 horizontal straps 4.8 um wide every 27.2 um over the whole die, which
 land on the macros' met4 supply rings and are the block's VDD and VSS pins.
+At that width every met4 to met5 crossing takes three via4 cuts, which keeps
+the crossings of the SRAM rings next to the supply pins within the kit's
+average current limit of 2.49 mA per cut.
 
 Clock gating and DRX idle
 =========================

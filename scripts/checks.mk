@@ -11,7 +11,7 @@ KIT_VERILOG  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CHECKS_DIR   := build/checks
 
-.PHONY: reset_four_state clock_balance idle_power idle_activity wire_correlation stage_correlation
+.PHONY: reset_four_state clock_balance idle_power idle_activity wire_correlation stage_correlation current_density
 
 # Every input file must exist: $(call need_files,KEY,FILES)
 define need_files
@@ -194,3 +194,31 @@ stage_correlation:
 	    echo "$@: FAIL the sign-off timing run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(STAGE_DIR)/signoff.log || echo failed with status $$status)"; exit 1; }
 	@tclsh scripts/stage_correlation.tcl $(STAGE_MARGINS) $(STAGE_DIR)/signoff.txt \
 	    $(foreach entry,$(STAGE_DBS),$(firstword $(subst =, ,$(entry)))=$(STAGE_DIR)/$(firstword $(subst =, ,$(entry))).txt)
+
+# ----------------------------------------------------------------------------
+# Supply current density
+# ----------------------------------------------------------------------------
+
+# Sign-off's static IR run writes each supply segment's current and judges
+# none of them. Its layout must be the final one, so the two DEFs are
+# compared first.
+EM_DIR       ?= $(CHECKS_DIR)/current_density
+EM_IR_DIR    ?= $(SIGNOFF_DIR)/lugo_rake/ir
+EM_IR_DEF    ?= $(SIGNOFF_DIR)/lugo_rake/layout/final.def
+EM_DB        ?= build/layout/final/lugo_rake.odb
+EM_DEF       ?= build/layout/final/lugo_rake.def
+EM_TECH_LEF  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+EM_LIMIT     ?= 900
+
+current_density:
+	@mkdir -p $(EM_DIR)
+	@$(call need_files,$@,$(EM_DB) $(EM_DEF) $(EM_IR_DEF) $(EM_TECH_LEF) $(EM_IR_DIR)/VDD.current.csv $(EM_IR_DIR)/VSS.current.csv \
+	    scripts/supply_shapes.tcl scripts/current_density.py)
+	@cmp -s $(EM_DEF) $(EM_IR_DEF) || { echo "$@: FAIL sign-off's currents are of another layout ($(EM_IR_DEF) differs from $(EM_DEF))"; exit 1; }
+	@echo "database: $(EM_DB)"
+	@rm -f $(EM_DIR)/shapes.txt
+	@SHAPES_DB=$(EM_DB) SHAPES_OUT=$(EM_DIR)/shapes.txt timeout $(EM_LIMIT) $(ROUTER) -no_init -exit scripts/supply_shapes.tcl \
+	    > $(EM_DIR)/shapes.log 2>&1 || { status=$$?; \
+	    echo "$@: FAIL the shape run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(EM_DIR)/shapes.log || echo failed with status $$status)"; exit 1; }
+	@timeout $(EM_LIMIT) python3 scripts/current_density.py $(EM_TECH_LEF) $(EM_DIR)/shapes.txt \
+	    $(EM_IR_DIR)/VDD.current.csv $(EM_IR_DIR)/VSS.current.csv | tee $(EM_DIR)/report.txt

@@ -380,16 +380,18 @@ if {$step eq "layout"} {
 
     # met5 straps of the top on the block's 27.2 um strap pitch, so that each
     # one ends at a strap of the block; met4 straps in the margins feed the
-    # rails of the buffer rows. The block's first VSS strap lies 26.4 um
-    # and its first VDD strap 40.0 um above its lower edge. The grid's
-    # offset is that of a strap's centre line from the core's lower edge.
+    # rails of the buffer rows. The centre lines of the block's first VSS
+    # and VDD straps lie 27.2 um and 40.8 um above its lower edge. The
+    # grid's offset is that of a strap's centre line from the core's lower
+    # edge.
     set strap_pitch 27.2
-    set first_vss   [expr {$margin + 26.4 + 0.8 - 5.44}]
+    set strap_width 4.8
+    set first_vss   [expr {$margin + 27.2 - 5.44}]
     set offset      [expr {$first_vss - floor($first_vss / $strap_pitch) * $strap_pitch}]
     define_pdn_grid -name top -pins met5
     add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
     add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 27.6 -offset 6.9
-    add_pdn_stripe -grid top -layer met5 -width 1.6 -spacing 12.0 -pitch $strap_pitch \
+    add_pdn_stripe -grid top -layer met5 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch \
         -offset $offset -starts_with GROUND -extend_to_boundary
     add_pdn_connect -grid top -layers {met1 met4}
     add_pdn_connect -grid top -layers {met4 met5}
@@ -397,15 +399,15 @@ if {$step eq "layout"} {
 
     # The grid stops its met5 straps short of the block, whose abstract
     # closes met5 over the whole outline. Each strap that faces a supply pin
-    # of the integration notes (81 straps of each net, 1.6 um wide, VSS from
-    # 26.4 um and VDD from 40.0 um every 27.2 um) is carried 4 um into the
+    # of the integration notes (81 straps of each net, 4.8 um wide, VSS from
+    # 24.8 um and VDD from 38.4 um every 27.2 um) is carried 4 um into the
     # block at its west and east ends, over that pin.
     set block_box [$block_inst getBBox]
     set pin_depth [expr {round(4.0 * $dbu)}]
     set reach     [expr {round(($halo + 2.0) * $dbu)}]
     set overlap   [expr {round(0.1 * $dbu)}]
     set met5      [[$db getTech] findLayer met5]
-    set planned   [dict create VSS 26.4 VDD 40.0]
+    set planned   [dict create VSS 24.8 VDD 38.4]
     foreach net_name {VDD VSS} {
         set strap_ends {}
         for {set index 0} {$index < 81} {incr index} {
@@ -417,7 +419,7 @@ if {$step eq "layout"} {
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne "met5" ||
-                    ![dict exists $strap_ends [$box yMin]] || [$box yMax] - [$box yMin] != round(1.6 * $dbu)} {
+                    ![dict exists $strap_ends [$box yMin]] || [$box yMax] - [$box yMin] != round($strap_width * $dbu)} {
                     continue
                 }
                 if {[$box xMax] <= [$block_box xMin] && [$box xMax] >= [$block_box xMin] - $reach} {

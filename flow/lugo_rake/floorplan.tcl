@@ -157,9 +157,12 @@ set port_plan [list \
 
 # met4 straps of one net every 54.28 um hold 10% of the met4 tracks in the
 # channels. met5 carries no signal and is dense for the macros' vias.
+# met5 straps 4.8 um wide take three via4 cuts at each crossing. With
+# one cut, the crossing of an SRAM's ring next to a supply pin carried up
+# to 3.9 mA, against the kit's 2.49 mA per via4 cut.
 set strap_width     1.6
 set strap_pitch     54.28
-set top_strap_width 1.6
+set top_strap_width 4.8
 set top_strap_pitch 27.2
 
 # Length of each supply pin at the west and east ends of a met5 strap
