@@ -254,30 +254,32 @@ given it on its own, its nets' extracted capacitance rose from 0.219 to
 brought met3's wire back from 1,567 to 1,501 mm. L39 adds a second repair on
 the final global routes (section 5). L40 builds the clock tree with at most
 700 um between two of its cells, which took met3 to 0.895 at the same
-share, and leaves 40% of met3's tracks free (run record R18).
+share, and leaves 40% of met3's tracks free (run record R18). L41 has the
+same set-up with met5 supply straps 4.8 um wide, which moved the placement
+(run record R19).
 
 The following table gives the median ratio with its 10th and 90th
-percentiles on the last layout with swaps and on three layouts with one
+percentiles on the last layout with swaps and on four layouts with one
 layer each way.
 
-=======  ====================  ====================  ====================  ====================
-Layer    L34                   L37                   L39                   L40
-=======  ====================  ====================  ====================  ====================
-met1     0.756 (0.331, 1.187)  0.919 (0.732, 1.176)  0.919 (0.732, 1.169)  0.908 (0.712, 1.145)
-met2     0.860 (0.405, 1.179)  0.943 (0.774, 1.152)  0.947 (0.774, 1.150)  0.937 (0.757, 1.144)
-met3     0.962 (0.569, 1.786)  0.904 (0.672, 1.132)  0.905 (0.675, 1.130)  0.905 (0.678, 1.143)
-met4     1.012 (0.639, 2.199)  0.945 (0.764, 1.103)  0.946 (0.757, 1.108)  0.951 (0.755, 1.105)
-=======  ====================  ====================  ====================  ====================
+=======  ====================  ====================  ====================  ====================  ====================
+Layer    L34                   L37                   L39                   L40                   L41
+=======  ====================  ====================  ====================  ====================  ====================
+met1     0.756 (0.331, 1.187)  0.919 (0.732, 1.176)  0.919 (0.732, 1.169)  0.908 (0.712, 1.145)  0.919 (0.720, 1.167)
+met2     0.860 (0.405, 1.179)  0.943 (0.774, 1.152)  0.947 (0.774, 1.150)  0.937 (0.757, 1.144)  0.946 (0.779, 1.142)
+met3     0.962 (0.569, 1.786)  0.904 (0.672, 1.132)  0.905 (0.675, 1.130)  0.905 (0.678, 1.143)  0.925 (0.695, 1.151)
+met4     1.012 (0.639, 2.199)  0.945 (0.764, 1.103)  0.946 (0.757, 1.108)  0.951 (0.755, 1.105)  0.971 (0.786, 1.124)
+=======  ====================  ====================  ====================  ====================  ====================
 
-Every layer lies within 10% on L37, L39 and L40, which differ in the repair
-after global route, in the clock tree and in met3's share. Met3 and met1
-keep the least room. The estimate foretells extraction from the kit's rules
-and does not see a layer's density, so the two horizontal layers share its
-error: at a met3 share of 0.50 met3 read 0.921 to 0.924 and met1 fell to
-0.892 to 0.898 (run record R18). A floorplan that crowds the horizontal
-layers further can take either under 0.9 again. The values per layer of
-section 2 do not enter the estimate (EST-0324 on L35) and were not fitted
-again.
+Every layer lies within 10% on L37, L39, L40 and L41, which differ in the
+repair after global route, in the clock tree, in met3's share and in the
+placement. Met3 and met1 keep the least room. The estimate foretells
+extraction from the kit's rules and does not see a layer's density, so the
+two horizontal layers share its error: at a met3 share of 0.50 met3 read
+0.921 to 0.924 and met1 fell to 0.892 to 0.898 (run record R18). A floorplan
+that crowds the horizontal layers further can take either under 0.9 again.
+The values per layer of section 2 do not enter the estimate (EST-0324 on
+L35) and were not fitted again.
 
 Stage margins
 =============
@@ -320,19 +322,19 @@ fit and the new margins) and on L23 (with the layer range). The check times
 every stage in the router, the sign-off reference included; since run
 record R15 the reference times each input of a gate on its own, as
 sign-off's timer does, which moved no figure of L29. L34 is the layout of
-release 1.3 (run record R16). L37, L39 and L40 keep each long net's
+release 1.3 (run record R16). L37, L39, L40 and L41 keep each long net's
 layers (section 3.4); L39 adds the second repair on the final global
-routes, and L40 the clock tree's buffer distance and met3's share of run
-record R18.
+routes, L40 the clock tree's buffer distance and met3's share of run
+record R18, and L41 the wider met5 straps of run record R19.
 
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                                  L21             L22             L23             L25             L26             L29             L34             L37             L39             L40
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-endpoints meeting a margin, failing     0               0               0               0               0               0               0               0               0               0
-200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean  -0.001 ns mean  +0.021 ns mean  -0.002 ns mean  +0.003 ns mean
-200 worst beyond 0.25 ns                65              154             158             2               5               0               0               3               0               0
-largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns       +0.226 ns       +0.426 ns       -0.183 ns       +0.133 ns
-======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                                  L21             L22             L23             L25             L26             L29             L34             L37             L39             L40             L41
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+endpoints meeting a margin, failing     0               0               0               0               0               0               0               0               0               0               0
+200 worst, global route minus sign-off  -0.213 ns mean  -0.449 ns mean  -0.409 ns mean  -0.008 ns mean  -0.006 ns mean  -0.002 ns mean  -0.001 ns mean  +0.021 ns mean  -0.002 ns mean  +0.003 ns mean  -0.009 ns mean
+200 worst beyond 0.25 ns                65              154             158             2               5               0               0               3               0               0               0
+largest difference                      -0.775 ns       -1.588 ns       -1.243 ns       +0.268 ns       -0.625 ns       +0.214 ns       +0.226 ns       +0.426 ns       -0.183 ns       +0.133 ns       -0.209 ns
+======================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 L25 and L26 estimate from the extraction rules, and L26 also gives the
 clock nets met3 to met4 in global routing, which it did not hold to. L28
@@ -410,4 +412,5 @@ L35      L34, one layer each way for long nets       +0.171 / +0.510
 L37      L35, 30% of met3 left out in global route   +0.172 / +0.512
 L39      L37, repair on the final global routes      +0.399 / +0.509
 L40      L39, tree buffer distance, met3 share 0.40  +0.461 / +0.486
+L41      L40 with met5 straps 4.8 um wide            +0.231 / +0.493
 =======  ==========================================  ===================================

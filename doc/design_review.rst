@@ -33,8 +33,8 @@ in design.json) or a layout run recorded in runs/.
        sized from their own units at 55%; utilization counted over free rows
        and reported per region.
      - floorplan_rules and utilization checks on the placed design; layout
-       run L40, the release layout (57.2% placed over free rows, every
-       region within the flow's guard; runs/ record of the clock branches).
+       run L41, the release layout (57.2% placed over free rows, every
+       region within the flow's guard; runs/ record of the supply current).
    * - R2
      - 326 nets to the outer sample banks had to pass a 20 um gap between
        macro columns, 64 tracks on met2 and met4.
@@ -42,8 +42,8 @@ in design.json) or a layout run recorded in runs/.
      - One data edge per macro; pairs share an interface strip; read and write
        buses shared along a column; channels sized at no more than 70% of
        their tracks.
-     - Layout run L40: global route with zero overflow on real tracks and
-       detailed route with no marker (runs/ record of the clock branches);
+     - Layout run L41: global route with zero overflow on real tracks and
+       detailed route with no marker (runs/ record of the supply current);
        channel widths in the specification's floorplan section.
    * - R3
      - Macros flush with the die edge put their side pins against the

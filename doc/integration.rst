@@ -9,13 +9,13 @@ LUGO-RAKE is the resampling finger tracker of the modem's WCDMA receiver. It
 is delivered to the modem top as one hard block with its own clock trees,
 power grid and scan chains. Its ports and registers are specified in the
 LUGO-RAKE interface document, and its floorplan and clocking in the
-LUGO-RAKE specification. The figures below are those of layout run L40, the
+LUGO-RAKE specification. The figures below are those of layout run L41, the
 release layout, of its sign-off run, and of the views built from its final
-database (run records R09, R13, R14, R16, R17 and R18), as each row names.
-L40 keeps the floorplan, pins and scan chains of L29, L34 and L39, the
-layouts of releases 1.2 to 1.4, keeps each long net to one routing layer in
-each direction, and builds the clock tree with at most 700 um between two
-of its cells.
+database (run records R09, R13, R14, R16, R17, R18 and R19), as each row
+names. L41 keeps the floorplan, pins and scan chains of L29 to L40, the
+layouts of releases 1.2 to 1.5, keeps each long net to one routing layer in
+each direction, builds the clock tree with at most 700 um between two of its
+cells, and has met5 supply straps 4.8 um wide.
 
 .. sectnum::
 
@@ -62,16 +62,16 @@ following table gives its outline.
 =====================  =================  ==========================
 Figure                 Value              Source
 =====================  =================  ==========================
-Width x height         2710 x 2240 um     layout run L40, LEF SIZE
-Area                   6.0704 mm2         sign-off of L40
+Width x height         2710 x 2240 um     layout run L41, LEF SIZE
+Area                   6.0704 mm2         sign-off of L41
 Aspect                 1.21:1
-Cell utilization       57.2% placed       layout run L40
+Cell utilization       57.2% placed       layout run L41
 =====================  =================  ==========================
 
 Every signal pin lies on the die edge of its interface. Pins on the north and
 south edges are met2 (0.14 x 0.485 um), pins on the west and east edges are
 met3 (0.8 x 0.3 um). The following table gives the pins by interface, with
-the span that they take along the edge (LEF of L40).
+the span that they take along the edge (LEF of L41).
 
 ==============  ======  =====  ============================================  ===========================
 Interface       Edge    Layer  Pins                                          Span um
@@ -95,36 +95,54 @@ Power
 
 The block has one supply pair, VDD and VSS, at 1.8 V. Its grid has met1
 rails, met4 straps over the standard-cell regions and horizontal met5 straps
-1.6 um wide across the whole die, which also feed the SRAMs' met4 rings. The
+4.8 um wide across the whole die, which also feed the SRAMs' met4 rings. The
 supply pins are the two ends of every met5 strap. The following table gives
 them.
 
 =====  ======  ======  ================================  ===========================
 Net    Layer   Pins    Position                          Size
 =====  ======  ======  ================================  ===========================
-VDD    met5    162     81 straps, y 40.0 to 2216.0 um    4 x 1.6 um at x 0 and 2706
+VDD    met5    162     81 straps, y 38.4 to 2214.4 um    4 x 4.8 um at x 0 and 2706
                        every 27.2 um, west and east end
-VSS    met5    162     81 straps, y 26.4 to 2202.4 um    4 x 1.6 um at x 0 and 2706
+VSS    met5    162     81 straps, y 24.8 to 2200.8 um    4 x 4.8 um at x 0 and 2706
                        every 27.2 um, west and east end
 =====  ======  ======  ================================  ===========================
 
 The top's grid must join every strap at both ends, at the west and the east
-edge of the block. Sign-off of L40 fed the supplies at exactly these pins,
+edge of the block. Sign-off of L41 fed the supplies at exactly these pins,
 with 8 mW for each SRAM, and the block then takes the following share of
 the specification's static IR drop limit of 3% per rail.
 
 =====================================  ================================
-Figure                                 Value (sign-off of L40)
+Figure                                 Value (sign-off of L41)
 =====================================  ================================
-Static IR drop, worst rail             11.9 mV (0.659%)
-Share left to the top's grid           2.34% (42.1 mV) per rail
-Block power                            280.6 mW
+Static IR drop, worst rail             5.3 mV (0.295%)
+Share left to the top's grid           2.70% (48.7 mV) per rail
+Block power                            277.7 mW
 =====================================  ================================
 
 The drops of the two levels add, so the top's own drop, from its supply
 sources to the strap ends, must stay within the share left to it. A feed at
 one end of each strap only, or at fewer straps, would raise the block's own
 drop above the figure here, which was not analysed.
+
+The grid's currents at that power, from the same sign-off run, stay within
+the kit's average current limits (``make current_density``, run record
+R19). The most loaded parts are the met4 to met5 crossings on the SRAM
+rings next to the supply pins, where the sign-off's solver draws each
+SRAM's current. The following table gives the worst segment of each kind.
+
+=====================  ==========================  ==================
+Layer                  Worst current               Share of the limit
+=====================  ==========================  ==================
+via4 (three cuts)      5.07 mA, 1.69 mA a cut      68%
+met4                   2.85 mA/um                  42%
+met5                   1.10 mA/um                  11%
+met1, via, via2, via3  0.25 mA/um on met1          under 9%
+=====================  ==========================  ==================
+
+A top that feeds fewer strap ends draws more current through each of them
+and must judge the crossings next to its feeds again.
 
 Clocks
 ======
@@ -145,27 +163,27 @@ two-stage synchronizers. The top must treat the clocks as asynchronous.
 The timing models give the insertion delay from each clock pin to the
 block's registers as the minimum and maximum clock tree path, which a top's
 tree builder can balance against. The following table gives them for a
-clock edge of 0 ns slew at the pin (views of L40, built as in run record
+clock edge of 0 ns slew at the pin (views of L41, built as in run record
 R09).
 
 ========  ====================  ====================  ====================
 Corner    clk min / max ns      sample_clk min /      clk minimum
                                 max ns                period ns
 ========  ====================  ====================  ====================
-slow      4.87 / 5.24           1.02 / 1.04           8.972
-typical   2.65 / 2.87           0.57 / 0.59           4.734 (estimate)
-fast      1.74 / 1.88           0.39 / 0.40           3.606 (estimate)
+slow      4.75 / 5.19           1.08 / 1.11           9.202
+typical   2.59 / 2.84           0.61 / 0.62           4.821 (estimate)
+fast      1.70 / 1.86           0.41 / 0.42           3.586 (estimate)
 ========  ====================  ====================  ====================
 
-The sign-off run of L40 reported a mean clk arrival of 5.27 ns at the
-registers, which span 0.576 ns, at the slow corner. At the typical and fast
+The sign-off run of L41 reported a mean clk arrival of 5.23 ns at the
+registers, which span 0.634 ns, at the slow corner. At the typical and fast
 corners the worst clk path starts or ends at an SRAM, so the minimum period
 there rests on the SRAM's typical view. The clk insertion delay at the slow
-corner is 0.3 to 0.45 ns longer than on L39 (views 4.41 / 4.92 ns, mean
-arrival 4.96 ns at sign-off), since the tree now keeps at most 700 um
-between two of its cells (run record R18), and close to that of L24 (4.76 /
-5.22 ns, mean 5.29 ns), whose tree stage saw wire loads estimated from
-fitted values rather than the extraction rules (run record R13).
+corner is 0.3 ns longer than on L39 (views 4.41 / 4.92 ns, mean arrival
+4.96 ns at sign-off), since the tree keeps at most 700 um between two of
+its cells (run record R18), and close to that of L24 (4.76 / 5.22 ns, mean
+5.29 ns), whose tree stage saw wire loads estimated from fitted values
+rather than the extraction rules (run record R13).
 
 Resets
 ======
@@ -230,7 +248,7 @@ Scan
 ====
 
 All 15,930 flops of the block stand on eight scan chains. The following
-table gives them (chain file of L40).
+table gives them (chain file of L41).
 
 =======  ===========  ======  ==========  ===========
 Chain    Clock        Flops   Input       Output
@@ -243,8 +261,9 @@ To shift, the tester holds test_mode and scan_en at 1 and both resets at 1
 (inactive), and runs both clocks at 25 MHz. A chain takes scan_in at each
 rising edge of its clock, and a bit applied before edge c appears at
 scan_out before edge c + L, where L is the chain's length. Lockup latches
-stand wherever a chain passes between clock branches (323 in all), so the
-chains hold across the skew between those branches. In function scan_out is 0.
+stand wherever a chain passes between clock branches (328 in all on L41), so
+the chains hold across the skew between those branches. In function scan_out
+is 0.
 
 Keep-outs and routing
 =====================
@@ -282,16 +301,16 @@ into the block's clock pins. Each port budget of the func SDC is taken from
 the block's clock pin, with the block's insertion delay added to each input
 delay and taken from each output delay. The insertion delay is the middle of
 the model's least and greatest clock tree path. The following table gives
-the worst slack at the top on the views of L24 and of L40, the layout of
-this release (trial top of R12, run again on L40 as in run record R18).
+the worst slack at the top on the views of L24 and of L41, the layout of
+this release (trial top of R12, run again on L41 as in run record R19).
 
 =========  ==================  ==================  ===================================
-Corner     Setup ns L24 / L40  Hold ns L24 / L40   Insertion delay clk / sample_clk ns
+Corner     Setup ns L24 / L41  Hold ns L24 / L41   Insertion delay clk / sample_clk ns
                                                    (L24)
 =========  ==================  ==================  ===================================
-slow       +0.493 / +0.575     +0.695 / +0.660     5.059 / 1.207
-typical    +2.660 / +2.680     +0.311 / +0.300     2.762 / 0.677
-fast       +3.507 / +3.556     +0.174 / +0.169     1.818 / 0.458
+slow       +0.493 / +0.594     +0.695 / +0.613     5.059 / 1.207
+typical    +2.660 / +2.741     +0.311 / +0.275     2.762 / 0.677
+fast       +3.507 / +3.557     +0.174 / +0.155     1.818 / 0.458
 =========  ==================  ==================  ===================================
 
 On L24, each port's slack differs from its flat figure by the delay of the
@@ -309,7 +328,7 @@ The following points hold for every use of the views.
 - The kit gives the SRAM macros a typical Liberty view only. Every corner
   takes it with the SDC's 10% derate, so every figure of a path that starts
   or ends at an SRAM is an estimate. No port of the block has such a path
-  (views of L40), and the clk minimum periods marked above rest on one.
+  (views of L41), and the clk minimum periods marked above rest on one.
 - The models' setup and hold arcs hold the block's 5% derates, while their
   clock-to-output arcs and clock tree paths are nominal. A top that applies
   the block's derates (``set_timing_derate -early 0.95`` and ``-late 1.05``

@@ -554,8 +554,8 @@ specification's limits (at most 6,150,000 um2) then narrowed the strips and
 the channel, the sparsest regions, to the present die at 56.8% placed
 (layout run L21, R07); the fitted wire RC of layout run L24 placed 58.0%,
 and the estimates from the extraction rules of layout run L27 57.2%, which
-layout runs L29, L34, L39 and L40, the layouts of releases 1.2, 1.3, 1.4
-and 1.5, keep.
+layout runs L29, L34, L39, L40 and L41, the layouts of releases 1.2 to 1.6,
+keep.
 
 Pins stand on their interface's edge: rx_*, sample_clk and sample_rst_n on
 the west edge of the middle band (met3), host_*, clk and rst_n on the north

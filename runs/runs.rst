@@ -68,6 +68,7 @@ L40f  90,906    final         +0.292     0         +0.114    0         0        
 L40g  90,906    final         +0.187     0         +0.111    0         0                    r18_clock_branches
 L40h  90,906    final         +0.619     0         +0.113    0         0                    r18_clock_branches
 L40   90,906    final         +0.461     0         +0.112    0         0      57.2%         r18_clock_branches
+L41   90,906    final         +0.231     0         +0.105    0         0      57.2%         r19_supply_current
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -114,4 +115,7 @@ clock tree's slew limit and buffer distance and were judged after the tree
 700 and 1,000 um or a sharper aim at the registers with met3 shares of 0.30
 to 0.50. L40, with a buffer distance of 700 um and a met3 share of 0.40,
 ran on the main checkout at 8 threads and gave the same final DEF as its
-trial (r18_clock_branches). Their overflow is that on real tracks.
+trial (r18_clock_branches). Their overflow is that on real tracks. L41 is
+L40's set-up with met5 supply straps 4.8 um wide, built from the floorplan
+on in a separate work tree at 8 threads; a clean clone built the same final
+DEF (r19_supply_current).
