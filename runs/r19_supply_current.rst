@@ -172,8 +172,28 @@ reads setup +0.594, +2.741 and +3.557 ns and hold +0.613, +0.275 and
 Release 1.6
 ===========
 
-Release 1.6 is declared on the commit that adds this record, layout run
-L41. Its release run follows on that commit.
+A clone of the release commit 70bd427, on the build folder of the sign-off
+run above (final DEF equal to L41's), ran ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release`` (38 minutes, beside the CI run below). It
+compared the lock and the record and failed on the mutant bar alone:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 15 s
+   PASS  electrical   19 of 19 items passed, 363 s
+   PASS  slack        48 of 48 items passed, 376 s
+   FAIL  mutants      1 of 2 items passed, 1191 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2272 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL lugo_rake (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` from an empty clone of 70bd427, with an empty HOME and an empty
+build folder, passed in 29 minutes. Release 1.6 is declared on commit
+70bd427, layout run L41. The block is not signed off: the mutant bar stays
+open, with its best figure and cause in signoff/pending.
 
 Failed or unchecked
 ===================

@@ -17,7 +17,7 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.6 is declared on layout run L41; releases 1.5
+Release 1.6 is declared on commit 70bd427, layout run L41; releases 1.5
 (commit b72d31a, layout run L40), 1.4 (commit a358349, L39), 1.3
 (commit f74eece, L34), 1.2 (commit 619750c, L29), 1.1 (commit 172237a, L27)
 and 1.0 (commit 48d02fd, L24) are superseded. Since 1.5 an own check judges
@@ -34,8 +34,10 @@ signed off**. The sign-off run of L41 from a clean checkout (commit
 e2d34b6) ends SIGNOFF OPEN with 29 checks passed, the lock and every
 layout, timing, power, IR, DRC and LVS check among them, and the all-module
 mutant bar open.
-The release run of this release (`signoff run --release`) is recorded in
-`runs/r19_supply_current.rst`.
+The release run on commit 70bd427 (`signoff run --release`) passes 29
+checks, the lock and the record among them, and ends SIGNOFF FAIL on the
+mutant bar alone, since a release allows no open item
+(`runs/r19_supply_current.rst`).
 One item stays open in `signoff/pending`, with its best figure and its
 cause:
 
