@@ -239,6 +239,18 @@ of the next round. It writes all eight banks in one cycle, phase ``f`` to bank
 is gathered, since after an advancing step a chip can complete three input
 samples after the previous one (about 19 cycles).
 
+Chips come faster than rounds only when the sample clock runs at about twice
+its rated frequency or more. The NCO reads a sample in one cycle and emits one
+output in each following cycle, so at NCO_FREQ's lower limit a chip takes at
+least 11.75 cycles (3.75 reads and 8 outputs), and a round takes 13 at 12
+fingers. A chip whose phase-0 output arrives while both buffers hold complete
+chips is then dropped whole, unless the older of the two is written in that
+same cycle. None of its outputs is stored and no round writes it. The next
+chip that is stored is written as a first chip, so its round sets the fresh
+count to 1 (see Run control and fresh samples) and no finger despreads across
+the gap. Samples that come faster than the NCO reads them fill the FIFO, and
+its overflow breaks the timeline as usual.
+
 Read rounds
 -----------
 
