@@ -2,6 +2,7 @@
 # builder.py  Host scripts, finger placement and case files
 # =============================================================================
 
+import dataclasses
 import os
 from concurrent.futures import ProcessPoolExecutor
 
@@ -24,10 +25,19 @@ LIVE_FIELDS = {
 FINGER_LIVE_MASKS = (0xFFFFF000, 0, 0, 0)        # F_STATE pointer, F_CHIPS, F_STRENGTH, F_SYMBOL
 
 
-def field_masks(address):
+# Upper bits of the fresh count in WRITE_CHIP, held to 0 by reads that bound the count below 32
+FRESH_UPPER = 0x03E00000
+
+# Where the sample clock switches, the case also runs with a cycle for every sample read by the NCO
+READ_PROFILES = [dataclasses.replace(profile, name=profile.name + "_read", read=1.0) for profile in PROFILES]
+
+
+def field_masks(address, bounded=False):
     """Bit fields of a register, used to mask whole fields that depend on timing."""
     if address < 0:
         return [0xF0000000, 0x0F000000, 0x00FF0000, 0x0000FFFF]
+    if address == ADDR_WRITE_CHIP and bounded:
+        return [0x000001FF, FRESH_UPPER, 0x001F0000]
     if address == ADDR_WRITE_CHIP:
         return [0x000001FF, 0x03FF0000]
     if address >= ADDR_FINGERS and address & 3 == 0:
@@ -47,6 +57,7 @@ class CaseBuilder:
         self.rx = downlink.samples(samples)
         self.host = []
         self.live = []
+        self.bounded = []
         self.sample_period_ps = sample_period_ps
         self.origin = 0
         self.tag = 0
@@ -73,10 +84,11 @@ class CaseBuilder:
         self.raw(index, [word])
         self.statuses.append(expect)
 
-    def raw(self, index, words, live=False):
+    def raw(self, index, words, live=False, bounded=False):
         for word in words:
             self.host.append((index, word & 0xFFFFFFFF))
             self.live.append(live)
+            self.bounded.append(bounded)
 
     def write(self, index, address, values, count=None, expect=0):
         count = len(values) if count is None else count
@@ -84,9 +96,10 @@ class CaseBuilder:
         self.raw(index, [header] + list(values))
         self.statuses.append(expect)
 
-    def read(self, index, address, count=1, live=False, expect=0):
+    def read(self, index, address, count=1, live=False, expect=0, bounded=False):
+        """bounded: the fresh count of a WRITE_CHIP word must read below 32 in every profile."""
         header = (OP_READ << 28) | (self.next_tag() << 24) | ((count & 0xFF) << 16) | address
-        self.raw(index, [header], live)
+        self.raw(index, [header], live, bounded)
         self.statuses.append(expect)
 
     def ping(self, index, count=0):
@@ -200,11 +213,17 @@ class CaseBuilder:
         return CaseInput(rx=self.rx, host=self.host, fingers=self.fingers, sample_period_ps=self.sample_period_ps,
                          core_reset=fields.get("core_reset", (0, 0)), sample_reset=fields.get("sample_reset", (0, 0)),
                          sym_window=fields.get("sym_window", (0, 0)), sym_stall=fields.get("sym_stall", 0),
-                         host_stall=fields.get("host_stall", 0), rx_gap=fields.get("rx_gap", (0, 0)))
+                         host_stall=fields.get("host_stall", 0), rx_gap=fields.get("rx_gap", (0, 0)),
+                         clock_switch=fields.get("clock_switch", (0, 0)))
+
+    def profiles(self):
+        if "clock_switch" in self.fields:
+            return PROFILES + READ_PROFILES
+        return PROFILES
 
     def simulate(self, pool=None):
         case = self.case_input()
-        jobs = [(case, profile) for profile in PROFILES] + [(case, PROFILES[0], True)]
+        jobs = [(case, profile) for profile in self.profiles()] + [(case, PROFILES[0], True)]
         if pool is None:
             results = [run_profile(job) for job in jobs]
         else:
@@ -278,11 +297,11 @@ class CaseBuilder:
         if len(lengths) != 1:
             problems.append(f"reply counts differ between profiles: {sorted(lengths)}")
         else:
-            live = self.reply_liveness(reference)
+            live, bounded = self.reply_flags(reference)
             for position, word in enumerate(reference.replies):
                 values = [result.replies[position].value for result in results]
                 mask = 0xFFFFFFFF
-                for part in field_masks(word.address):
+                for part in field_masks(word.address, bounded[position]):
                     if any((value ^ word.value) & part for value in values):
                         mask &= ~part
                         if word.address < 0:
@@ -296,6 +315,11 @@ class CaseBuilder:
                     else:
                         problems.append(f"reply {position} (address 0x{word.address:04x}) depends on whether a "
                                         f"first decision sees its own estimate")
+                if bounded[position] and word.address == ADDR_WRITE_CHIP:
+                    if ~mask & FRESH_UPPER or word.value & FRESH_UPPER:
+                        fresh = sorted({value >> 16 & 0x3FF for value in values})
+                        problems.append(f"reply {position} (WRITE_CHIP) does not hold the fresh count below 32 in "
+                                        f"every profile: {fresh}")
                 replies.append((mask & 0xFFFFFFFF, word.value))
 
         # reports
@@ -320,19 +344,21 @@ class CaseBuilder:
                     problems.append("reports depend on whether a first decision sees its own estimate")
         return symbols, replies, reports, problems
 
-    def reply_liveness(self, result):
-        """Flag reply data words that answer reads marked live in the script."""
-        flags = []
+    def reply_flags(self, result):
+        """Flag reply data words that answer reads marked live, and those marked bounded, in the script."""
+        live = []
+        bounded = []
         reads = iter(self.read_flags())
-        current = False
+        current = (False, False)
         for word in result.replies:
             if word.address < 0:
-                current = next(reads) if word.value >> 28 == OP_READ + 8 else False
-            flags.append(current and word.address >= 0)
-        return flags
+                current = next(reads) if word.value >> 28 == OP_READ + 8 else (False, False)
+            live.append(current[0] and word.address >= 0)
+            bounded.append(current[1] and word.address >= 0)
+        return live, bounded
 
     def read_flags(self):
-        """Live flag of every read request, in script order."""
+        """Live and bounded flags of every read request, in script order."""
         flags = []
         position = 0
         while position < len(self.host):
@@ -340,7 +366,7 @@ class CaseBuilder:
             opcode = word >> 28
             count = (word >> 16) & 0xFF
             if opcode == OP_READ:
-                flags.append(self.live[position])
+                flags.append((self.live[position], self.bounded[position]))
             position += 1 + (count if opcode == OP_WRITE else 0)
         return flags
 
@@ -372,6 +398,8 @@ class CaseBuilder:
                      | fields.get("sym_stall", 0))
         at, length = fields.get("rx_gap", (0, 0))
         words[14] = (length << 16) | at if at else 0
+        at, period = fields.get("clock_switch", (0, 0))
+        words[15] = (period << 16) | at if at else 0
         write_hex(os.path.join(folder, "case.hex"), words, 8)
         write_hex(os.path.join(folder, "rx.hex"), self.rx, 8)
         write_hex(os.path.join(folder, "host.hex"), [(index << 32) | word for index, word in self.host], 16)

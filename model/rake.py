@@ -110,6 +110,7 @@ class Profile:
     handshake: float = 7.0     # sample cycles from an overflow until writing resumes
     report_gap: float = 2.0    # cycles per report word on host_out
     seed: int = 1
+    read: float = 0.0          # cycles the NCO spends reading a sample before its outputs
 
 
 PROFILES = [
@@ -181,6 +182,7 @@ class CaseInput:
     sym_stall: int = 0                          # percent
     host_stall: int = 0
     rx_gap: tuple = (0, 0)                      # (sample index, cycles)
+    clock_switch: tuple = (0, 0)                # (sample index, new sample clock period in ps)
 
 
 @dataclass
@@ -199,6 +201,7 @@ class Result:
     report_times: list = field(default_factory=list)
     trace: list = field(default_factory=list)
     events: list = field(default_factory=list)  # (time, kind, finger, symbol index)
+    fifo_peak: int = 0
 
 
 # -----------------------------------------------------------------------------
@@ -273,6 +276,7 @@ class RakeModel:
         self.n = case.fingers
         self.region_size = 512 // ((self.n + 3) // 4)
         self.sample_cycles = case.sample_period_ps / CLK_PS
+        self.switch_cycles = case.clock_switch[1] / CLK_PS
         self.random = random.Random(self.profile.seed)
         self.result = Result()
 
@@ -280,7 +284,6 @@ class RakeModel:
         self.kernel = Kernel(-RESTART_CYCLES * self.sample_cycles + ID_READ_CYCLES)
         self.epoch = 0
         self.fifo_signal = Signal(self.kernel)
-        self.buffer_signal = Signal(self.kernel)
         self.round_signal = Signal(self.kernel)
         self.combine_signal = Signal(self.kernel)
         self.output_signal = Signal(self.kernel)
@@ -318,8 +321,24 @@ class RakeModel:
         self.entry_cycle = cycles
         self.reset_at, self.reset_length = reset_at, reset_length
 
+        # The new period holds from the cycle after the one that carries the sample before the switch
+        switch_at = case.clock_switch[0]
+        self.switch_cycle = cycles[switch_at - 1] + 1 if 0 < switch_at <= len(cycles) else None
+
+    def edge_time(self, cycle):
+        """Core-cycle time of a rising edge of the sample clock."""
+        if self.switch_cycle is None or cycle <= self.switch_cycle:
+            return cycle * self.sample_cycles
+        return self.switch_cycle * self.sample_cycles + (cycle - self.switch_cycle) * self.switch_cycles
+
+    def period_at(self, time):
+        """Sample clock period in core cycles at a time."""
+        if self.switch_cycle is None or time < self.edge_time(self.switch_cycle):
+            return self.sample_cycles
+        return self.switch_cycles
+
     def capture_time(self, entry):
-        return (self.entry_cycle[entry] + 1) * self.sample_cycles
+        return self.edge_time(self.entry_cycle[entry] + 1)
 
     def gate_time(self, sample_index):
         if sample_index <= 0:
@@ -369,6 +388,8 @@ class RakeModel:
         self.fresh = 0
         self.buffers_used = 0
         self.gathering = None
+        self.gathering_first = False
+        self.chip_dropped = False
         self.ready_chips = deque()
         self.banks = [(0, 0, 0, 0)] * 4096
 
@@ -381,8 +402,8 @@ class RakeModel:
         for entry in range(len(self.case.rx)):
             kernel.schedule(self.capture_time(entry), lambda entry=entry: self.on_capture(entry))
         if self.reset_at:
-            start = self.entry_cycle[self.reset_at] * self.sample_cycles
-            end = start + self.reset_length * self.sample_cycles
+            start = self.edge_time(self.entry_cycle[self.reset_at])
+            end = self.edge_time(self.entry_cycle[self.reset_at] + self.reset_length)
             if self.case.core_reset[0]:
                 kernel.schedule(start, self.core_reset_assert)
                 kernel.schedule(end, self.core_reset_release)
@@ -422,10 +443,11 @@ class RakeModel:
             epoch = self.epoch
             self.kernel.schedule(self.kernel.now + self.profile.break_detect,
                                  lambda: self.epoch == epoch and self.timeline_break())
-            resume = self.kernel.now + self.profile.handshake * self.sample_cycles
+            resume = self.kernel.now + self.profile.handshake * self.period_at(self.kernel.now)
             self.kernel.schedule(resume, self.resume_writing)
             return
         self.fifo_count += 1
+        self.result.fifo_peak = max(self.result.fifo_peak, self.fifo_count)
         word = self.case.rx[entry]
         generation = self.fifo_generation
         self.kernel.schedule(self.kernel.now + self.profile.fifo, lambda: self.fifo_arrive(generation, entry, word))
@@ -458,7 +480,7 @@ class RakeModel:
     def core_reset_release(self):
         self.in_core_reset = False
         self.sample_writing = False
-        self.kernel.schedule(self.kernel.now + 8 * self.sample_cycles, self.resume_writing)
+        self.kernel.schedule(self.kernel.now + 8 * self.period_at(self.kernel.now), self.resume_writing)
         self.reset_core_state()
         self.start_processes(host_delay=ID_READ_CYCLES)
 
@@ -472,7 +494,7 @@ class RakeModel:
 
     def sample_reset_release(self):
         self.in_sample_reset = False
-        self.kernel.schedule(self.kernel.now + 8 * self.sample_cycles, self.resume_writing)
+        self.kernel.schedule(self.kernel.now + 8 * self.period_at(self.kernel.now), self.resume_writing)
 
     def timeline_break(self):
         self.trace("timeline break")
@@ -480,7 +502,6 @@ class RakeModel:
         self.reset_timeline()
         self.resampler_running = bool(self.registers[ADDR_CTRL] & 1)
         self.start_received = 0
-        self.buffer_signal.fire()
         for finger in self.fingers:
             if finger.assigned:
                 finger.out_of_lock = True
@@ -521,6 +542,13 @@ class RakeModel:
                 self.window = self.window[1:] + [unpack_sample(word)]
                 self.received += 1
                 self.interval_outputs = 0
+                if self.profile.read:
+                    timeline = self.timeline
+                    yield self.profile.read
+                    if epoch != self.epoch:
+                        return
+                    if timeline != self.timeline:
+                        continue
                 if self.received < 4:
                     continue
             timeline = self.timeline
@@ -529,14 +557,20 @@ class RakeModel:
                 if self.k & 7 == 0 and self.boundary_k != self.k:
                     self.boundary_k = self.k
                     self.chip_boundary()
+                    if self.gathering is not None and self.buffers_used >= 2:
+                        # A round that writes the older chip in this same cycle frees its buffer first
+                        yield 0
+                        if epoch != self.epoch:
+                            return
+                        if timeline != self.timeline:
+                            break
                     if self.gathering is not None:
-                        while self.buffers_used >= 2:
-                            yield self.buffer_signal
-                            if epoch != self.epoch:
-                                return
-                            if timeline != self.timeline:
-                                break
-                        self.buffers_used += 1
+                        if self.buffers_used >= 2:
+                            self.drop_chip()
+                        else:
+                            self.buffers_used += 1
+                            self.gathering_first = self.chip_dropped
+                            self.chip_dropped = False
                 if timeline != self.timeline or self.phi >= ONE_SAMPLE:
                     break
                 self.emit()
@@ -572,6 +606,13 @@ class RakeModel:
         else:
             self.gathering = None
 
+    def drop_chip(self):
+        chip = self.k >> 3
+        self.gathering = None
+        self.chip_dropped = True
+        self.result.events.append((self.kernel.now, "drop", -1, chip))
+        self.trace(f"chip {chip} dropped, both buffers hold complete chips")
+
     def emit(self):
         if self.step_position_due is not None:
             self.set_rebase_position(self.k & 0xFFF)
@@ -586,7 +627,7 @@ class RakeModel:
         if phase == 7:
             chip = self.k >> 3
             ready = self.kernel.now + self.profile.resample
-            self.ready_chips.append((ready, chip, self.gathering))
+            self.ready_chips.append((ready, chip, self.gathering, self.gathering_first))
             self.gathering = None
             self.kernel.schedule(ready, self.round_signal.fire)
 
@@ -616,21 +657,25 @@ class RakeModel:
                 yield self.round_signal
                 if epoch != self.epoch:
                     return
-            yield self.profile.round_gap
-            if epoch != self.epoch:
-                return
+
+            # A chip that waited through the previous round starts the next one at once
+            start = self.ready_chips[0][0] + self.profile.round_gap
+            if start > self.kernel.now:
+                yield start - self.kernel.now
+                if epoch != self.epoch:
+                    return
             if not self.ready_chips:
                 continue
-            _, chip, outputs = self.ready_chips.popleft()
+            _, chip, outputs, first = self.ready_chips.popleft()
             start = self.kernel.now
             address = chip & 511
             for phase in range(8):
                 self.banks[address * 8 + phase] = outputs[phase]
             self.write_chip = address
             self.result.events.append((start, "round", -1, chip))
-            self.fresh = min(self.fresh + 1, 512)
+            # The first chip stored after a dropped one restarts the count
+            self.fresh = 1 if first else min(self.fresh + 1, 512)
             self.buffers_used -= 1
-            self.buffer_signal.fire()
             fresh = self.fresh
             if not self.resampler_running and not self.ready_chips:
                 self.fresh = 0
