@@ -14,12 +14,15 @@ import rake
 from builder import EARLIEST, RUN, STEP, TRACK, CaseBuilder, pool, run_profile, signal_chip
 from downlink import Downlink, Path, Segment
 from rake import (ADDR_DPCH, ADDR_FINGERS, ADDR_ID, ADDR_NCO_FREQ, ADDR_PTR, ADDR_REPORT_EN, ADDR_TRACK_CFG,
-                  ADDR_WEIGHT_CFG, ADDR_WRITE_CHIP, HALF_SAMPLE, Profile, RakeModel)
+                  ADDR_WEIGHT_CFG, ADDR_WRITE_CHIP, HALF_SAMPLE, ONE_SAMPLE, Profile, RakeModel)
 
 RUNS = ["workload", "capacity", "idle", "tracking", "reset_core", "reset_sample", "host", "backpressure",
         "limits", "seed", "window", "steps"]
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PLAN = Profile("plan", 3, 7, 2, 10, 5, 3, 2, 2, 1, 5, 8, 2, 21)
+OVERLOAD_PERIOD_PS = 31000
+OVERLOAD_CHIPS = 480
+OVERLOAD_READS = 5
 CODE_NUMBERS = {"workload": 16 * 37, "capacity": 16 * 101, "idle": 16 * 5, "tracking": 16 * 222,
                 "reset_core": 16 * 64, "reset_sample": 16 * 300, "host": 16 * 12, "backpressure": 16 * 411,
                 "limits": 16 * 77}
@@ -743,7 +746,55 @@ def run_host(n):
     builder.rx = builder.rx[:end + 8]
     builder.note("NCO_FREQ is set to both ends of its legal range only after the last symbol, because a "
                  "frequency change moves the timeline by an amount that depends on cycle timing.")
+    overload_segment(builder, end + 8, [3, anchor_finger])
     return builder
+
+
+def overload_segment(builder, index, fingers):
+    """Chips faster than rounds after every other expectation of the run: released fingers, RUN set, NCO_FREQ
+    at its lower limit and the sample clock at about twice its rate, with WRITE_CHIP read while chips drop."""
+    for finger in fingers:
+        builder.release(index, finger)
+    run_chip = builder.chip_at(index) + 6
+    start = builder.start_run(run_chip, RUN)
+
+    # NCO_FREQ changes after RUN has taken effect, so that the chip grid of the RUN write still holds
+    builder.write(start + 12, ADDR_NCO_FREQ, [rake.NCO_FREQ_MIN])
+    switch = start + 24
+    if OVERLOAD_PERIOD_PS >= 1 << 16 or switch >= 1 << 16:
+        raise RuntimeError(f"{builder.name}: clock switch at sample {switch} to {OVERLOAD_PERIOD_PS} ps does not "
+                           f"fit case.hex")
+    builder.fields["clock_switch"] = (switch, OVERLOAD_PERIOD_PS)
+    samples = round(OVERLOAD_CHIPS * 8 * rake.NCO_FREQ_MIN / ONE_SAMPLE)
+    spacing = samples // OVERLOAD_READS
+    reads = [switch + spacing * number for number in range(1, OVERLOAD_READS + 1)]
+    for read in reads:
+        builder.read(read, ADDR_WRITE_CHIP, 10, bounded=True)
+    total = reads[-1] + 8
+    if len(builder.rx) < total:
+        builder.rx = builder.rx + builder.downlink.samples(total)[len(builder.rx):]
+
+    # The NCO must keep up, one cycle for each read and one for each output, or the FIFO overflows
+    chip_cycles = 8 * rake.NCO_FREQ_MIN / ONE_SAMPLE * OVERLOAD_PERIOD_PS / rake.CLK_PS
+    nco_cycles = 1 + ONE_SAMPLE / rake.NCO_FREQ_MIN
+    sample_cycles = OVERLOAD_PERIOD_PS / rake.CLK_PS
+    if chip_cycles >= builder.fingers + 1 or nco_cycles >= sample_cycles:
+        raise RuntimeError(f"{builder.name}: overload gives {chip_cycles:.2f} cycles per chip and needs "
+                           f"{nco_cycles:.2f} NCO cycles per sample of {sample_cycles:.2f}")
+    builder.overload = (index, switch, reads)
+    names = " and ".join(str(finger) for finger in fingers)
+    builder.note(f"Overload: fingers {names} are released at sample {index} "
+                 f"and RUN is set again at sample {start} with no finger assigned. NCO_FREQ is set to its lower "
+                 f"limit, and from sample {switch} the sample clock runs at {OVERLOAD_PERIOD_PS} ps, so a chip "
+                 f"takes {chip_cycles:.2f} core cycles against a round of {builder.fingers + 1}, while the NCO, at "
+                 f"one cycle per read and one per output, needs {nco_cycles:.2f} of the {sample_cycles:.2f} cycles "
+                 f"of a sample and the FIFO does not overflow. A chip whose first output finds both chip buffers "
+                 f"holding complete chips is dropped, and the next chip stored restarts the fresh count at 1. "
+                 f"WRITE_CHIP to STEPS is read at samples {', '.join(str(read) for read in reads)}, "
+                 f"{OVERLOAD_CHIPS // OVERLOAD_READS} chips apart, with the fresh count held below 32 (bits 25:21 "
+                 f"unmasked and 0) while its low bits and the chip address are masked. LOST_COUNT and "
+                 f"SAMPLE_DROPS must stay 0 and no LOST report may come. A design that never drops a chip shows "
+                 f"a fresh count that climbs towards 512.")
 
 
 def run_backpressure(n):
@@ -860,9 +911,11 @@ def run_limits(n):
     builder.note(f"Finger {far_finger} is released at sample {release}, after its first decision, so that it makes "
                  f"exactly one; it never reaches its first data symbol.")
     stop_and_read(builder, builder.chip_at(release) + 10, [far_finger, near_finger])
-    builder.note("No FIFO overflow case: the legal NCO_FREQ range keeps every chip at least 3.75 samples long, so "
-                 "the read rounds always keep up and the core drains the FIFO faster than samples arrive. No "
-                 "overflow can be provoked from the ports; reset_sample covers the timeline break.")
+    builder.note("No FIFO overflow case: at the rated sample clock, 5% fast at most, the legal NCO_FREQ range keeps "
+                 "every chip at least 3.75 samples long, so the read rounds always keep up and the core drains the "
+                 "FIFO faster than samples arrive. Only a sample clock far above its rating can overflow the FIFO; "
+                 "reset_sample covers the timeline break, and the host run ends with chips faster than rounds "
+                 "that still leave the FIFO clear.")
     return builder
 
 
@@ -1030,11 +1083,50 @@ MASK_NOTE = ("Masks: reply fields that change with every round (WRITE_CHIP, F_CH
              "pointer, since the specification does not fix the round in which the range is checked.")
 
 
+def overload_figures(builder):
+    """Notes the chips dropped, fresh counts and FIFO fill of every profile, and returns what breaks the rule."""
+    problems = []
+    release, switch, reads = builder.overload
+    drops, fresh, peaks = [], [], []
+    switched = timing(builder).gate_time(switch)
+    for profile, result in zip(builder.profiles(), builder.results):
+        drops.append(sum(1 for time, kind, _, _ in result.events if kind == "drop" and time >= switched))
+        counts = [word.value >> 16 & 0x3FF for word in result.replies if word.address == ADDR_WRITE_CHIP]
+        fresh.extend(counts[-len(reads):])
+        peaks.append(result.fifo_peak)
+        if any("overflow" in text for _, text in result.trace):
+            problems.append(f"the FIFO overflows in profile {profile.name}")
+        if not drops[-1]:
+            problems.append(f"no chip is dropped in profile {profile.name}")
+    released = timing(builder).gate_time(release)
+    drained = sum(1 for time in builder.results[0].symbol_times if time >= released)
+    if drained:
+        builder.note(f"The release closes the ranges that still wait for symbols after RUN fell, so the "
+                     f"{drained} symbols that the regions still hold are combined and delivered then.")
+    names = ", ".join(profile.name for profile in builder.profiles())
+    builder.note(f"In the model's profiles ({names}) the overload drops {', '.join(map(str, drops))} chips, "
+                 f"the reads show fresh counts of {min(fresh)} to {max(fresh)}, and the FIFO holds at most "
+                 f"{max(peaks)} samples, counted from capture to the NCO's read. The profiles named _read spend a "
+                 f"cycle on every sample that the NCO reads, as the design does.")
+    return problems
+
+
+def chip_count(builder):
+    """Chips of the NCO grid in the run, at NCO_FREQ's lower limit after a clock switch."""
+    switch = builder.fields.get("clock_switch", (0, 0))[0]
+    if not switch:
+        return len(builder.rx) / builder.chip_samples
+    return switch / builder.chip_samples + (len(builder.rx) - switch) * ONE_SAMPLE / (8 * rake.NCO_FREQ_MIN)
+
+
 def about_text(builder, symbols, replies, reports, cycles):
     lines = [f"{builder.name}: generated by model/gen_cases.py, do not edit.", ""]
-    chips = len(builder.rx) / builder.chip_samples
-    lines.append(f"NUM_FINGERS {builder.fingers}, {len(builder.rx)} samples ({chips:.0f} chips), sample clock "
-                 f"{builder.sample_period_ps} ps, {len(builder.host)} host words, about {cycles} core cycles.")
+    clock = f"sample clock {builder.sample_period_ps} ps"
+    if "clock_switch" in builder.fields:
+        switch, period = builder.fields["clock_switch"]
+        clock += f" and {period} ps from sample {switch}"
+    lines.append(f"NUM_FINGERS {builder.fingers}, {len(builder.rx)} samples ({chip_count(builder):.0f} chips), "
+                 f"{clock}, {len(builder.host)} host words, about {cycles} core cycles.")
     lines.append(f"Expected: {len(symbols)} symbols, {len(replies)} reply words, {len(reports)} reports.")
     masked_symbols = sum(1 for mask, _ in symbols if mask != 0xFFFFFFFF)
     masked_replies = sum(1 for mask, _ in replies if mask != 0xFFFFFFFF)
@@ -1086,11 +1178,13 @@ def generate(name, n, seed, executor, root):
                      f"the model's fast, slow, two mixed and planning profiles this happens for "
                      f"{', '.join(counts)} advancing steps; it depends on the design's latency from a chip's write "
                      f"to the step.")
+    if "clock_switch" in builder.fields:
+        problems.extend(overload_figures(builder))
     cycles = core_cycles(builder, plan(builder))
     folder = builder.write_files(root, symbols, replies, reports)
     with open(os.path.join(folder, "about.txt"), "w") as handle:
         handle.write(about_text(builder, symbols, replies, reports, cycles))
-    chips = len(builder.rx) / builder.chip_samples
+    chips = chip_count(builder)
     return name, len(symbols), len(replies), len(reports), problems, builder, chips, cycles
 
 
