@@ -15,7 +15,9 @@ database (run records R09, R13, R14, R16, R17, R18 and R19), as each row
 names. L41 keeps the floorplan, pins and scan chains of L29 to L40, the
 layouts of releases 1.2 to 1.5, keeps each long net to one routing layer in
 each direction, builds the clock tree with at most 700 um between two of its
-cells, and has met5 supply straps 4.8 um wide.
+cells, and has met5 supply straps 4.8 um wide. The block is signed off on L41: the
+sign-off run of release 1.7 from a clean checkout passed every check (run
+record R20).
 
 .. sectnum::
 

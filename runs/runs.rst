@@ -118,4 +118,5 @@ ran on the main checkout at 8 threads and gave the same final DEF as its
 trial (r18_clock_branches). Their overflow is that on real tracks. L41 is
 L40's set-up with met5 supply straps 4.8 um wide, built from the floorplan
 on in a separate work tree at 8 threads; a clean clone built the same final
-DEF (r19_supply_current).
+DEF (r19_supply_current). The sign-off run of release 1.7, on a clean clone,
+built L41's final DEF once more (r20_chip_overload).

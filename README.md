@@ -17,33 +17,23 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.6 is declared on commit 70bd427, layout run L41; releases 1.5
+Release 1.7 is declared on layout run L41, and the block is **signed
+off**: `make signoff` from a clean checkout of commit b7c4fbe ends
+SIGNOFF PASS with every check passed (`runs/r20_chip_overload.rst`).
+Releases 1.6 (commit 70bd427), 1.5
 (commit b72d31a, layout run L40), 1.4 (commit a358349, L39), 1.3
 (commit f74eece, L34), 1.2 (commit 619750c, L29), 1.1 (commit 172237a, L27)
-and 1.0 (commit 48d02fd, L24) are superseded. Since 1.5 an own check judges
-the supply grid's current density on sign-off's IR run against the kit's
-average limits. On L40 it found the met4-met5 crossings of the SRAM rings
-next to the supply pins at up to 155% of the via4 limit, with one cut
-each. The met5 straps are now 4.8 um wide, so every crossing takes three
-cuts: L41 reads 68% at worst, and the static IR drop fell from 0.659% to
-0.295% (`runs/r19_supply_current.rst`).
+and 1.0 (commit 48d02fd, L24) are superseded.
+Since 1.6 the testbench checks what the block does when chips come faster
+than read rounds, which a sample clock at about twice its rated frequency
+gives: the host run ends with 480 such chips, and the fresh count must
+restart at every dropped chip. That catches the mutant that never drops a
+chip, and the all-module mutant bar is met with 26 of 30. The RTL and the
+layout are those of release 1.6, and `signoff/pending` holds no row.
 The block is placed, routed and checked at full size (NUM_FINGERS = 12,
 90,894 synthesized cells, twelve SRAM macros) on a 2710 x 2240 um die
-(6.07 mm2, 57.2% of the free rows placed), layout run L41. It is **not
-signed off**. The sign-off run of L41 from a clean checkout (commit
-e2d34b6) ends SIGNOFF OPEN with 29 checks passed, the lock and every
-layout, timing, power, IR, DRC and LVS check among them, and the all-module
-mutant bar open.
-The release run on commit 70bd427 (`signoff run --release`) passes 29
-checks, the lock and the record among them, and ends SIGNOFF FAIL on the
-mutant bar alone, since a release allows no open item
-(`runs/r19_supply_current.rst`).
-One item stays open in `signoff/pending`, with its best figure and its
-cause:
-
-| Open item | Best figure | Reason |
-|---|---|---|
-| Mutants, all modules | 25 of 30 caught (26 needed), mutant run M2 | survivors 14 and 21 change no port (a clock gate's enable in DRX idle, a flag in a cycle where nothing reads it), and the proof that would set them aside does not finish within its fixed CPU limit; 7, 11 and 22 are out of a bench's reach; three attempts (`runs/r10_mutants.rst`) |
+(6.07 mm2, 57.2% of the free rows placed), layout run L41, which the clean
+checkout rebuilt byte for byte.
 
 Every own check passes on L41 (`make checks`), the wire and stage
 correlation, the read-back of the views and the supply current density
@@ -51,22 +41,35 @@ among them. The hand-off views (`make views`) are built from the final
 database; on L41 their models lie within 5.7 ps of flat timing at every
 port (`make views_arcs`), and a trial top routes to them and times them at
 every corner (`make views_top`, `runs/r12_integration_trial.rst`). The
-wire correlation passes on every layer, with the least room on met1 (0.919)
-and met3 (0.925) against 0.9; the estimate does not see a layer's density,
-so a change that crowds the horizontal layers can take either out again
-(`runs/r18_clock_branches.rst`). The worst clock slew on sign-off's
-extraction is 0.464 ns against 0.5 ns, on a branch net of a gated tree,
-higher than L40's 0.420 ns since the wider straps moved the placement and
-the tree (`runs/r19_supply_current.rst`). The integration notes are
-[doc/integration.rst](doc/integration.rst), and the wire figures and stage
-margins are in [doc/correlation.rst](doc/correlation.rst).
+integration notes are [doc/integration.rst](doc/integration.rst), and the
+wire figures and stage margins are in
+[doc/correlation.rst](doc/correlation.rst).
+
+The following weaknesses are known and recorded:
+
+- Four mutants survive (11, 14, 21 and 22): a register loaded in every
+  cycle and read only with its valid, a clock-gate enable that only keeps
+  gated branches running in DRX idle, a flag cleared one cycle later where
+  nothing reads it, and a filter of single-cycle synchronizer jumps. Their
+  reasons rest on reading the RTL; the proof that would set them aside does
+  not finish within its fixed CPU limit (`runs/r20_chip_overload.rst`).
+- The wire correlation passes on every layer with the least room on met1
+  (0.919) and met3 (0.925) against 0.9; the estimate does not see a layer's
+  density, so a change that crowds the horizontal layers can take either
+  out again (`runs/r18_clock_branches.rst`).
+- The worst clock slew on sign-off's extraction is 0.464 ns against 0.5 ns,
+  on a branch net of a gated tree (`runs/r19_supply_current.rst`).
+- The supply current density is judged only as the average DC current on
+  the supply grid, at sign-off's workload power and with its model of each
+  SRAM's current at one node; peak and RMS current and signal wires are not
+  judged.
 
 ## Targets
 
 The following table gives the specification's targets against the figures
 of the sign-off run of layout run L41 from a clean checkout (commit
-e2d34b6, recorded in `runs/signoff.csv`) and of the own checks on the same
-layout, unless another run is named.
+b7c4fbe, SIGNOFF PASS, recorded in `runs/signoff.csv`) and of the own
+checks on the same build, unless another run is named.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -82,8 +85,8 @@ layout, unless another run is named.
 | Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.919, met2 0.946, met3 0.925, met4 0.971 | met |
 | Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 0 of 200 beyond 0.25 ns (largest 0.209 ns) | met |
 | Throughput | at most 27.6 core cycles per chip | 26.292 (capacity run) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | open |
-| Coverage | 90% of lines and branches | sign-off's coverage check passes (3 of 3 items); 97.97% lines and 96.52% branches were read at the RTL freeze, before the last testbench changes | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 16 of 20 (80%) | met |
+| Coverage | 90% of lines and branches | 98.07% of lines, 96.63% of branches | met |
 | DRC and LVS | no marker | KLayout DRC and Magic/Netgen LVS pass | met |
 | Supply current density (own check, not a limit of the specification) | the kit's average DC limits per layer and per via cut | worst via4 crossing 1.69 mA a cut, 68% of 2.49 mA (`make current_density`) | met |
 
