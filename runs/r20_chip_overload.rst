@@ -136,6 +136,28 @@ worst via4 at 67.9% of its current limit; the views read back with no
 problem.
 
 
+Release 1.7
+===========
+
+A clone of the release commit d98e6ef, on the build folder of the sign-off
+run above (final DEF equal to L41's), ran ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release`` in 31 minutes, beside the CI run below. It
+compared the lock and the record and passed every check:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 16 s
+   PASS  gatesim      24 of 24 items passed, 847 s
+   PASS  mutants      2 of 2 items passed, 1099 s
+   PASS  drc          3 of 3 items passed, 1855 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lugo_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` from an empty clone of d98e6ef, with an empty HOME and an empty
+build folder, passed in 24 minutes. Release 1.7 is declared on commit
+d98e6ef, layout run L41, and the block is signed off.
+
 Failed or unchecked
 ===================
 

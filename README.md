@@ -17,9 +17,11 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.7 is declared on layout run L41, and the block is **signed
-off**: `make signoff` from a clean checkout of commit b7c4fbe ends
-SIGNOFF PASS with every check passed (`runs/r20_chip_overload.rst`).
+Release 1.7 is declared on commit d98e6ef, layout run L41, and the block
+is **signed off**: `make signoff` from a clean checkout of commit b7c4fbe
+ends SIGNOFF PASS with every check passed, and the release run on d98e6ef
+(`signoff run --release`) passes all 30 checks, the lock and the record
+among them (`runs/r20_chip_overload.rst`).
 Releases 1.6 (commit 70bd427), 1.5
 (commit b72d31a, layout run L40), 1.4 (commit a358349, L39), 1.3
 (commit f74eece, L34), 1.2 (commit 619750c, L29), 1.1 (commit 172237a, L27)
