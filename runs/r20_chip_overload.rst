@@ -102,9 +102,10 @@ coverage, lines and branches    not run         98.1% and 96.6%
 ==============================  ==============  ==============
 
 With 26 of 30 the all-module bar is met, and its row left the pending list.
-Of the five survivors that the closure plan named (13, 14, 15, 21 and 23),
-three are caught (13, 15 and 23, run record R10); 14 and 21 remain, for the
-reasons above, short of the four that the plan asked for.
+Of the five survivors that change timing the interface document had left
+loose (13, 14, 15, 21 and 23, run record R10), three are caught (13, 15 and
+23); 14 and 21 remain, for the reasons above, one short of the four of them
+that the mutant work set out to catch.
 
 Sign-off
 ========
