@@ -585,6 +585,15 @@ average current limit of 2.49 mA per cut.
 Clock gating and DRX idle
 =========================
 
+The clock is gated at two levels. Root gates stop whole branches in DRX
+idle, and local gates inside the units stop each register group in the
+cycles in which it does not load. Every gate is a
+``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, with the
+scan enable on SCE.
+
+Root gates
+----------
+
 The clock enters on the north edge and runs as a trunk to the die centre, where
 the root clock gates stand. There is one gate for each finger, one for the
 resampler, phase writer and read sequencer together, one for the tracker, one
@@ -595,9 +604,172 @@ enable-gated clocks.
 
 ``clock_control`` opens a branch when its unit has work and closes it only when
 the unit is idle at its edges: no finger assigned or result waiting, no common
-step in flight, no symbol stored or queued. The gates are
-``sky130_fd_sc_hd__sdlclkp`` with the scan enable on SCE, so that every branch
-runs during shift.
+step in flight, no symbol stored or queued. Every branch runs in reset. The
+root gates, their enables and their places are those of release 1.7.
+
+Local gates
+-----------
+
+At full load the registers and the clock network drew 92% of the standard
+cells' power on layout run L41, and most register groups change in fewer
+than 1% of cycles (run record R21). A register group is the set of
+registers that can change only under one load condition, the OR of the
+branches that assign them. A group of eight bits or more whose condition is
+false in most cycles has a local gate of its own, placed under the root gate
+of its unit's branch (the host link's under the always-on branch). The
+gate's enable is the group's load condition, and the group's hold
+multiplexers are removed, so its registers load in every cycle in which the
+gate is open. A wrong enable therefore changes a stored value, which shows
+at a port and not only in power. A choice between two loaded values, such
+as an assignment against a step, stays as a data multiplexer.
+
+A group whose registers have an asynchronous reset also opens its gate while
+the unit's reset is asserted (enable C or not ``core_rst_n``, the
+synchronized reset that every unit receives), as the root gates do, because
+a simulation applies a reset that is low from the start only at clock
+edges. The reset term is a timed path from the reset synchronizer.
+A group without reset never opens in reset, so it holds its value through
+reset exactly as it did behind its hold multiplexer.
+
+The following table lists the local gates by unit. Counts are for
+NUM_FINGERS = 12, and the register counts are those of the synthesized
+netlist whose hold multiplexers were removed.
+
+==================  ======  =========  =================================================================
+Unit                Gates   Registers  Main groups and their load conditions
+==================  ======  =========  =================================================================
+finger (each)       10      542        accumulator low halves (despread), high halves (chip_done),
+                                       code generators (assign or chip_done), counters (the same, with
+                                       reset), symbol count, held DPCH symbol (chip_done at data_end
+                                       with data_valid), pointer, positions (round_positioning),
+                                       assignment registers, re-base position
+read_sequencer      10      458        captured word of each bank (issued), selected words, broadcast
+tracker             36      1,591      intake, scaling, squares, energies and windows per finger,
+                                       strength per finger, decision, reference, step count
+channel_weighting   30      1,273      estimates per finger and antenna (update of that pair),
+                                       update, operands, products, totals, weighted symbol
+deskew_buffer       75      1,151      input, decision and request stages, bank address, write and read
+                                       data of each bank, region pointers, fill level and indices of
+                                       each finger
+combiner            12      454        combine index, sums of each bank, pair, total, symbol, queue
+host_link           31      863        word, request, cursor, command, checks, reply and report
+                                       entries, event counts, output word
+phase_writer        23      597        tags, chip buffer words and addresses
+==================  ======  =========  =================================================================
+
+Registers that load in every cycle (pipeline valid bits, delay lines,
+synchronizers) and groups under eight bits stay on their branch clock. The
+FIFO and the NCO stay as they are.
+
+Enable timing
+-------------
+
+A local gate's clock pin sits ahead of the gate itself and its group's own
+small tree, so its edge comes earlier than the registers' edge by the
+gate's delay and that tree's insertion delay, about 0.65 to 2.0 ns at
+ss_100C_1v60 depending on the group's spread. An enable must settle that
+much earlier than a data input, and its setup is checked at the gate's
+latch at every corner like any other path. Most
+enables are register outputs or a few gates on the unit's own registers.
+The host link's report entries take theirs from ``report_load``, which is
+computed one cycle ahead from the next values of the events, the report
+enable and the report pointers, because the report condition passes the
+whole event decode. Where another unit's register or a port takes part in a
+load condition in the same cycle (the combiner's symbol queue behind
+``sym_ready``, the host link's word behind ``host_in_valid``), the enable
+cannot be registered ahead exactly and stays combinational; its slack at
+the gate is judged in every layout run.
+
+Hold across the two levels needs no margin of its own. An enable is
+launched by registers below the gate, whose clock arrives later than the
+gate's, so a new enable reaches the latch after the edge that closed it.
+The root gate's enable comes from ``clock_control`` on the always-on branch,
+as in release 1.7.
+
+Test mode and scan shift
+------------------------
+
+SCE of every gate, root and local, is ``scan_en``, so every branch runs
+during shift and a chain that passes between two branches goes through a
+lockup latch. In the capture cycle the gates follow their functional
+enables, which the chains have just loaded. Test mode also holds the SRAMs
+deselected, as before.
+
+Placement and tree
+------------------
+
+The root gates stand at the die centre as before. Each local gate is placed
+by the placer, which draws it to the registers of its group, and the tree
+builder builds each gate's own tree out to its registers. The tree builder
+balances register clock pins against each other, leaf against leaf, with
+every gate timed as a cell on the way: a local gate's pin is reached
+earlier than an ungated register of its branch by the gate's delay and its
+own tree. The skew bound of 0.25 ns holds over register clock pins only. A
+chain that passes from an ungated register to a gated one of the same root
+branch passes between clock branches and gets a lockup latch.
+
+The clk insertion delay at ss_100C_1v60 must be no longer than that of
+release 1.7, because the modem top balances its tree to it. It is judged
+on two figures: the mean clock arrival at the registers in sign-off's func
+mode (5.23 ns on L41), and the largest clk tree path of the slow timing
+view, taken with a 0 ns edge at the pin (5.19 ns on L41).
+
+Resets and DRX idle
+-------------------
+
+In reset every root gate is open, and every local gate of a group with a
+reset opens too. Enables leave their reset values one cycle after
+``reset_sync`` releases ``core_rst_n``. The sample reset acts only on the
+FIFO's write side, which has no local gate. In DRX idle a root gate stops
+all gates below it; their latches stay transparent while the clock is low
+and follow their enables, so the first edge after the branch reopens
+carries the enable of that cycle.
+
+Power
+-----
+
+The saving of each unit is bounded by the register and clock-network power
+of its gated registers on L41 (run record R21), since their load share is
+under 1% for most groups, less about 15 uW for each new gate. The
+following table gives that bound by unit.
+
+==================  ===============  ==============  ==============
+Unit                Registers and    Share of its    Expected
+                    clock on L41 mW  registers gated saving mW
+==================  ===============  ==============  ==============
+finger (each)       5.75             93%             5.2
+tracker             13.66            92%             12.0
+channel_weighting   10.24            93%             9.1
+deskew_buffer       8.90             94%             7.2
+host_link           8.16             74%             5.6
+phase_writer        4.32             98%             3.9
+read_sequencer      5.64             66%             3.6
+combiner            3.89             85%             3.1
+all units                                            106.6
+==================  ===============  ==============  ==============
+
+The bound is reached only where a gated group's tree stops whole, so the
+standard cells' 150.1 mW should fall by somewhat less than 106.6 mW, well
+past the quarter that the target asks for.
+
+Release 2.0 has the following targets of its own, at tt_025C_1v80 on
+sign-off's workload run.
+
+==============================================  ================  ==========
+Figure                                          Release 1.7 (L41) Target
+==============================================  ================  ==========
+Power of the block                              277.75 mW         240 mW
+Standard cells (clock, sequential, logic)       150.1 mW          112.6 mW
+DRX idle against full load (own check)          8.9%              15%
+clk insertion delay at ss_100C_1v60, mean       5.23 ns           5.23 ns
+==============================================  ================  ==========
+
+The SRAM macros' Liberty charges the same internal power at each clock edge
+whether the macro is selected or not (clk0 in all four states of csb0 and
+web0), so a select whose read nothing uses costs nothing in the figure, and
+the macros' clocks keep their leaf nets. The block's power figure holds
+31.6 mW of SRAM power from that typical-only Liberty and the 8 mW per macro
+that the specification's limits add, so it is an estimate.
 
 In DRX idle standard-cell power must be at most 15% of full load.
 
