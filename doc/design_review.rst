@@ -145,3 +145,94 @@ in design.json) or a layout run recorded in runs/.
        FIFO until the interval's outputs are done.
      - tracking run (F at its lower limit with advancing steps, which give
        a four-output interval in some of the model's timing profiles).
+
+Local clock gating
+==================
+
+The plan for local clock gates (the clocking section of the specification,
+release 2.0) was reviewed in the same way, from the requirements and the
+changed plan alone, before the RTL changes landed. The review worked gating
+setup at the slow corner, hold across the two gate levels, scan shift
+through gated branches, DRX idle entry and exit, and each reset alone. The
+table gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Balanced as the plan first said, a local gate's clock pin would meet
+       the ungated registers of its branch, and the gated registers would
+       come 0.65 to 2.0 ns later: about -0.75 ns of hold at ff_n40C_1v95
+       from an ungated to a gated register, and no lockup latch on a chain
+       between the two.
+     - high
+     - The tree balances register clock pins against each other, leaf
+       against leaf, with every gate timed as a cell on the way; the skew
+       bound holds over register pins. A chain that passes from an ungated
+       to a gated register passes between clock branches and gets a lockup
+       latch.
+     - Hold at every corner in sign-off's slack check; the scan flow's
+       branches, which end at each gate; scan_shift on the final netlist.
+   * - G2
+     - One more cell in series behind the root gate, with the root gates
+       and the trunk as before, adds about 0.4 to 0.7 ns at the tree stage
+       and about 0.55 ns to the mean arrival at sign-off, against the
+       target of no longer than release 1.7.
+     - high
+     - A stage budget for the tree, and trials that take a stage out below
+       the root gate or out of the trunk.
+     - Layout runs recorded in runs/ (local gating record); the clk
+       insertion delay row of the README's targets.
+   * - G3
+     - A core reset alone, or a sample reset alone, in mid-traffic leaves
+       the FIFO's two pointers disagreeing.
+     - none
+     - No fault of the gating plan: the FIFO's restart handshake of release
+       1.7 (specification, FIFO and restart handshake) resynchronizes both
+       sides after either reset, and no local gate stands in the FIFO.
+     - reset_core and reset_sample runs; port_equivalence against release
+       1.7.
+   * - G4
+     - A look-ahead enable built from a gated register's D input, which is
+       no longer its next value once the hold multiplexer is gone, loads a
+       report entry one cycle early.
+     - medium
+     - ``report_load`` is built from the next values of its terms (enable
+       ? D : Q for each gated term), and it is checked against the report
+       condition in every cycle of the bench.
+     - port_equivalence against release 1.7 (every port at every edge in
+       all twelve runs); host and backpressure runs.
+   * - G5
+     - The plan gave the enable's earliness as the local tree's delay alone;
+       the gate's own delay adds 0.35 to 0.5 ns, which leaves about 2.65 ns
+       for a port enable behind a 4.2 ns input delay.
+     - low
+     - The earliness is the gate's delay plus its tree's, and the port
+       enables are named.
+     - Setup at the gates' latches in sign-off's slack check.
+   * - G6
+     - The insertion-delay target named two view figures and a mean arrival
+       without saying which one is judged.
+     - low
+     - Two figures are judged: the mean arrival of sign-off's func mode and
+       the largest tree path of the slow view.
+     - The README's targets table.
+   * - G7
+     - A reset term on the raw rst_n port would reach every gate's latch
+       asynchronously.
+     - low
+     - The reset term is the unit's own reset, ``core_rst_n`` from the
+       reset synchronizer, so it is a timed path.
+     - Sign-off's slack and constrained checks.
+   * - G8
+     - The power figures rest on a typical-only SRAM view and on the 8 mW
+       per macro that the limits add, without saying so.
+     - low
+     - The specification marks the block's power figure as an estimate.
+     - Specification, clocking section.
