@@ -135,10 +135,12 @@ ci-checks: final
 	@$(call own_check,idle_power,$(MAKE) --no-print-directory idle_power)
 
 # Every own check; the correlation checks and the views' read-back add about
-# a quarter of an hour, so CI leaves them to releases.
+# a quarter of an hour, so CI leaves them to releases. The port equivalence
+# check needs the base release's commit in the clone's history.
 .PHONY: checks
 checks: ci-checks
 	@$(call own_check,wire_correlation,$(MAKE) --no-print-directory wire_correlation)
 	@$(call own_check,stage_correlation,$(MAKE) --no-print-directory stage_correlation)
 	@$(call own_check,views,$(MAKE) --no-print-directory views_check)
 	@$(call own_check,current_density,$(MAKE) --no-print-directory current_density)
+	@$(call own_check,port_equivalence,$(MAKE) --no-print-directory port_equivalence)

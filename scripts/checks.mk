@@ -222,3 +222,67 @@ current_density:
 	    echo "$@: FAIL the shape run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(EM_DIR)/shapes.log || echo failed with status $$status)"; exit 1; }
 	@timeout $(EM_LIMIT) python3 scripts/current_density.py $(EM_TECH_LEF) $(EM_DIR)/shapes.txt \
 	    $(EM_IR_DIR)/VDD.current.csv $(EM_IR_DIR)/VSS.current.csv | tee $(EM_DIR)/report.txt
+
+# ----------------------------------------------------------------------------
+# Port equivalence
+# ----------------------------------------------------------------------------
+
+# The testbench runs on the RTL of PORT_BASE and on that of PORT_RTL_DIR (a
+# folder with design.json and rtl/, the checkout by default), and every port
+# must hold the same value at every clock edge. Both builds take the
+# checkout's testbench and cases, so the stimulus is the same.
+.PHONY: port_equivalence
+
+PORT_DIR       ?= $(CHECKS_DIR)/port_equivalence
+PORT_BASE      ?= d98e6ef
+PORT_RTL_DIR   ?= .
+PORT_SEED      ?= 1
+PORT_LIMIT     ?= 600
+PORT_RUN_LIMIT ?= 300
+PORT_CELLS     := tests/idle_power/clock_gate_cells.v $(SRAM_MODEL)
+PORT_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+PORT_PERIOD     = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+port_equivalence:
+	@$(call need_files,$@,$(PORT_CELLS) $(PORT_BENCH) tests/port_trace/port_trace.sv scripts/port_compare.py $(PORT_RTL_DIR)/design.json)
+	@git rev-parse -q --verify '$(PORT_BASE)^{commit}' > /dev/null || { echo "$@: FAIL $(PORT_BASE) is no commit"; exit 1; }
+	@rm -rf $(PORT_DIR)/base $(PORT_DIR)/design $(PORT_DIR)/runs
+	@mkdir -p $(PORT_DIR)/base/source $(PORT_DIR)/design $(PORT_DIR)/runs/base $(PORT_DIR)/runs/design
+	@git archive $(PORT_BASE) design.json rtl | tar -x -C $(PORT_DIR)/base/source \
+	    || { echo "$@: FAIL no design.json and rtl/ in $(PORT_BASE)"; exit 1; }
+	@echo "base: $(PORT_BASE) ($$(git rev-parse --short '$(PORT_BASE)^{commit}')), design: $(abspath $(PORT_RTL_DIR))"
+
+# Both builds at once, half the threads each
+	@for side in base design; do \
+	  root=$$([ $$side = base ] && echo $(PORT_DIR)/base/source || echo $(PORT_RTL_DIR)); \
+	  files=$$(python3 scripts/port_compare.py files $$root); \
+	  { status=0; \
+	    timeout $(PORT_LIMIT) $(run_bench_build) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	        -j $$(( ($(THREADS) + 1) / 2 )) --x-initial unique --x-assign unique --top-module lugo_rake_tb \
+	        $(PORT_CELLS) $$files $(PORT_BENCH) tests/port_trace/port_trace.sv \
+	        --Mdir $(PORT_DIR)/$$side/obj -o ../simulation > $(PORT_DIR)/$$side/build.log 2>&1 || status=$$?; \
+	    echo $$status > $(PORT_DIR)/$$side/build.status; } & \
+	done; \
+	wait
+	@for side in base design; do \
+	  status=$$(cat $(PORT_DIR)/$$side/build.status); \
+	  [ "$$status" = 0 ] && [ -x $(PORT_DIR)/$$side/simulation ] || { tail -n 20 $(PORT_DIR)/$$side/build.log; \
+	    echo "$@: FAIL the $$side testbench did not build ($$([ $$status = 124 ] && echo timed out || echo status $$status))"; exit 1; }; \
+	done
+
+# Registers without a reset start from random values, of one seed on both
+# sides. The run's own plusargs follow, and the clock period comes last, as
+# in sign-off's bench runs.
+	@python3 scripts/port_compare.py runs $(DESIGN_JSON) > $(PORT_DIR)/runs.txt
+	@while read -r name plusargs; do \
+	  for side in base design; do \
+	    while [ $$(jobs -rp | wc -l) -ge $(THREADS) ]; do wait -n || true; done; \
+	    { status=0; \
+	      timeout $(PORT_RUN_LIMIT) $(PORT_DIR)/$$side/simulation +verilator+seed+$(PORT_SEED) +verilator+rand+reset+2 \
+	          +port_trace=$(PORT_DIR)/runs/$$side/$$name.trace $$plusargs +period_ns=$(PORT_PERIOD) \
+	          < /dev/null > $(PORT_DIR)/runs/$$side/$$name.log 2>&1 || status=$$?; \
+	      echo $$status > $(PORT_DIR)/runs/$$side/$$name.status; } & \
+	  done; \
+	done < $(PORT_DIR)/runs.txt; \
+	wait
+	@python3 scripts/port_compare.py compare $(DESIGN_JSON) $(PORT_DIR) $(PORT_DIR)/base/source $(PORT_RTL_DIR)
