@@ -8,6 +8,7 @@ module finger #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Read rounds
   input  logic        round_start,
@@ -117,11 +118,19 @@ module finger #(
     end
   end
 
+  // Assignment registers
+  logic assign_clock;
+
+  clock_gate u_assign_gate (
+    .clk         (clk),
+    .enable      (assign_load),
+    .test_enable (scan_en),
+    .gated_clk   (assign_clock)
+  );
+
   // The OVSF code is kept bit-reversed over SF_LOG2 bits, as the chip index meets it.
-  always_ff @(posedge clk) begin
-    if (assign_load) begin
-      ovsf_mask <= reversed_code >> (4'd9 - sf_log2);
-    end
+  always_ff @(posedge assign_clock) begin
+    ovsf_mask <= reversed_code >> (4'd9 - sf_log2);
   end
 
   // --------------------------------------------------------------------------
@@ -172,10 +181,20 @@ module finger #(
   end
 
   // P is taken once per step, so a late copy of an older P is never used.
-  always_ff @(posedge clk) begin
-    if (rebase_position_valid && (rebase_register || (rebase_pending_q && !rebase_known))) begin
-      rebase_position_q <= rebase_position;
-    end
+  logic rebase_position_load;
+  logic rebase_position_clock;
+
+  assign rebase_position_load = rebase_position_valid && (rebase_register || (rebase_pending_q && !rebase_known));
+
+  clock_gate u_rebase_position_gate (
+    .clk         (clk),
+    .enable      (rebase_position_load),
+    .test_enable (scan_en),
+    .gated_clk   (rebase_position_clock)
+  );
+
+  always_ff @(posedge rebase_position_clock) begin
+    rebase_position_q <= rebase_position;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -251,15 +270,34 @@ module finger #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      pointer_q <= '0;
-      pointer_chip <= '0;
     end else if (drop) begin
       active <= 1'b0;
+    end else if (!assign_load && round_positioning && assigned) begin
+      active <= 1'b1;
+    end
+  end
+
+  // Pointer
+  logic pointer_load;
+  logic pointer_clock;
+
+  assign pointer_load = !drop && (assign_load || (round_positioning && assigned));
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_q <= '0;
+      pointer_chip <= '0;
     end else if (assign_load) begin
       pointer_q <= assign_pointer;
       pointer_chip <= assign_frame_chip[8:0];
-    end else if (round_positioning && assigned) begin
-      active <= 1'b1;
+    end else begin
       pointer_q <= pointer_q + 12'd8 + {{10{rebase_step[1]}}, rebase_step} + {{10{move_step[1]}}, move_step};
       pointer_chip <= pointer_chip + 9'd1;
     end
@@ -271,12 +309,19 @@ module finger #(
   end
 
   // The positions stay stable until the next round's stage 2.
-  always_ff @(posedge clk) begin
-    if (round_positioning) begin
-      ontime_q <= pointer_q + {{10{step_ontime[1]}}, step_ontime};
-      early_offset <= 3'b101 + {step_early[1], step_early} - {step_ontime[1], step_ontime};
-      late_offset <= 3'b011 + {step_late[1], step_late} - {step_ontime[1], step_ontime};
-    end
+  logic position_clock;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (round_positioning),
+    .test_enable (scan_en),
+    .gated_clk   (position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
+    ontime_q <= pointer_q + {{10{step_ontime[1]}}, step_ontime};
+    early_offset <= 3'b101 + {step_early[1], step_early} - {step_ontime[1], step_ontime};
+    late_offset <= 3'b011 + {step_late[1], step_late} - {step_ontime[1], step_ontime};
   end
 
   assign ontime_pos = ontime_q;
@@ -357,19 +402,41 @@ module finger #(
 
   // The code generators and counters step in the cycle after a chip's
   // broadcast, since the finger's next broadcast is at least a round away.
-  always_ff @(posedge clk) begin
+  logic chip_load;
+  logic code_clock;
+  logic chip_clock;
+
+  assign chip_load = assign_load || chip_done;
+
+  clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (chip_load),
+    .test_enable (scan_en),
+    .gated_clk   (code_clock)
+  );
+
+  // The counters' gate also opens in reset, so that they see edges while reset is asserted.
+  clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (chip_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clock)
+  );
+
+  always_ff @(posedge assign_clock) begin
+    x_frame <= assign_x_frame;
+  end
+
+  always_ff @(posedge code_clock) begin
     if (assign_load) begin
       x_state <= assign_x_state;
       y_state <= assign_y_state;
-      x_frame <= assign_x_frame;
-    end else if (chip_done) begin
-      if (frame_end) begin
-        x_state <= x_frame;
-        y_state <= '1;
-      end else begin
-        x_state <= {x_state[7] ^ x_state[0], x_state[17:1]};
-        y_state <= {y_state[10] ^ y_state[7] ^ y_state[5] ^ y_state[0], y_state[17:1]};
-      end
+    end else if (frame_end) begin
+      x_state <= x_frame;
+      y_state <= '1;
+    end else begin
+      x_state <= {x_state[7] ^ x_state[0], x_state[17:1]};
+      y_state <= {y_state[10] ^ y_state[7] ^ y_state[5] ^ y_state[0], y_state[17:1]};
     end
   end
 
@@ -418,6 +485,24 @@ module finger #(
   assign tap_word[1] = bcast_ontime;
   assign tap_word[2] = bcast_late;
 
+  // Accumulator clocks
+  logic despread_clock;
+  logic carry_clock;
+
+  clock_gate u_despread_gate (
+    .clk         (clk),
+    .enable      (despread),
+    .test_enable (scan_en),
+    .gated_clk   (despread_clock)
+  );
+
+  clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (chip_done),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clock)
+  );
+
   // Each sum adds its low nine bits in the broadcast cycle and carries +1 or
   // -1 into its high bits in the next, which keeps the broadcast path short.
   // The tracker and channel_weighting read a sum two cycles after its last
@@ -449,17 +534,16 @@ module finger #(
       assign low_sum_imag = {1'b0, pilot_start ? 9'd0 : low_imag} + {1'b0, term_imag} + {9'd0, code_i};
 
       // Carry into the high bits as a two's complement pair: +1, 0 or -1
-      always_ff @(posedge clk) begin
-        if (despread) begin
-          low_real <= low_sum_real[8:0];
-          low_imag <= low_sum_imag[8:0];
-          carry_real <= {term_real[8] && !low_sum_real[9], term_real[8] ^ low_sum_real[9]};
-          carry_imag <= {term_imag[8] && !low_sum_imag[9], term_imag[8] ^ low_sum_imag[9]};
-        end
-        if (chip_done) begin
-          high_real <= (pilot_start ? 8'd0 : high_real) + {{6{carry_real[1]}}, carry_real};
-          high_imag <= (pilot_start ? 8'd0 : high_imag) + {{6{carry_imag[1]}}, carry_imag};
-        end
+      always_ff @(posedge despread_clock) begin
+        low_real <= low_sum_real[8:0];
+        low_imag <= low_sum_imag[8:0];
+        carry_real <= {term_real[8] && !low_sum_real[9], term_real[8] ^ low_sum_real[9]};
+        carry_imag <= {term_imag[8] && !low_sum_imag[9], term_imag[8] ^ low_sum_imag[9]};
+      end
+
+      always_ff @(posedge carry_clock) begin
+        high_real <= (pilot_start ? 8'd0 : high_real) + {{6{carry_real[1]}}, carry_real};
+        high_imag <= (pilot_start ? 8'd0 : high_imag) + {{6{carry_imag[1]}}, carry_imag};
       end
 
       assign pilot_packed[tap][34 * antenna +: 17] = {high_real, low_real};
@@ -491,17 +575,16 @@ module finger #(
         assign data_high_real_next = (data_start ? 9'd0 : data_high_real) + {{7{data_carry_real[1]}}, data_carry_real};
         assign data_high_imag_next = (data_start ? 9'd0 : data_high_imag) + {{7{data_carry_imag[1]}}, data_carry_imag};
 
-        always_ff @(posedge clk) begin
-          if (despread) begin
-            data_low_real <= data_low_sum_real[8:0];
-            data_low_imag <= data_low_sum_imag[8:0];
-            data_carry_real <= {data_term_real[8] && !data_low_sum_real[9], data_term_real[8] ^ data_low_sum_real[9]};
-            data_carry_imag <= {data_term_imag[8] && !data_low_sum_imag[9], data_term_imag[8] ^ data_low_sum_imag[9]};
-          end
-          if (chip_done) begin
-            data_high_real <= data_high_real_next;
-            data_high_imag <= data_high_imag_next;
-          end
+        always_ff @(posedge despread_clock) begin
+          data_low_real <= data_low_sum_real[8:0];
+          data_low_imag <= data_low_sum_imag[8:0];
+          data_carry_real <= {data_term_real[8] && !data_low_sum_real[9], data_term_real[8] ^ data_low_sum_real[9]};
+          data_carry_imag <= {data_term_imag[8] && !data_low_sum_imag[9], data_term_imag[8] ^ data_low_sum_imag[9]};
+        end
+
+        always_ff @(posedge carry_clock) begin
+          data_high_real <= data_high_real_next;
+          data_high_imag <= data_high_imag_next;
         end
 
         assign data_next[36 * antenna +: 18] = {data_high_real_next, data_low_real};
@@ -515,10 +598,20 @@ module finger #(
   assign pilot_late = pilot_packed[2];
 
   // Completed DPCH symbol, held until channel_weighting takes it
-  always_ff @(posedge clk) begin
-    if (chip_done && data_end && data_valid) begin
-      data_packed <= data_next;
-    end
+  logic symbol_load;
+  logic symbol_clock;
+
+  assign symbol_load = chip_done && data_end && data_valid;
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_load),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    data_packed <= data_next;
   end
 
   assign data_sum = data_packed;
@@ -575,23 +668,44 @@ module finger #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_done <= 1'b0;
+    end else begin
+      chip_done <= despread && !assign_load;
+    end
+  end
+
+  always_ff @(posedge chip_clock or negedge rst_n) begin
+    if (!rst_n) begin
       frame_chip <= '0;
-      symbol_index <= '0;
       chips_despread <= '0;
     end else if (assign_load) begin
-      chip_done <= 1'b0;
       frame_chip <= assign_frame_chip;
-      symbol_index <= assign_symbol;
       chips_despread <= '0;
     end else begin
-      chip_done <= despread;
-      if (chip_done) begin
-        frame_chip <= frame_end ? 16'd0 : frame_chip + 16'd1;
-        if (data_end) begin
-          symbol_index <= symbol_index + 16'd1;
-        end
-        chips_despread <= chips_despread + 16'd1;
-      end
+      frame_chip <= frame_end ? 16'd0 : frame_chip + 16'd1;
+      chips_despread <= chips_despread + 16'd1;
+    end
+  end
+
+  // Symbol count
+  logic count_load;
+  logic count_clock;
+
+  assign count_load = assign_load || (chip_done && data_end);
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_index <= '0;
+    end else if (assign_load) begin
+      symbol_index <= assign_symbol;
+    end else begin
+      symbol_index <= symbol_index + 16'd1;
     end
   end
 

@@ -506,6 +506,7 @@ module lugo_rake #(
     ) u_finger (
       .clk                   (finger_clock[f]),
       .rst_n                 (core_rst_n),
+      .scan_en               (scan_en),
       .round_start           (round_start),
       .round_chip            (round_chip),
       .fresh_chips           (fresh_chips),
