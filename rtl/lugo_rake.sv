@@ -376,6 +376,7 @@ module lugo_rake #(
   ) u_read_sequencer (
     .clk               (resampler_clock),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .resampler_run     (resampler_run),
     .resampler_flush   (resampler_flush),
     .resampler_active  (resampler_active),

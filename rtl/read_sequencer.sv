@@ -8,6 +8,7 @@ module read_sequencer #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         resampler_run,
   input  logic                         resampler_flush,
@@ -255,10 +256,19 @@ module read_sequencer #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic capture_clock;
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (issued || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge rst_n) begin
       if (!rst_n) begin
         capture_word <= '0;
-      end else if (issued) begin
+      end else begin
         capture_word <= bank_read_data[bank];
       end
     end
@@ -347,39 +357,58 @@ module read_sequencer #(
   logic [31:0] select_ontime;
   logic [31:0] select_late;
 
+  logic select_clock;
+  logic bcast_clock;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (capture_tag_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  clock_gate u_bcast_gate (
+    .clk         (clk),
+    .enable      (select_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bcast_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
+      bcast_valid <= 1'b0;
+    end else begin
+      select_valid <= capture_tag_valid;
+      bcast_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge select_clock or negedge rst_n) begin
+    if (!rst_n) begin
       select_finger <= '0;
       select_early <= '0;
       select_ontime <= '0;
       select_late <= '0;
     end else begin
-      select_valid <= capture_tag_valid;
-      if (capture_tag_valid) begin
-        select_finger <= capture_tag_finger;
-        select_early <= captured_word[capture_tag_early];
-        select_ontime <= captured_word[capture_tag_ontime];
-        select_late <= captured_word[capture_tag_late];
-      end
+      select_finger <= capture_tag_finger;
+      select_early <= captured_word[capture_tag_early];
+      select_ontime <= captured_word[capture_tag_ontime];
+      select_late <= captured_word[capture_tag_late];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bcast_clock or negedge rst_n) begin
     if (!rst_n) begin
-      bcast_valid <= 1'b0;
       bcast_finger <= '0;
       bcast_early <= '0;
       bcast_ontime <= '0;
       bcast_late <= '0;
     end else begin
-      bcast_valid <= select_valid;
-      if (select_valid) begin
-        bcast_finger <= select_finger;
-        bcast_early <= select_early;
-        bcast_ontime <= select_ontime;
-        bcast_late <= select_late;
-      end
+      bcast_finger <= select_finger;
+      bcast_early <= select_early;
+      bcast_ontime <= select_ontime;
+      bcast_late <= select_late;
     end
   end
 
