@@ -566,6 +566,7 @@ module lugo_rake #(
   ) u_tracker (
     .clk                       (tracker_clock),
     .rst_n                     (core_rst_n),
+    .scan_en                   (scan_en),
     .track_enable              (track_enable),
     .step_enable               (step_enable),
     .ref_mode                  (ref_mode),

@@ -8,6 +8,7 @@ module tracker #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Configuration
   input  logic                         track_enable,
@@ -139,6 +140,7 @@ module tracker #(
   logic [33:0]           antenna_early;
   logic [33:0]           antenna_ontime;
   logic [33:0]           antenna_late;
+  logic                  intake_clock;
 
   assign capture = head_valid && head_pilot_valid && (!intake_valid || intake_antenna);
   assign queue_pop = capture || (head_valid && !head_pilot_valid);
@@ -167,12 +169,18 @@ module tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      intake_early <= finger_pilot_early[head_finger];
-      intake_ontime <= finger_pilot_ontime[head_finger];
-      intake_late <= finger_pilot_late[head_finger];
-    end
+  // Symbol capture
+  clock_gate u_intake_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (intake_clock)
+  );
+
+  always_ff @(posedge intake_clock) begin
+    intake_early <= finger_pilot_early[head_finger];
+    intake_ontime <= finger_pilot_ontime[head_finger];
+    intake_late <= finger_pilot_late[head_finger];
   end
 
   assign antenna_early = intake_antenna ? intake_early[67:34] : intake_early[33:0];
@@ -205,6 +213,7 @@ module tracker #(
 
   // |T >>> 6| for one antenna
   logic                  scaled_valid;
+  logic                  scaled_clock;
   logic                  scaled_antenna;
   logic [INDEX_BITS-1:0] scaled_finger;
   logic                  scaled_first;
@@ -223,22 +232,28 @@ module tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (intake_valid) begin
-      scaled_antenna <= intake_antenna;
-      scaled_finger <= intake_finger;
-      scaled_first <= intake_first;
-      scaled_early_i <= magnitude(scaled_real(antenna_early));
-      scaled_early_q <= magnitude(scaled_imag(antenna_early));
-      scaled_ontime_i <= magnitude(scaled_real(antenna_ontime));
-      scaled_ontime_q <= magnitude(scaled_imag(antenna_ontime));
-      scaled_late_i <= magnitude(scaled_real(antenna_late));
-      scaled_late_q <= magnitude(scaled_imag(antenna_late));
-    end
+  clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (intake_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clock)
+  );
+
+  always_ff @(posedge scaled_clock) begin
+    scaled_antenna <= intake_antenna;
+    scaled_finger <= intake_finger;
+    scaled_first <= intake_first;
+    scaled_early_i <= magnitude(scaled_real(antenna_early));
+    scaled_early_q <= magnitude(scaled_imag(antenna_early));
+    scaled_ontime_i <= magnitude(scaled_real(antenna_ontime));
+    scaled_ontime_q <= magnitude(scaled_imag(antenna_ontime));
+    scaled_late_i <= magnitude(scaled_real(antenna_late));
+    scaled_late_q <= magnitude(scaled_imag(antenna_late));
   end
 
   // Squares
   logic                  square_valid;
+  logic                  square_clock;
   logic                  square_antenna;
   logic [INDEX_BITS-1:0] square_finger;
   logic                  square_first;
@@ -262,22 +277,28 @@ module tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      square_antenna <= scaled_antenna;
-      square_finger <= scaled_finger;
-      square_first <= scaled_first;
-      square_early_i <= square(scaled_early_i);
-      square_early_q <= square(scaled_early_q);
-      square_ontime_i <= square(scaled_ontime_i);
-      square_ontime_q <= square(scaled_ontime_q);
-      square_late_i <= square(scaled_late_i);
-      square_late_q <= square(scaled_late_q);
-    end
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (scaled_valid),
+    .test_enable (scan_en),
+    .gated_clk   (square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
+    square_antenna <= scaled_antenna;
+    square_finger <= scaled_finger;
+    square_first <= scaled_first;
+    square_early_i <= square(scaled_early_i);
+    square_early_q <= square(scaled_early_q);
+    square_ontime_i <= square(scaled_ontime_i);
+    square_ontime_q <= square(scaled_ontime_q);
+    square_late_i <= square(scaled_late_i);
+    square_late_q <= square(scaled_late_q);
   end
 
   // Early minus late, and on-time, for one antenna
   logic                  energy_valid;
+  logic                  energy_clock;
   logic                  energy_antenna;
   logic [INDEX_BITS-1:0] energy_finger;
   logic                  energy_first;
@@ -292,23 +313,28 @@ module tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (square_valid) begin
-      energy_antenna <= square_antenna;
-      energy_finger <= square_finger;
-      energy_first <= square_first;
-      energy_difference <= {2'b00, square_early_i} + {2'b00, square_early_q} - {2'b00, square_late_i} - {2'b00, square_late_q};
-      energy_ontime <= {1'b0, square_ontime_i} + {1'b0, square_ontime_q};
-    end
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clock)
+  );
+
+  always_ff @(posedge energy_clock) begin
+    energy_antenna <= square_antenna;
+    energy_finger <= square_finger;
+    energy_first <= square_first;
+    energy_difference <= {2'b00, square_early_i} + {2'b00, square_early_q} - {2'b00, square_late_i} - {2'b00, square_late_q};
+    energy_ontime <= {1'b0, square_ontime_i} + {1'b0, square_ontime_q};
   end
 
   // --------------------------------------------------------------------------
   // Windows
   // --------------------------------------------------------------------------
 
-  logic [27:0] window_difference [NUM_FINGERS];
-  logic [26:0] window_ontime [NUM_FINGERS];
-  logic [3:0]  window_count [NUM_FINGERS];
+  logic [NUM_FINGERS-1:0][27:0] window_difference;
+  logic [NUM_FINGERS-1:0][26:0] window_ontime;
+  logic [NUM_FINGERS-1:0][3:0]  window_count;
   logic        window_restart;
 
   // Both antennas are added into one work register. It is free again in
@@ -321,6 +347,8 @@ module tracker #(
   logic [26:0]           work_ontime;
   logic                  work_skip;
   logic [NUM_FINGERS-1:0] settle;
+  logic                  work_start_clock;
+  logic                  work_sum_clock;
 
   assign window_restart = energy_first || (window_count[energy_finger] == 4'd0);
 
@@ -332,14 +360,33 @@ module tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (energy_valid && !energy_antenna) begin
-      work_finger <= energy_finger;
-      work_skip <= settle[energy_finger] && !energy_first;
-      work_count <= energy_first ? 4'd0 : window_count[energy_finger];
+  // Window state of the finger, with antenna 0
+  clock_gate u_work_start_gate (
+    .clk         (clk),
+    .enable      (energy_valid && !energy_antenna),
+    .test_enable (scan_en),
+    .gated_clk   (work_start_clock)
+  );
+
+  always_ff @(posedge work_start_clock) begin
+    work_finger <= energy_finger;
+    work_skip <= settle[energy_finger] && !energy_first;
+    work_count <= energy_first ? 4'd0 : window_count[energy_finger];
+  end
+
+  // Sums of both antennas
+  clock_gate u_work_sum_gate (
+    .clk         (clk),
+    .enable      (energy_valid),
+    .test_enable (scan_en),
+    .gated_clk   (work_sum_clock)
+  );
+
+  always_ff @(posedge work_sum_clock) begin
+    if (!energy_antenna) begin
       work_difference <= (window_restart ? 28'd0 : window_difference[energy_finger]) + {{5{energy_difference[22]}}, energy_difference};
       work_ontime <= (window_restart ? 27'd0 : window_ontime[energy_finger]) + {5'd0, energy_ontime};
-    end else if (energy_valid) begin
+    end else begin
       work_difference <= work_difference + {{5{energy_difference[22]}}, energy_difference};
       work_ontime <= work_ontime + {5'd0, energy_ontime};
     end
@@ -359,6 +406,8 @@ module tracker #(
   logic        legal_later;
   logic        legal_earlier;
   logic [11:0] finger_offset;
+  logic        side_clock;
+  logic        legal_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,12 +419,17 @@ module tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (energy_valid && !energy_antenna) begin
-      side_pointer <= finger_pointer[energy_finger];
-      side_pointer_chip <= finger_pointer_frame_chip[energy_finger];
-      side_write_chip <= write_chip_aligned;
-    end
+  clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (energy_valid && !energy_antenna),
+    .test_enable (scan_en),
+    .gated_clk   (side_clock)
+  );
+
+  always_ff @(posedge side_clock) begin
+    side_pointer <= finger_pointer[energy_finger];
+    side_pointer_chip <= finger_pointer_frame_chip[energy_finger];
+    side_write_chip <= write_chip_aligned;
   end
 
   // A move by one position changes the chip only at a phase wrap.
@@ -383,12 +437,17 @@ module tracker #(
   assign delay_later = side_delay - 9'(side_pointer[2:0] == 3'd7);
   assign delay_earlier = side_delay + 9'(side_pointer[2:0] == 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (energy_valid && energy_antenna) begin
-      legal_later <= (delay_later >= 9'd8) && (delay_later <= 9'd500);
-      legal_earlier <= (delay_earlier >= 9'd8) && (delay_earlier <= 9'd500);
-      finger_offset <= {side_pointer[11:3] - side_pointer_chip, side_pointer[2:0]};
-    end
+  clock_gate u_legal_gate (
+    .clk         (clk),
+    .enable      (energy_valid && energy_antenna),
+    .test_enable (scan_en),
+    .gated_clk   (legal_clock)
+  );
+
+  always_ff @(posedge legal_clock) begin
+    legal_later <= (delay_later >= 9'd8) && (delay_later <= 9'd500);
+    legal_earlier <= (delay_earlier >= 9'd8) && (delay_earlier <= 9'd500);
+    finger_offset <= {side_pointer[11:3] - side_pointer_chip, side_pointer[2:0]};
   end
 
   // --------------------------------------------------------------------------
@@ -423,11 +482,21 @@ module tracker #(
   assign make_move = want_move && track_enable && legal;
   assign new_strength = {1'b0, work_ontime[26:12]};
 
-  always_ff @(posedge clk) begin
-    if (work_done) begin
-      window_difference[work_finger] <= work_difference;
-      window_ontime[work_finger] <= work_ontime;
-      window_count[work_finger] <= (window_end || work_skip) ? 4'd0 : work_count + 4'd1;
+  // Window store, one gate per finger
+  logic [NUM_FINGERS-1:0] window_clock;
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_window
+    clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (work_done && (work_finger == INDEX_BITS'(f))),
+      .test_enable (scan_en),
+      .gated_clk   (window_clock[f])
+    );
+
+    always_ff @(posedge window_clock[f]) begin
+      window_difference[f] <= work_difference;
+      window_ontime[f] <= work_ontime;
+      window_count[f] <= (window_end || work_skip) ? 4'd0 : work_count + 4'd1;
     end
   end
 
@@ -453,16 +522,32 @@ module tracker #(
     if (!rst_n) begin
       move_valid <= '0;
       move_dir <= 1'b0;
-      strength <= '0;
     end else begin
       for (int f = 0; f < NUM_FINGERS; f++) begin
         move_valid[f] <= make_move && (work_finger == INDEX_BITS'(f));
-        if (window_end && (work_finger == INDEX_BITS'(f))) begin
-          strength[f] <= new_strength;
-        end
       end
       if (make_move) begin
         move_dir <= want_later;
+      end
+    end
+  end
+
+  // Strength report, one gate per finger
+  logic [NUM_FINGERS-1:0] strength_clock;
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_strength
+    clock_gate u_strength_gate (
+      .clk         (clk),
+      .enable      ((window_end && (work_finger == INDEX_BITS'(f))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (strength_clock[f])
+    );
+
+    always_ff @(posedge strength_clock[f] or negedge rst_n) begin
+      if (!rst_n) begin
+        strength[f] <= '0;
+      end else begin
+        strength[f] <= new_strength;
       end
     end
   end
@@ -495,6 +580,10 @@ module tracker #(
   logic                  any_pending;
   logic [2:0]            step_hold;
   logic                  make_step;
+  logic                  decision_clock;
+  logic                  reference_clock;
+  logic                  range_report_clock;
+  logic                  step_count_clock;
 
   assign reference_valid = reference_set && finger_assigned[reference_q] && estimate_valid[reference_q];
   assign reference_finger = 5'(reference_q);
@@ -518,17 +607,22 @@ module tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_end) begin
-      decision_later <= want_later;
-      decision_pointer <= side_pointer;
-      decision_finger <= work_finger;
-      decision_eligible <= work_assigned && estimate_valid[work_finger];
-      decision_better <= ref_mode ? earlier_path : stronger;
-      decision_move <= make_move;
-      decision_strength <= work_ontime;
-      decision_offset <= finger_offset;
-    end
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (window_end),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clock)
+  );
+
+  always_ff @(posedge decision_clock) begin
+    decision_later <= want_later;
+    decision_pointer <= side_pointer;
+    decision_finger <= work_finger;
+    decision_eligible <= work_assigned && estimate_valid[work_finger];
+    decision_better <= ref_mode ? earlier_path : stronger;
+    decision_move <= make_move;
+    decision_strength <= work_ontime;
+    decision_offset <= finger_offset;
   end
 
   // Revision stage, with the on-time phase after the finger's own move
@@ -538,12 +632,19 @@ module tracker #(
   assign any_pending = |(finger_assigned & finger_rebase_pending);
   assign make_step = become_reference && step_enable && !any_pending && (step_hold == 3'd0) && (moved_phase != 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (become_reference || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clock)
+  );
+
+  always_ff @(posedge reference_clock or negedge rst_n) begin
     if (!rst_n) begin
       reference_q <= '0;
       reference_set <= 1'b0;
       reference_strength <= '0;
-    end else if (become_reference) begin
+    end else begin
       reference_q <= decision_finger;
       reference_set <= 1'b1;
       reference_strength <= decision_strength;
@@ -564,14 +665,25 @@ module tracker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_report_valid <= 1'b0;
+    end else begin
+      range_report_valid <= decision_report;
+    end
+  end
+
+  clock_gate u_range_report_gate (
+    .clk         (clk),
+    .enable      (decision_report || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (range_report_clock)
+  );
+
+  always_ff @(posedge range_report_clock or negedge rst_n) begin
+    if (!rst_n) begin
       range_report_finger <= '0;
       range_report_pointer <= '0;
     end else begin
-      range_report_valid <= decision_report;
-      if (decision_report) begin
-        range_report_finger <= 5'(decision_finger);
-        range_report_pointer <= decision_later ? decision_pointer + 12'd1 : decision_pointer - 12'd1;
-      end
+      range_report_finger <= 5'(decision_finger);
+      range_report_pointer <= decision_later ? decision_pointer + 12'd1 : decision_pointer - 12'd1;
     end
   end
 
@@ -582,7 +694,6 @@ module tracker #(
       step_valid <= 1'b0;
       step_dir <= 1'b0;
       step_hold <= '0;
-      step_count <= '0;
     end else begin
       step_valid <= make_step;
       if (make_step) begin
@@ -591,9 +702,22 @@ module tracker #(
       end else if (step_hold != 3'd0) begin
         step_hold <= step_hold - 3'd1;
       end
-      if (step_valid) begin
-        step_count <= step_count + 16'd1;
-      end
+    end
+  end
+
+  // Step counter
+  clock_gate u_step_count_gate (
+    .clk         (clk),
+    .enable      (step_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_count_clock)
+  );
+
+  always_ff @(posedge step_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step_count <= '0;
+    end else begin
+      step_count <= step_count + 16'd1;
     end
   end
 
