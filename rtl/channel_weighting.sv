@@ -8,6 +8,7 @@ module channel_weighting #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Configuration
   input  logic [1:0]                   filter_kf,
@@ -48,8 +49,9 @@ module channel_weighting #(
 
   // The rotated on-time sum a + jb gives r = O * (1 - j) = 2b - 2aj, so the
   // estimate stays within 18 bits.
-  logic [17:0]            estimate_real [NUM_FINGERS][2];
-  logic [17:0]            estimate_imag [NUM_FINGERS][2];
+  logic [NUM_FINGERS-1:0][1:0][17:0] estimate_real;
+  logic [NUM_FINGERS-1:0][1:0][17:0] estimate_imag;
+  logic                   estimate_clock [NUM_FINGERS][2];
   logic [NUM_FINGERS-1:0] estimate_set;
   logic [INDEX_BITS-1:0]  ontime_index;
 
@@ -68,6 +70,7 @@ module channel_weighting #(
   logic [1:0]            filter_shift;
   logic [17:0]           new_real;
   logic [17:0]           new_imag;
+  logic                  update_clock;
 
   assign ontime_index = ontime_finger[INDEX_BITS-1:0];
 
@@ -80,16 +83,21 @@ module channel_weighting #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ontime_valid) begin
-      update_finger <= ontime_index;
-      update_antenna <= ontime_antenna;
-      update_first <= ontime_first;
-      update_a <= ontime_sum[16:0];
-      update_b <= ontime_sum[33:17];
-      update_old_real <= estimate_real[ontime_index][ontime_antenna];
-      update_old_imag <= estimate_imag[ontime_index][ontime_antenna];
-    end
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (ontime_valid),
+    .test_enable (scan_en),
+    .gated_clk   (update_clock)
+  );
+
+  always_ff @(posedge update_clock) begin
+    update_finger <= ontime_index;
+    update_antenna <= ontime_antenna;
+    update_first <= ontime_first;
+    update_a <= ontime_sum[16:0];
+    update_b <= ontime_sum[33:17];
+    update_old_real <= estimate_real[ontime_index][ontime_antenna];
+    update_old_imag <= estimate_imag[ontime_index][ontime_antenna];
   end
 
   // Stage 2: h + ((r - h) >>> kf), or r for the first pilot symbol
@@ -103,10 +111,20 @@ module channel_weighting #(
   assign new_real = update_first ? target_real[17:0] : update_old_real + 18'($signed(change_real) >>> filter_shift);
   assign new_imag = update_first ? target_imag[17:0] : update_old_imag + 18'($signed(change_imag) >>> filter_shift);
 
-  always_ff @(posedge clk) begin
-    if (update_valid) begin
-      estimate_real[update_finger][update_antenna] <= new_real;
-      estimate_imag[update_finger][update_antenna] <= new_imag;
+  // One gate for each finger and antenna
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_estimate
+    for (genvar a = 0; a < 2; a++) begin : g_antenna
+      clock_gate u_estimate_gate (
+        .clk         (clk),
+        .enable      (update_valid && (update_finger == INDEX_BITS'(f)) && (update_antenna == 1'(a))),
+        .test_enable (scan_en),
+        .gated_clk   (estimate_clock[f][a])
+      );
+
+      always_ff @(posedge estimate_clock[f][a]) begin
+        estimate_real[f][a] <= new_real;
+        estimate_imag[f][a] <= new_imag;
+      end
     end
   end
 
@@ -247,6 +265,8 @@ module channel_weighting #(
   logic [17:0]           operand_b;
   logic [9:0]            operand_weight_real;
   logic [9:0]            operand_weight_imag;
+  logic                  operand_clock;
+  logic                  operand_tag_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,17 +278,32 @@ module channel_weighting #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_first || issue_last) begin
-      operand_a <= head_sum[17:0];
-      operand_b <= head_sum[35:18];
-      operand_weight_real <= {weight_real[8], weight_real} - {weight_imag[8], weight_imag};
-      operand_weight_imag <= {weight_real[8], weight_real} + {weight_imag[8], weight_imag};
-    end
-    if (issue_last) begin
-      operand_finger <= head_finger;
-      operand_index <= finger_symbol_index[head_finger] - 16'd1;
-    end
+  // Antenna operands
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue_first || issue_last),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    operand_a <= head_sum[17:0];
+    operand_b <= head_sum[35:18];
+    operand_weight_real <= {weight_real[8], weight_real} - {weight_imag[8], weight_imag};
+    operand_weight_imag <= {weight_real[8], weight_real} + {weight_imag[8], weight_imag};
+  end
+
+  // Finger and symbol index
+  clock_gate u_operand_tag_gate (
+    .clk         (clk),
+    .enable      (issue_last),
+    .test_enable (scan_en),
+    .gated_clk   (operand_tag_clock)
+  );
+
+  always_ff @(posedge operand_tag_clock) begin
+    operand_finger <= head_finger;
+    operand_index <= finger_symbol_index[head_finger] - 16'd1;
   end
 
   // --------------------------------------------------------------------------
@@ -284,6 +319,7 @@ module channel_weighting #(
   logic [26:0]           product_imag_b;
   logic [26:0]           product_real_b;
   logic [26:0]           product_imag_a;
+  logic                  product_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,15 +331,20 @@ module channel_weighting #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && operand_valid) begin
-      product_real_a <= 27'($signed(operand_weight_real) * $signed(operand_a));
-      product_imag_b <= 27'($signed(operand_weight_imag) * $signed(operand_b));
-      product_real_b <= 27'($signed(operand_weight_real) * $signed(operand_b));
-      product_imag_a <= 27'($signed(operand_weight_imag) * $signed(operand_a));
-      product_finger <= operand_finger;
-      product_index <= operand_index;
-    end
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (advance && operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    product_real_a <= 27'($signed(operand_weight_real) * $signed(operand_a));
+    product_imag_b <= 27'($signed(operand_weight_imag) * $signed(operand_b));
+    product_real_b <= 27'($signed(operand_weight_real) * $signed(operand_b));
+    product_imag_a <= 27'($signed(operand_weight_imag) * $signed(operand_a));
+    product_finger <= operand_finger;
+    product_index <= operand_index;
   end
 
   // Sum over the two antennas
@@ -314,6 +355,7 @@ module channel_weighting #(
   logic [27:0]           total_imag;
   logic [27:0]           y_real;
   logic [27:0]           y_imag;
+  logic                  total_clock;
 
   assign y_real = {product_real_a[26], product_real_a} + {product_imag_b[26], product_imag_b};
   assign y_imag = {product_real_b[26], product_real_b} - {product_imag_a[26], product_imag_a};
@@ -326,13 +368,18 @@ module channel_weighting #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && product_valid) begin
-      total_real <= (product_last ? total_real : 28'd0) + y_real;
-      total_imag <= (product_last ? total_imag : 28'd0) + y_imag;
-      total_finger <= product_finger;
-      total_index <= product_index;
-    end
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (advance && product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    total_real <= (product_last ? total_real : 28'd0) + y_real;
+    total_imag <= (product_last ? total_imag : 28'd0) + y_imag;
+    total_finger <= product_finger;
+    total_index <= product_index;
   end
 
   // Shift and saturate
@@ -356,12 +403,19 @@ module channel_weighting #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && total_done) begin
-      wsym_finger <= 5'(total_finger);
-      wsym_index <= total_index;
-      wsym_data <= {saturate(total_imag, weight_shift), saturate(total_real, weight_shift)};
-    end
+  logic wsym_clock;
+
+  clock_gate u_wsym_gate (
+    .clk         (clk),
+    .enable      (advance && total_done),
+    .test_enable (scan_en),
+    .gated_clk   (wsym_clock)
+  );
+
+  always_ff @(posedge wsym_clock) begin
+    wsym_finger <= 5'(total_finger);
+    wsym_index <= total_index;
+    wsym_data <= {saturate(total_imag, weight_shift), saturate(total_real, weight_shift)};
   end
 
   // --------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module combiner #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         flush,
 
   // Regions
@@ -124,6 +125,7 @@ module combiner #(
   logic     commit_zero;
   logic     deactivate;
   logic [2:0] queued;
+  logic       combine_index_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,10 +156,25 @@ module combiner #(
   assign index_step = commit | commit_zero;
   assign combine_active = control != INACTIVE;
 
+  clock_gate u_combine_index_gate (
+    .clk         (clk),
+    .enable      ((!flush && ((control == INACTIVE && activate) || index_step)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (combine_index_clock)
+  );
+
+  // Activation and step never meet, because a step is taken only from EVAL.
+  always_ff @(posedge combine_index_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_index <= '0;
+    end else begin
+      combine_index <= index_step ? combine_index + 16'd1 : activate_index;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= INACTIVE;
-      combine_index <= '0;
       range_begun <= '0;
       read_pending <= '0;
     end else if (flush) begin
@@ -169,7 +186,6 @@ module combiner #(
         INACTIVE: begin
           if (activate) begin
             control <= EVAL;
-            combine_index <= activate_index;
           end
         end
         EVAL: begin
@@ -190,10 +206,6 @@ module combiner #(
           control <= EVAL;
         end
       endcase
-
-      if (index_step) begin
-        combine_index <= combine_index + 16'd1;
-      end
 
       for (int f = 0; f < NUM_FINGERS; f++) begin
         range_begun[f] <= (region_state[f] != IDLE) & (range_begun[f] | (commit & snap_participant[f]));
@@ -220,6 +232,9 @@ module combiner #(
   logic [20:0]      total_i;
   logic [20:0]      total_q;
   logic             reads_done;
+  logic [3:0]       sum_clock;
+  logic             pair_clock;
+  logic             total_clock;
 
   assign reads_done = (flight == READING) & (read_pending == '0) & ~reads_in_flight;
 
@@ -251,12 +266,19 @@ module combiner #(
   end
 
   // Per-bank sums
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+  for (genvar b = 0; b < 4; b++) begin : g_sum
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (commit || read_valid[b]),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clock[b])
+    );
+
+    always_ff @(posedge sum_clock[b]) begin
       if (commit) begin
         sum_i[b] <= '0;
         sum_q[b] <= '0;
-      end else if (read_valid[b]) begin
+      end else begin
         sum_i[b] <= sum_i[b] + 21'(signed'(read_data[b][15:0]));
         sum_q[b] <= sum_q[b] + 21'(signed'(read_data[b][31:16]));
       end
@@ -264,17 +286,30 @@ module combiner #(
   end
 
   // Pairs, then total
-  always_ff @(posedge clk) begin
-    if (reads_done) begin
-      pair_i_low <= sum_i[0] + sum_i[1];
-      pair_i_high <= sum_i[2] + sum_i[3];
-      pair_q_low <= sum_q[0] + sum_q[1];
-      pair_q_high <= sum_q[2] + sum_q[3];
-    end
-    if (flight == SUM_PAIRS) begin
-      total_i <= pair_i_low + pair_i_high;
-      total_q <= pair_q_low + pair_q_high;
-    end
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (reads_done),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair_i_low <= sum_i[0] + sum_i[1];
+    pair_i_high <= sum_i[2] + sum_i[3];
+    pair_q_low <= sum_q[0] + sum_q[1];
+    pair_q_high <= sum_q[2] + sum_q[3];
+  end
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (flight == SUM_PAIRS),
+    .test_enable (scan_en),
+    .gated_clk   (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    total_i <= pair_i_low + pair_i_high;
+    total_q <= pair_q_low + pair_q_high;
   end
 
   function automatic logic [15:0] saturate16(input logic [20:0] value);
@@ -297,6 +332,13 @@ module combiner #(
   logic [1:0]  waiting;
   logic [2:0][31:0] behind;
   logic        refill;
+  logic        shift;
+  logic        push_write;
+  logic [1:0]  push_slot;
+  logic [2:0]  behind_write;
+  logic [2:0]  behind_enable;
+  logic [2:0]  behind_clock;
+  logic        sym_data_clock;
 
   assign push = ((flight == SUM_TOTAL) & ~flush) | commit_zero;
   assign push_data = (flight == SUM_TOTAL) ? {saturate16(total_q), saturate16(total_i)} : 32'd0;
@@ -322,42 +364,75 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (refill) begin
-      if (waiting != '0 && !flush) begin
-        sym_data <= behind[0];
-      end else if (push) begin
-        sym_data <= push_data;
-      end
-    end
-    if (refill && waiting != '0) begin
-      behind[0] <= behind[1];
-      behind[1] <= behind[2];
-    end
-    if (push) begin
-      if (refill && waiting != '0) begin
-        behind[waiting - 2'd1] <= push_data;
-      end else if (!refill || waiting != '0) begin
-        behind[waiting] <= push_data;
-      end
-    end
+  // Offered symbol
+  clock_gate u_sym_data_gate (
+    .clk         (clk),
+    .enable      (refill && ((waiting != '0 && !flush) || push)),
+    .test_enable (scan_en),
+    .gated_clk   (sym_data_clock)
+  );
+
+  always_ff @(posedge sym_data_clock) begin
+    sym_data <= (waiting != '0 && !flush) ? behind[0] : push_data;
+  end
+
+  // A push while the queue moves up lands one entry lower. A push into a
+  // full queue would take entry 3, which does not exist, and writes nothing.
+  assign shift = refill && waiting != '0;
+  assign push_write = push && (!refill || waiting != '0);
+  assign push_slot = shift ? waiting - 2'd1 : waiting;
+  assign behind_write = push_write ? 3'(3'b001 << push_slot) : 3'b000;
+  assign behind_enable = behind_write | {1'b0, shift, shift};
+
+  for (genvar k = 0; k < 3; k++) begin : g_behind
+    clock_gate u_behind_gate (
+      .clk         (clk),
+      .enable      (behind_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (behind_clock[k])
+    );
+  end
+
+  always_ff @(posedge behind_clock[0]) begin
+    behind[0] <= behind_write[0] ? push_data : behind[1];
+  end
+
+  always_ff @(posedge behind_clock[1]) begin
+    behind[1] <= behind_write[1] ? push_data : behind[2];
+  end
+
+  always_ff @(posedge behind_clock[2]) begin
+    behind[2] <= push_data;
   end
 
   // --------------------------------------------------------------------------
   // Flush report
   // --------------------------------------------------------------------------
 
-  // Removed are the region entries, the symbols queued behind the offered
-  // one and a symbol still being summed.
+  logic flush_count_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_valid <= 1'b0;
-      flush_count <= '0;
     end else begin
       flush_valid <= flush;
-      if (flush) begin
-        flush_count <= 16'(stored_count) + 16'(waiting) + 16'(flight != NONE);
-      end
+    end
+  end
+
+  // Removed are the region entries, the symbols queued behind the offered
+  // one and a symbol still being summed.
+  clock_gate u_flush_count_gate (
+    .clk         (clk),
+    .enable      (flush || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flush_count_clock)
+  );
+
+  always_ff @(posedge flush_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_count <= '0;
+    end else begin
+      flush_count <= 16'(stored_count) + 16'(waiting) + 16'(flight != NONE);
     end
   end
 

@@ -608,6 +608,7 @@ module lugo_rake #(
   ) u_channel_weighting (
     .clk                 (weighting_clock),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .filter_kf           (filter_kf),
     .weight_shift        (weight_shift),
     .finger_assigned     (finger_assigned),
@@ -688,6 +689,7 @@ module lugo_rake #(
   ) u_combiner (
     .clk             (deskew_clock),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .flush           (flush_pending),
     .region_state    (region_state),
     .range_start     (range_start),
