@@ -8,6 +8,7 @@ module deskew_buffer #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Weighted symbols
   input  logic                         wsym_valid,
@@ -141,12 +142,19 @@ module deskew_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wsym_valid && wsym_ready) begin
-      in_finger <= wsym_finger;
-      in_index <= wsym_index;
-      in_data <= wsym_data;
-    end
+  logic input_clock;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (wsym_valid & wsym_ready),
+    .test_enable (scan_en),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    in_finger <= wsym_finger;
+    in_index <= wsym_index;
+    in_data <= wsym_data;
   end
 
   // Stage A lookup
@@ -187,18 +195,25 @@ module deskew_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      b_finger <= in_finger;
-      b_index <= in_index;
-      b_data <= in_data;
-      b_in_sequence <= a_in_sequence;
-      b_before_expected <= a_before_expected;
-      b_at_or_after <= ~a_distance[15];
-      b_after <= ~a_distance[15] & (a_distance != 16'd0);
-      b_index_stepped <= index_step;
-      b_address <= a_address;
-    end
+  logic decision_clock;
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clock)
+  );
+
+  always_ff @(posedge decision_clock) begin
+    b_finger <= in_finger;
+    b_index <= in_index;
+    b_data <= in_data;
+    b_in_sequence <= a_in_sequence;
+    b_before_expected <= a_before_expected;
+    b_at_or_after <= ~a_distance[15];
+    b_after <= ~a_distance[15] & (a_distance != 16'd0);
+    b_index_stepped <= index_step;
+    b_address <= a_address;
   end
 
   // Stage B decision
@@ -261,12 +276,19 @@ module deskew_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_store) begin
-      c_bank <= b_finger[1:0];
-      c_address <= b_address;
-      c_data <= b_data;
-    end
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (b_store),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    c_bank <= b_finger[1:0];
+    c_address <= b_address;
+    c_data <= b_data;
   end
 
   // Drop strobe
@@ -313,27 +335,45 @@ module deskew_buffer #(
     if (!rst_n) begin
       bank_chip_select <= '0;
       bank_write_enable <= '0;
-      bank_address <= '0;
       port_read_issued <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         bank_chip_select[b] <= port_write[b] | port_read[b];
         bank_write_enable[b] <= port_write[b];
         port_read_issued[b] <= ~port_write[b] & port_read[b] & ~flush;
-        if (port_write[b]) begin
-          bank_address[b] <= c_address;
-        end else if (port_read[b]) begin
-          bank_address[b] <= port_read_address[b];
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (port_write[b]) begin
-        bank_write_data[b] <= c_data;
+  // Bank address and write data
+  logic [3:0] bank_address_clock;
+  logic [3:0] bank_write_data_clock;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_port
+    clock_gate u_bank_address_gate (
+      .clk         (clk),
+      .enable      ((port_write[b] | port_read[b]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_address_clock[b])
+    );
+
+    clock_gate u_bank_write_data_gate (
+      .clk         (clk),
+      .enable      (port_write[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_write_data_clock[b])
+    );
+
+    always_ff @(posedge bank_address_clock[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_address[b] <= '0;
+      end else begin
+        bank_address[b] <= port_write[b] ? c_address : port_read_address[b];
       end
+    end
+
+    always_ff @(posedge bank_write_data_clock[b]) begin
+      bank_write_data[b] <= c_data;
     end
   end
 
@@ -348,11 +388,18 @@ module deskew_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (access_read[b]) begin
-        read_data[b] <= bank_read_data[b];
-      end
+  logic [3:0] read_data_clock;
+
+  for (genvar b = 0; b < 4; b++) begin : g_read_capture
+    clock_gate u_read_data_gate (
+      .clk         (clk),
+      .enable      (access_read[b]),
+      .test_enable (scan_en),
+      .gated_clk   (read_data_clock[b])
+    );
+
+    always_ff @(posedge read_data_clock[b]) begin
+      read_data[b] <= bank_read_data[b];
     end
   end
 
@@ -375,17 +422,11 @@ module deskew_buffer #(
       for (int f = 0; f < NUM_FINGERS; f++) begin
         state[f] <= IDLE;
         live[f] <= 1'b0;
-        count[f] <= '0;
-        write_address[f] <= region_base(f);
-        read_address[f] <= region_base(f);
       end
     end else if (flush) begin
       for (int f = 0; f < NUM_FINGERS; f++) begin
         state[f] <= IDLE;
         live[f] <= 1'b0;
-        count[f] <= '0;
-        write_address[f] <= region_base(f);
-        read_address[f] <= region_base(f);
       end
     end else begin
       for (int f = 0; f < NUM_FINGERS; f++) begin
@@ -415,33 +456,94 @@ module deskew_buffer #(
         end else if (finger_release[f]) begin
           live[f] <= 1'b0;
         end
-
-        // Fill level and pointers
-        if (hit[f] && b_store && !read_grant[f]) begin
-          count[f] <= count[f] + 1'b1;
-        end else if (read_grant[f] && !(hit[f] && b_store)) begin
-          count[f] <= count[f] - 1'b1;
-        end
-        if (hit[f] && b_store) begin
-          write_address[f] <= region_next(f, write_address[f]);
-        end
-        if (read_grant[f]) begin
-          read_address[f] <= region_next(f, read_address[f]);
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < NUM_FINGERS; f++) begin
-      if (hit[f] && b_open) begin
-        start_index[f] <= b_store ? b_index : combine_index;
+  // Per-finger tables
+  logic [NUM_FINGERS-1:0] write_address_clock;
+  logic [NUM_FINGERS-1:0] read_address_clock;
+  logic [NUM_FINGERS-1:0] count_clock;
+  logic [NUM_FINGERS-1:0] start_index_clock;
+  logic [NUM_FINGERS-1:0] expected_index_clock;
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_region
+    // The pointers' gates also open in reset, since their reset values are
+    // not zero and a simulation applies the start-up reset only at edges.
+    clock_gate u_write_address_gate (
+      .clk         (clk),
+      .enable      ((flush | (hit[f] & b_store)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (write_address_clock[f])
+    );
+
+    clock_gate u_read_address_gate (
+      .clk         (clk),
+      .enable      ((flush | read_grant[f]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_address_clock[f])
+    );
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      ((flush | ((hit[f] & b_store) ^ read_grant[f])) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock[f])
+    );
+
+    clock_gate u_start_index_gate (
+      .clk         (clk),
+      .enable      (hit[f] & b_open),
+      .test_enable (scan_en),
+      .gated_clk   (start_index_clock[f])
+    );
+
+    clock_gate u_expected_index_gate (
+      .clk         (clk),
+      .enable      (hit[f] & (b_store | b_open)),
+      .test_enable (scan_en),
+      .gated_clk   (expected_index_clock[f])
+    );
+
+    // Region pointers
+    always_ff @(posedge write_address_clock[f] or negedge rst_n) begin
+      if (!rst_n) begin
+        write_address[f] <= region_base(f);
+      end else if (flush) begin
+        write_address[f] <= region_base(f);
+      end else begin
+        write_address[f] <= region_next(f, write_address[f]);
       end
-      if (hit[f] && b_store) begin
-        expected_index[f] <= b_index + 16'd1;
-      end else if (hit[f] && b_open) begin
-        expected_index[f] <= combine_index;
+    end
+
+    always_ff @(posedge read_address_clock[f] or negedge rst_n) begin
+      if (!rst_n) begin
+        read_address[f] <= region_base(f);
+      end else if (flush) begin
+        read_address[f] <= region_base(f);
+      end else begin
+        read_address[f] <= region_next(f, read_address[f]);
       end
+    end
+
+    // Fill level
+    always_ff @(posedge count_clock[f] or negedge rst_n) begin
+      if (!rst_n) begin
+        count[f] <= '0;
+      end else if (flush) begin
+        count[f] <= '0;
+      end else begin
+        count[f] <= (hit[f] && b_store) ? count[f] + 1'b1 : count[f] - 1'b1;
+      end
+    end
+
+    // Range indices
+    always_ff @(posedge start_index_clock[f]) begin
+      start_index[f] <= b_store ? b_index : combine_index;
+    end
+
+    always_ff @(posedge expected_index_clock[f]) begin
+      expected_index[f] <= b_store ? b_index + 16'd1 : combine_index;
     end
   end
 

@@ -650,6 +650,7 @@ module lugo_rake #(
   ) u_deskew_buffer (
     .clk               (deskew_clock),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .wsym_valid        (wsym_valid),
     .wsym_finger       (wsym_finger),
     .wsym_index        (wsym_index),
