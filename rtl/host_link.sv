@@ -197,14 +197,21 @@ module host_link #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      word <= host_in_data;
-      word_is_data <= phase == DATA;
-      word_address <= cursor;
-      word_discard <= discard;
-      word_chip <= write_chip;
-    end
+  logic word_clock;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word <= host_in_data;
+    word_is_data <= phase == DATA;
+    word_address <= cursor;
+    word_discard <= discard;
+    word_chip <= write_chip;
   end
 
   // Header fields
@@ -339,39 +346,69 @@ module host_link #(
   end
 
   // Request context
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic request_load;
+  logic request_clock;
+  logic cursor_load;
+  logic cursor_clock;
+
+  assign request_load = phase == DECODE;
+  assign cursor_load = (phase == DECODE) | (take & (phase == DATA));
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  clock_gate u_cursor_gate (
+    .clk         (clk),
+    .enable      (cursor_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cursor_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       request_tag <= '0;
       request_count <= '0;
       request_address <= '0;
+      discard <= 1'b0;
+    end else begin
+      request_tag <= header_tag;
+      request_count <= header_count;
+      request_address <= header_address;
+      discard <= header_count > 8'd16;
+    end
+  end
+
+  always_ff @(posedge cursor_clock or negedge rst_n) begin
+    if (!rst_n) begin
       words_left <= '0;
       cursor <= '0;
-      discard <= 1'b0;
       next_is_cmd <= 1'b0;
       next_is_last <= 1'b0;
-      status <= OK;
+    end else if (phase == DECODE) begin
+      words_left <= header_count;
+      cursor <= header_address;
+      next_is_cmd <= (header_address == 16'h0010) & (header_count <= 8'd16);
+      next_is_last <= header_count == 8'd1;
     end else begin
-      if (phase == DECODE) begin
-        request_tag <= header_tag;
-        request_count <= header_count;
-        request_address <= header_address;
-        words_left <= header_count;
-        cursor <= header_address;
-        discard <= header_count > 8'd16;
-        next_is_cmd <= (header_address == 16'h0010) & (header_count <= 8'd16);
-        next_is_last <= header_count == 8'd1;
-        status <= (header_count > 8'd16) ? BAD_COUNT : OK;
-      end else begin
-        if (take && phase == DATA) begin
-          words_left <= words_left - 8'd1;
-          cursor <= cursor + 16'd1;
-          next_is_cmd <= (cursor == 16'h000f) & ~discard;
-          next_is_last <= words_left == 8'd2;
-        end
-        if (status == OK) begin
-          status <= word_status;
-        end
-      end
+      words_left <= words_left - 8'd1;
+      cursor <= cursor + 16'd1;
+      next_is_cmd <= (cursor == 16'h000f) & ~discard;
+      next_is_last <= words_left == 8'd2;
+    end
+  end
+
+  // Status loads in most cycles and stays on the unit clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= OK;
+    end else if (phase == DECODE) begin
+      status <= (header_count > 8'd16) ? BAD_COUNT : OK;
+    end else if (status == OK) begin
+      status <= word_status;
     end
   end
 
@@ -655,6 +692,7 @@ module host_link #(
 
   logic [8:0]  on_time_delay;
   logic        selected_assigned;
+  logic [24:0] selected_progress;
   logic [8:0]  sf_mask;
 
   assign on_time_delay = cmd_chip - staged_pointer[11:3];
@@ -669,6 +707,15 @@ module host_link #(
     end
   end
 
+  always_comb begin
+    selected_progress = '0;
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      if (spread_index == 5'(f)) begin
+        selected_progress = finger_progress[f];
+      end
+    end
+  end
+
   assign cmd_done = cmd_step == CMD_DONE;
 
   function automatic logic [NUM_FINGERS-1:0] finger_decode(input logic [4:0] finger);
@@ -677,28 +724,83 @@ module host_link #(
     end
   endfunction
 
+  // Command group enables
+  logic cmd_take;
+  logic cmd_word_bad;
+  logic command_load;
+  logic command_clock;
+  logic cmd_status_load;
+  logic cmd_status_clock;
+  logic wake_load;
+  logic wake_clock;
+  logic check_load;
+  logic check_clock;
+  logic spread_load;
+  logic spread_clock;
+  logic spread_select_load;
+  logic spread_select_clock;
+
+  assign cmd_take = (cmd_step == CMD_DECODE) && (phase == CMD) && word_valid;
+  assign cmd_word_bad = word[1:0] == 2'd0 || word[1:0] == 2'd3 || word[12:8] >= 5'(NUM_FINGERS);
+  assign command_load = cmd_take;
+  assign cmd_status_load = cmd_take
+                         || ((cmd_step == CMD_EVAL) && (check_busy || check_range || check_value))
+                         || ((cmd_step == CMD_DECIDE) && spread_fail);
+  assign wake_load = (cmd_take && !cmd_word_bad && word[1:0] != 2'd2) || (cmd_step >= CMD_DONE);
+  assign check_load = cmd_step == CMD_CHECK;
+  assign spread_load = cmd_step == CMD_SPREAD;
+  assign spread_select_load = (cmd_step == CMD_SPREAD) && (spread_index < 5'(NUM_FINGERS));
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_clock)
+  );
+
+  clock_gate u_cmd_status_gate (
+    .clk         (clk),
+    .enable      (cmd_status_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_status_clock)
+  );
+
+  clock_gate u_wake_gate (
+    .clk         (clk),
+    .enable      (wake_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wake_clock)
+  );
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (check_clock)
+  );
+
+  clock_gate u_spread_gate (
+    .clk         (clk),
+    .enable      (spread_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spread_clock)
+  );
+
+  clock_gate u_spread_select_gate (
+    .clk         (clk),
+    .enable      (spread_select_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spread_select_clock)
+  );
+
+  // Sequence, strobes and counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_step <= CMD_DECODE;
-      cmd_status <= OK;
-      cmd_finger <= '0;
-      cmd_chip <= '0;
       assign_valid <= '0;
       release_valid <= '0;
-      assign_wake <= '0;
-      check_busy <= 1'b0;
       check_range <= 1'b0;
-      check_delay <= '0;
-      check_value <= 1'b0;
-      new_progress <= '0;
-      spread_limit <= '0;
       spread_index <= '0;
-      spread_select_valid <= 1'b0;
-      spread_select_assigned <= 1'b0;
-      spread_select_progress <= '0;
-      spread_difference_valid <= 1'b0;
-      spread_difference_assigned <= 1'b0;
-      spread_difference <= '0;
       spread_fail <= 1'b0;
       tail_count <= '0;
     end else begin
@@ -707,28 +809,18 @@ module host_link #(
       case (cmd_step)
         CMD_DECODE: begin
           if (phase == CMD && word_valid) begin
-            cmd_finger <= word[12:8];
-            cmd_chip <= word_chip;
-            cmd_status <= OK;
-            if (word[1:0] == 2'd0 || word[1:0] == 2'd3 || word[12:8] >= 5'(NUM_FINGERS)) begin
-              cmd_status <= BAD_VALUE;
+            if (cmd_word_bad) begin
               cmd_step <= CMD_DONE;
             end else if (word[1:0] == 2'd2) begin
               release_valid <= finger_decode(word[12:8]);
               tail_count <= 3'd2;
               cmd_step <= CMD_TAIL;
             end else begin
-              assign_wake <= finger_decode(word[12:8]);
               cmd_step <= CMD_CHECK;
             end
           end
         end
         CMD_CHECK: begin
-          check_busy <= selected_assigned;
-          check_delay <= on_time_delay;
-          check_value <= staged_frame_chip >= 16'd38400 || (staged_ovsf & ~sf_mask) != 9'd0;
-          new_progress <= (25'(staged_symbol) << sf_log2) | 25'(staged_frame_chip[8:0] & sf_mask);
-          spread_limit <= 17'(REGION - 6) << sf_log2;
           spread_index <= '0;
           spread_fail <= 1'b0;
           cmd_step <= CMD_RANGE;
@@ -738,35 +830,16 @@ module host_link #(
           cmd_step <= CMD_EVAL;
         end
         CMD_EVAL: begin
-          if (check_busy) begin
-            cmd_status <= BUSY;
-            cmd_step <= CMD_DONE;
-          end else if (check_range) begin
-            cmd_status <= RANGE;
-            cmd_step <= CMD_DONE;
-          end else if (check_value) begin
-            cmd_status <= BAD_VALUE;
+          if (check_busy || check_range || check_value) begin
             cmd_step <= CMD_DONE;
           end else begin
             cmd_step <= CMD_SPREAD;
           end
         end
         CMD_SPREAD: begin
-          // One finger per cycle through select, subtract and compare
-          spread_select_valid <= spread_index < 5'(NUM_FINGERS);
-          spread_select_assigned <= 1'b0;
-          for (int f = 0; f < NUM_FINGERS; f++) begin
-            if (spread_index == 5'(f)) begin
-              spread_select_assigned <= finger_assigned[f];
-              spread_select_progress <= finger_progress[f];
-            end
-          end
           if (spread_index < 5'(NUM_FINGERS)) begin
             spread_index <= spread_index + 5'd1;
           end
-          spread_difference_valid <= spread_select_valid;
-          spread_difference_assigned <= spread_select_assigned;
-          spread_difference <= new_progress - spread_select_progress;
           if (spread_difference_valid && spread_difference_assigned) begin
             if ($signed(spread_wrapped) > $signed({8'd0, spread_limit}) || $signed(spread_wrapped) < -$signed({8'd0, spread_limit})) begin
               spread_fail <= 1'b1;
@@ -778,7 +851,6 @@ module host_link #(
         end
         CMD_DECIDE: begin
           if (spread_fail) begin
-            cmd_status <= SPREAD;
             cmd_step <= CMD_DONE;
           end else begin
             assign_valid <= finger_decode(cmd_finger);
@@ -795,10 +867,97 @@ module host_link #(
           end
         end
         default: begin
-          assign_wake <= '0;
           cmd_step <= CMD_DECODE;
         end
       endcase
+    end
+  end
+
+  // Command word
+  always_ff @(posedge command_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_finger <= '0;
+      cmd_chip <= '0;
+    end else begin
+      cmd_finger <= word[12:8];
+      cmd_chip <= word_chip;
+    end
+  end
+
+  // Command status
+  always_ff @(posedge cmd_status_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_status <= OK;
+    end else if (cmd_step == CMD_DECODE) begin
+      cmd_status <= cmd_word_bad ? BAD_VALUE : OK;
+    end else if (cmd_step == CMD_EVAL) begin
+      if (check_busy) begin
+        cmd_status <= BUSY;
+      end else if (check_range) begin
+        cmd_status <= RANGE;
+      end else begin
+        cmd_status <= BAD_VALUE;
+      end
+    end else begin
+      cmd_status <= SPREAD;
+    end
+  end
+
+  // Wake strobes
+  always_ff @(posedge wake_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_wake <= '0;
+    end else if (cmd_step == CMD_DECODE) begin
+      assign_wake <= finger_decode(word[12:8]);
+    end else begin
+      assign_wake <= '0;
+    end
+  end
+
+  // Assignment checks
+  always_ff @(posedge check_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      check_busy <= 1'b0;
+      check_delay <= '0;
+      check_value <= 1'b0;
+      new_progress <= '0;
+      spread_limit <= '0;
+    end else begin
+      check_busy <= selected_assigned;
+      check_delay <= on_time_delay;
+      check_value <= staged_frame_chip >= 16'd38400 || (staged_ovsf & ~sf_mask) != 9'd0;
+      new_progress <= (25'(staged_symbol) << sf_log2) | 25'(staged_frame_chip[8:0] & sf_mask);
+      spread_limit <= 17'(REGION - 6) << sf_log2;
+    end
+  end
+
+  // One finger per cycle through select, subtract and compare
+  always_ff @(posedge spread_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spread_select_valid <= 1'b0;
+      spread_select_assigned <= 1'b0;
+      spread_difference_valid <= 1'b0;
+      spread_difference_assigned <= 1'b0;
+      spread_difference <= '0;
+    end else begin
+      spread_select_valid <= spread_index < 5'(NUM_FINGERS);
+      spread_select_assigned <= 1'b0;
+      for (int f = 0; f < NUM_FINGERS; f++) begin
+        if (spread_index == 5'(f)) begin
+          spread_select_assigned <= finger_assigned[f];
+        end
+      end
+      spread_difference_valid <= spread_select_valid;
+      spread_difference_assigned <= spread_select_assigned;
+      spread_difference <= new_progress - spread_select_progress;
+    end
+  end
+
+  always_ff @(posedge spread_select_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spread_select_progress <= '0;
+    end else begin
+      spread_select_progress <= selected_progress;
     end
   end
 
@@ -824,14 +983,26 @@ module host_link #(
 
   assign read_issue = (phase == READ) && (read_left != 8'd0) && (reply_count + 3'(read_in_flight) < 3'(REPLY_DEPTH));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_load;
+  logic read_clock;
+
+  assign read_load = (phase == READ_CHECK) || read_issue;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_cursor <= '0;
       read_left <= '0;
     end else if (phase == READ_CHECK) begin
       read_cursor <= request_address;
       read_left <= read_mapped ? request_count : 8'd0;
-    end else if (read_issue) begin
+    end else begin
       read_cursor <= read_cursor + 16'd1;
       read_left <= read_left - 8'd1;
     end
@@ -897,17 +1068,33 @@ module host_link #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      stage1_last <= read_left == 8'd1;
-      stage1_finger <= read_cursor[8];
-      stage1_global <= global_word(read_cursor);
-      stage1_field <= {16'd0, selected_field};
-    end
-    if (stage1_valid) begin
-      stage2_last <= stage1_last;
-      stage2_word <= stage1_finger ? stage1_field : stage1_global;
-    end
+  logic stage1_clock;
+  logic stage2_clock;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clock)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
+    stage1_last <= read_left == 8'd1;
+    stage1_finger <= read_cursor[8];
+    stage1_global <= global_word(read_cursor);
+    stage1_field <= {16'd0, selected_field};
+  end
+
+  always_ff @(posedge stage2_clock) begin
+    stage2_last <= stage1_last;
+    stage2_word <= stage1_finger ? stage1_field : stage1_global;
   end
 
   assign read_in_flight = 2'(stage1_valid) + 2'(stage2_valid);
@@ -935,9 +1122,21 @@ module host_link #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reply_push) begin
-      reply_entry[reply_write_pointer] <= reply_push_word;
+  for (genvar entry = 0; entry < REPLY_DEPTH; entry++) begin : g_reply_gate
+    logic reply_load;
+    logic reply_clock;
+
+    assign reply_load = reply_push && (reply_write_pointer == 2'(entry));
+
+    clock_gate u_reply_gate (
+      .clk         (clk),
+      .enable      (reply_load),
+      .test_enable (scan_en),
+      .gated_clk   (reply_clock)
+    );
+
+    always_ff @(posedge reply_clock) begin
+      reply_entry[entry] <= reply_push_word;
     end
   end
 
@@ -971,17 +1170,37 @@ module host_link #(
     end
   end
 
+  // Event fields
+  logic range_clock;
+  logic flush_clock;
+
+  clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (range_report_valid),
+    .test_enable (scan_en),
+    .gated_clk   (range_clock)
+  );
+
+  clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      (flush_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clock)
+  );
+
+  always_ff @(posedge range_clock) begin
+    event_range_finger <= range_report_finger;
+    event_range_pointer <= range_report_pointer;
+  end
+
   always_ff @(posedge clk) begin
-    if (range_report_valid) begin
-      event_range_finger <= range_report_finger;
-      event_range_pointer <= range_report_pointer;
-    end
     if (drop_valid) begin
       event_drop_finger <= drop_finger;
     end
-    if (flush_valid) begin
-      event_flush_count <= flush_count;
-    end
+  end
+
+  always_ff @(posedge flush_clock) begin
+    event_flush_count <= flush_count;
   end
 
   logic [15:0] lost_count_next;
@@ -1014,6 +1233,8 @@ module host_link #(
   logic [2:0]       report_accepted;
   logic [2:0]       report_rejected;
   logic             report_on_port;
+  logic             in_reply;
+  logic             load;
 
   // A report that finds the queue full is dropped and counted. A report
   // waiting on host_out still holds its place in the queue.
@@ -1044,35 +1265,147 @@ module host_link #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Report entry written by each slot
+  logic [7:0][27:0] report_slot_entry;
+
+  always_comb begin
+    report_slot_entry = '0;
     for (int i = 0; i < 4; i++) begin
       if (report_accept[i]) begin
-        report_entry[report_write_pointer + report_rank[i]] <= report_candidate_entry[i];
+        report_slot_entry[report_write_pointer + report_rank[i]] = report_candidate_entry[i];
       end
     end
   end
 
-  // Counters wrap at 2^16
+  // Entry enables one cycle ahead
+  function automatic logic [7:0] report_slots(
+    input logic [3:0] candidate,
+    input logic [3:0] count,
+    input logic       on_port,
+    input logic [2:0] write_pointer
+  );
+    logic [3:0] free;
+    logic [2:0] rank;
+    free = 4'd8 - count - 4'(on_port);
+    rank = 3'd0;
+    report_slots = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (candidate[i] && (4'(rank) < free)) begin
+        report_slots[write_pointer + rank] = 1'b1;
+      end
+      rank = rank + 3'(candidate[i]);
+    end
+  endfunction
+
+  // The slot decode runs through the free count and the rank adders, too
+  // late for a clock gate enable. It is computed from the next state of
+  // every term and registered, so report_load equals the slots written in
+  // the same cycle.
+  logic [3:0] report_enable_next;
+  logic [3:0] report_candidate_next;
+  logic [3:0] report_count_next;
+  logic       report_on_port_next;
+  logic [2:0] report_write_pointer_next;
+  logic [7:0] report_load;
+  logic [7:0] report_clock;
+
+  assign report_enable_next = write_select_q[REG_REPORT_EN] ? write_value_q[3:0] : report_enable;
+  assign report_candidate_next = {flush_valid, drop_valid, range_report_valid, timeline_break} & report_enable_next;
+  assign report_count_next = report_count + 4'(report_accepted) - 4'(report_pop);
+  assign report_on_port_next = load ? report_pop : report_on_port;
+  assign report_write_pointer_next = report_write_pointer + report_accepted;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      report_load <= '0;
+    end else begin
+      report_load <= report_slots(report_candidate_next, report_count_next, report_on_port_next, report_write_pointer_next);
+    end
+  end
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_report_gate
+    clock_gate u_report_gate (
+      .clk         (clk),
+      .enable      (report_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (report_clock[entry])
+    );
+
+    always_ff @(posedge report_clock[entry]) begin
+      report_entry[entry] <= report_slot_entry[entry];
+    end
+  end
+
+  // Counters wrap at 2^16
+  logic lost_clock;
+  logic drop_clock;
+  logic flushed_clock;
+  logic symbol_clock;
+
+  clock_gate u_lost_gate (
+    .clk         (clk),
+    .enable      (event_lost || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lost_clock)
+  );
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (event_drop || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clock)
+  );
+
+  clock_gate u_flushed_gate (
+    .clk         (clk),
+    .enable      (event_flush || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flushed_clock)
+  );
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (event_symbol || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clock)
+  );
+
+  always_ff @(posedge lost_clock or negedge rst_n) begin
+    if (!rst_n) begin
       lost_count <= '0;
+    end else begin
+      lost_count <= lost_count_next;
+    end
+  end
+
+  always_ff @(posedge drop_clock or negedge rst_n) begin
+    if (!rst_n) begin
       deskew_drops <= '0;
+    end else begin
+      deskew_drops <= deskew_drops_next;
+    end
+  end
+
+  always_ff @(posedge flushed_clock or negedge rst_n) begin
+    if (!rst_n) begin
       flushed <= '0;
+    end else begin
+      flushed <= flushed + event_flush_count;
+    end
+  end
+
+  always_ff @(posedge symbol_clock or negedge rst_n) begin
+    if (!rst_n) begin
       symbols <= '0;
+    end else begin
+      symbols <= symbols + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       report_drops <= '0;
     end else begin
-      if (event_lost) begin
-        lost_count <= lost_count_next;
-      end
-      if (event_drop) begin
-        deskew_drops <= deskew_drops_next;
-      end
-      if (event_flush) begin
-        flushed <= flushed + event_flush_count;
-      end
-      if (event_symbol) begin
-        symbols <= symbols + 16'd1;
-      end
       report_drops <= report_drops + 16'(report_rejected);
     end
   end
@@ -1081,9 +1414,6 @@ module host_link #(
   // Output: a waiting reply goes before a waiting report
   // --------------------------------------------------------------------------
 
-  logic in_reply;
-  logic load;
-
   assign load = ~host_out_valid | host_out_ready;
   assign reply_pop = load & (reply_count != 3'd0);
   assign report_pop = load & (reply_count == 3'd0) & ~in_reply & (report_count != 4'd0);
@@ -1091,21 +1421,41 @@ module host_link #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_out_valid <= 1'b0;
-      host_out_data <= '0;
       in_reply <= 1'b0;
       report_on_port <= 1'b0;
     end else if (load) begin
       report_on_port <= report_pop;
       if (reply_pop) begin
         host_out_valid <= 1'b1;
-        host_out_data <= reply_entry[reply_read_pointer][31:0];
         in_reply <= ~reply_entry[reply_read_pointer][32];
       end else if (report_pop) begin
         host_out_valid <= 1'b1;
-        host_out_data <= {4'd14, report_entry[report_read_pointer]};
       end else begin
         host_out_valid <= 1'b0;
       end
+    end
+  end
+
+  // Output word
+  logic output_load;
+  logic output_clock;
+
+  assign output_load = reply_pop | report_pop;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      host_out_data <= '0;
+    end else if (reply_pop) begin
+      host_out_data <= reply_entry[reply_read_pointer][31:0];
+    end else begin
+      host_out_data <= {4'd14, report_entry[report_read_pointer]};
     end
   end
 

@@ -357,6 +357,7 @@ module lugo_rake #(
   phase_writer u_phase_writer (
     .clk             (resampler_clock),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .resampler_flush (resampler_flush),
     .emit_valid      (emit_valid),
     .emit_index      (emit_index),

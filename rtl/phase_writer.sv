@@ -6,6 +6,7 @@
 module phase_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             resampler_flush,
   input  logic             emit_valid,
@@ -36,23 +37,44 @@ module phase_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
-      tag_first <= '0;
-      for (int stage = 0; stage < RESAMPLER_LATENCY; stage++) begin
-        tag_index[stage] <= '0;
-      end
     end else if (resampler_flush) begin
       tag_valid <= '0;
     end else begin
       tag_valid <= {tag_valid[RESAMPLER_LATENCY-2:0], emit_valid};
-      if (emit_valid) begin
-        tag_index[0] <= emit_index;
-        tag_first[0] <= emit_first;
-      end
-      for (int stage = 1; stage < RESAMPLER_LATENCY; stage++) begin
-        if (tag_valid[stage-1]) begin
-          tag_index[stage] <= tag_index[stage-1];
-          tag_first[stage] <= tag_first[stage-1];
-        end
+    end
+  end
+
+  // Tag stages
+  for (genvar stage = 0; stage < RESAMPLER_LATENCY; stage++) begin : g_tag
+    logic        tag_load;
+    logic        tag_clock;
+    logic [11:0] index_in;
+    logic        first_in;
+
+    if (stage == 0) begin : g_first
+      assign tag_load = !resampler_flush && emit_valid;
+      assign index_in = emit_index;
+      assign first_in = emit_first;
+    end else begin : g_next
+      assign tag_load = !resampler_flush && tag_valid[stage-1];
+      assign index_in = tag_index[stage-1];
+      assign first_in = tag_first[stage-1];
+    end
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_index[stage] <= '0;
+        tag_first[stage] <= 1'b0;
+      end else begin
+        tag_index[stage] <= index_in;
+        tag_first[stage] <= first_in;
       end
     end
   end
@@ -94,13 +116,25 @@ module phase_writer (
   // Phase words sit beside the bank that they are written to.
   for (genvar phase = 0; phase < 8; phase++) begin : g_phase
     logic [31:0] buffer_word [2];
+    logic [1:0]  word_load;
+    logic [1:0]  word_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        buffer_word[0] <= '0;
-        buffer_word[1] <= '0;
-      end else if (store && (arrive_phase == 3'(phase))) begin
-        buffer_word[fill_buffer] <= arrive_word;
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_word
+      assign word_load[buffer] = store && (arrive_phase == 3'(phase)) && (fill_buffer == 1'(buffer));
+
+      clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load[buffer] || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock[buffer])
+      );
+
+      always_ff @(posedge word_clock[buffer] or negedge rst_n) begin
+        if (!rst_n) begin
+          buffer_word[buffer] <= '0;
+        end else begin
+          buffer_word[buffer] <= arrive_word;
+        end
       end
     end
 
@@ -112,9 +146,6 @@ module phase_writer (
       fill_buffer <= 1'b0;
       head_buffer <= 1'b0;
       buffer_ready <= '0;
-      buffer_address[0] <= '0;
-      buffer_address[1] <= '0;
-      buffer_first <= '0;
       dropping <= 1'b0;
       restart <= 1'b0;
     end else if (resampler_flush) begin
@@ -133,8 +164,6 @@ module phase_writer (
         restart <= 1'b0;
       end
       if (complete) begin
-        buffer_address[fill_buffer] <= tag_index[RESAMPLER_LATENCY-1][11:3];
-        buffer_first[fill_buffer] <= tag_first[RESAMPLER_LATENCY-1] || restart;
         fill_buffer <= !fill_buffer;
       end
       if (release_head) begin
@@ -146,6 +175,31 @@ module phase_writer (
         end else if (release_head && (head_buffer == 1'(buffer))) begin
           buffer_ready[buffer] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Chip tags per buffer
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    logic address_load;
+    logic address_clock;
+
+    assign address_load = !resampler_flush && complete && (fill_buffer == 1'(buffer));
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (address_load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (address_clock)
+    );
+
+    always_ff @(posedge address_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_address[buffer] <= '0;
+        buffer_first[buffer] <= 1'b0;
+      end else begin
+        buffer_address[buffer] <= tag_index[RESAMPLER_LATENCY-1][11:3];
+        buffer_first[buffer] <= tag_first[RESAMPLER_LATENCY-1] || restart;
       end
     end
   end
