@@ -115,6 +115,57 @@ proc register_clock_nets {macro term depth} {
     return $counts
 }
 
+# A leaf behind a local clock gate runs only in its group's load cycles, so
+# a macro's clock pin joins a leaf of its root branch that no local gate
+# stops.
+proc behind_local_gate {net} {
+    for {set steps 0} {$steps < 64} {incr steps} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+            return [expr {$inst ni $::root_gates}]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    error "clock path of [$net getName] does not end"
+}
+
+# Leaf nets below a root net, through buffers and inverters alone
+proc ungated_leaves {root_net} {
+    set leaves {}
+    set nets [list $root_net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set registers 0
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {__(clk)?(buf|inv)_} $master]} {
+                    lappend next [[$inst findITerm [expr {[regexp {inv} $master] ? "Y" : "X"}]] getNet]
+                } elseif {[[$inst getMaster] isSequential] && ![regexp {__sdlclkp_} $master]} {
+                    incr registers
+                }
+            }
+            if {$registers} {
+                lappend leaves $net
+            }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+
 dict for {name gated_net} $macro_clocks {
     set inst [$block findInst $name]
     set counts {}
@@ -136,7 +187,31 @@ dict for {name gated_net} $macro_clocks {
     if {![dict size $counts]} {
         error "$name: no register on its port-0 pins"
     }
-    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+    dict for {net count} $counts {
+        if {[behind_local_gate [$block findNet $net]]} {
+            dict unset counts $net
+        }
+    }
+    if {[dict size $counts]} {
+        set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+    } else {
+        # Every interface register is gated: the nearest ungated leaf of the
+        # macro's root branch
+        lassign [[$inst findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
+        set best ""
+        foreach net [ungated_leaves [$block findNet $gated_net]] {
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "$name: no ungated leaf below $gated_net"
+        }
+        set leaf $best
+    }
 
     # A buffer on the leaf buffer's own input and placed beside it drives
     # the pin alone: the leaf wire reaches the macro's clock pin only round
