@@ -178,6 +178,30 @@ for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} 
         puts "eco round $round: [llength $held_cells] held cells open to limit repair, [hold_new_cells $names_before] new cells held"
     }
 
+    # Limit repair leaves clock nets alone, so a tree buffer whose loads see
+    # more than the clock slew limit takes the next size up.
+    set upsized 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*__clkbuf_)(4|8)$} [[$inst getMaster] getName] -> stem size]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] eq "input"} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > $eco_clock_slew_limit} {
+            replace_cell [$inst getName] ${stem}[expr {2 * $size}]
+            incr upsized
+        }
+    }
+    puts "eco round $round: $upsized clock tree buffers upsized"
+
     # Each repair only where its own check fails: on L20 hold repair with
     # 95 ps of slack left still added 64 buffers on nets that the repair
     # had estimated afresh.

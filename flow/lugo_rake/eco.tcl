@@ -19,9 +19,12 @@ set eco_cap_margin   10
 # flow's slew on data pins of standard cells over 0.3 ns, and at most 1.08
 # times on clock pins, which this stage's repair does not resize; the SRAM
 # address pins, up to 1.289 times, carry 0.38 ns in the technology set-up's
-# Liberty.
+# Liberty. On layout run L49 a tree net read 0.44 ns or less here and
+# 0.503 ns at sign-off, so the clock limit keeps a quarter in hand.
 set eco_slew_limit       0.42
-set eco_clock_slew_limit 0.44
+set eco_clock_slew_limit 0.40
 
-set eco_rounds         2
+# A third round repairs setup that the second round's limit repair took
+# away (layout run L50: +0.110 ns after round 1, -0.143 ns after round 2).
+set eco_rounds         3
 set eco_antenna_rounds 3
