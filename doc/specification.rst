@@ -500,7 +500,7 @@ combiner inactive. The symbol on offer stays until the decoder takes it.
 Floorplan
 =========
 
-The die is 2710 x 2240 um (6.07 mm2, aspect 1.21:1). Its width holds three
+The die is 2655 x 2195 um (5.83 mm2, aspect 1.21:1). Its width holds three
 macro columns and two fields of logic, and its height two macro pairs and the
 middle band. Each SRAM macro (683.1 x 416.54 um) is used through port 0 only,
 whose data pins (din0, dout0, wmask0, addr0[1:0]) lie on the south edge of
@@ -519,9 +519,9 @@ West keep-out         34.04     routing to the west column's control pins
 West sample column    683.10    SB0/SB1 north, SB2/SB3 south
 Channel               80.04     strip nets of both sample columns
 East sample column    683.10    SB4/SB5 north, SB6/SB7 south
-Finger field          512.42    fingers, tracker, weighting, host link
+Finger field          457.24    fingers, tracker, weighting, host link
 Deskew column         683.10    DB0/DB1 north, DB2/DB3 south
-East keep-out         34.20
+East keep-out         34.38
 ====================  ========  ============================================
 
 The following table gives the rows from south to north. Each macro's top edge
@@ -535,13 +535,13 @@ South keep-out        25.86
 South lower macros    416.54     SB3, SB7, DB3 (MX)
 South strips          73.39      interface registers of the south pairs
 South upper macros    416.54     SB2, SB6, DB2 (R0)
-Middle band           377.00     FIFO, NCO, resamplers, phase writer, read
+Middle band           335.56     FIFO, NCO, resamplers, phase writer, read
                                  sequencer (west); deskew control and
                                  combiner (east)
 North lower macros    416.54     SB1, SB5, DB1 (MX)
 North strips          73.39      interface registers of the north pairs
 North upper macros    416.54     SB0, SB4, DB0 (R0)
-North keep-out        24.30
+North keep-out        20.70
 ====================  =========  ===========================================
 
 Every macro has a 10 um halo and stands at least 20 um from the die edge.
@@ -567,12 +567,17 @@ the channel, the sparsest regions, to the present die at 56.8% placed
 (layout run L21, R07); the fitted wire RC of layout run L24 placed 58.0%,
 and the estimates from the extraction rules of layout run L27 57.2%, which
 layout runs L29, L34, L39, L40 and L41, the layouts of releases 1.2 to 1.6,
-keep.
+keep. The local clock gates of release 2.0 removed the hold multiplexers,
+and the 2710 x 2240 um die then placed 50.1% (L47), so the outline shrank
+at 1.2:1 to 2655 x 2195 um, which places 55.9% (L50, R22).
 
 Pins stand on their interface's edge: rx_*, sample_clk and sample_rst_n on
 the west edge of the middle band (met3), host_*, clk and rst_n on the north
 edge of the finger field (met2), sym_* on the east edge of the middle band
 (met3), and the test ports on the south edge of the finger field (met2).
+Every pin keeps the order of release 1.7 along its edge, at the same share
+of its interface's span (flow/lugo_rake/pin_places.tcl, generated from the
+final DEF of L41).
 
 The power grid has met1 rails, met4 vertical straps 1.6 um wide over the
 standard-cell regions (each net every 54.28 um, stopping at the halos) and

@@ -17,9 +17,11 @@ set macro_h [expr {[$sram getHeight] / double($dbu)}]
 # 1.2:1, at 55% of the free rows for the cell area placed at RTL freeze.
 # The pair strips and the channel between the sample columns were the
 # sparsest regions at 2760 x 2300 um (25% and 40% placed), so they give up
-# the height and width.
-set die_w 2710.0
-set die_h 2240.0
+# the height and width. The local clock gates took out the hold
+# multiplexers, and 2710 x 2240 um then placed 50.1% (layout run L47), so
+# the outline shrank at 1.2:1 to about 56%.
+set die_w 2655.0
+set die_h 2195.0
 set die_area [list 0 0 $die_w $die_h]
 
 # Macros stand at least 20 um from every die edge, so that their side pins
