@@ -89,3 +89,18 @@ reason = "the layout flow swaps in scan flops and stitches eight chains with loc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock branches, open while the launching branch's clock is low"
+
+# ----------------------------------------------------------------------------
+# Power targets of release 2.0
+# ----------------------------------------------------------------------------
+
+# The block's own targets for the local clock gates: at most 240 mW in all,
+# and a quarter off the standard cells' 150.1 mW of release 1.7
+[[goal]]
+figure = "power_mw"
+max = 240.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 112.6
