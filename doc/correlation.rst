@@ -281,6 +281,16 @@ that crowds the horizontal layers further can take either under 0.9 again.
 The values per layer of section 2 do not enter the estimate (EST-0324 on
 L35) and were not fitted again.
 
+L50, the layout of release 2.0, has the local clock gates and the 2655 x
+2195 um outline, 12% less area with the same set-up. Its medians (10th and
+90th percentiles) are met1 0.918 (0.707, 1.175), met2 0.930 (0.738, 1.130),
+met3 0.907 (0.669, 1.129) and met4 0.945 (0.751, 1.105), so every layer
+stays within 10% and met3 keeps the least room (``make wire_correlation``
+on the clean checkout of release 2.0). Its stage margins hold too: no
+endpoint that met its margin fails sign-off, and none of the 200 worst
+after global route lies more than 0.25 ns from its sign-off slack (largest
+0.212 ns, ``make stage_correlation``).
+
 Stage margins
 =============
 

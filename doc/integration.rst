@@ -9,15 +9,15 @@ LUGO-RAKE is the resampling finger tracker of the modem's WCDMA receiver. It
 is delivered to the modem top as one hard block with its own clock trees,
 power grid and scan chains. Its ports and registers are specified in the
 LUGO-RAKE interface document, and its floorplan and clocking in the
-LUGO-RAKE specification. The figures below are those of layout run L41, the
-release layout, of its sign-off run, and of the views built from its final
-database (run records R09, R13, R14, R16, R17, R18 and R19), as each row
-names. L41 keeps the floorplan, pins and scan chains of L29 to L40, the
-layouts of releases 1.2 to 1.5, keeps each long net to one routing layer in
-each direction, builds the clock tree with at most 700 um between two of its
-cells, and has met5 supply straps 4.8 um wide. The block is signed off on L41: the
-sign-off run of release 1.7 from a clean checkout passed every check (run
-record R20).
+LUGO-RAKE specification. The figures below are those of layout run L50, the
+layout of release 2.0, of its sign-off run from a clean checkout, and of the
+views built from its final database (run records R22 and R23), as each row
+names. Release 2.0 puts local clock gates under the root gates of release
+1.7, and its smaller cell area shrank the outline at 1.2:1 from 2710 x 2240
+to 2655 x 2195 um. Every pin keeps its edge and its order along the edge;
+its place moved with the interface spans, as the tables below give. The
+block is not signed off on L50: sign-off ends SIGNOFF OPEN on the mutant bar
+alone (signoff/pending).
 
 .. sectnum::
 
@@ -64,27 +64,30 @@ following table gives its outline.
 =====================  =================  ==========================
 Figure                 Value              Source
 =====================  =================  ==========================
-Width x height         2710 x 2240 um     layout run L41, LEF SIZE
-Area                   6.0704 mm2         sign-off of L41
+Width x height         2655 x 2195 um     layout run L50, LEF SIZE
+Area                   5.8277 mm2         sign-off of L50
 Aspect                 1.21:1
-Cell utilization       57.2% placed       layout run L41
+Cell utilization       55.9% placed       layout run L50
 =====================  =================  ==========================
 
 Every signal pin lies on the die edge of its interface. Pins on the north and
 south edges are met2 (0.14 x 0.485 um), pins on the west and east edges are
 met3 (0.8 x 0.3 um). The following table gives the pins by interface, with
-the span that they take along the edge (LEF of L41).
+the span that they take along the edge on L50, and on L41 for release 1.7.
 
 ==============  ======  =====  ============================================  ===========================
 Interface       Edge    Layer  Pins                                          Span um
 ==============  ======  =====  ============================================  ===========================
-Transceiver     west    met3   rx_data[31:0], rx_valid, sample_clk,          y 953.6 to 1289.8
+Transceiver     west    met3   rx_data[31:0], rx_valid, sample_clk,          y 1099.2 to 1245.4 (L41: 953.6
+                                                                             to 1289.8)
                                sample_rst_n
-Host link       north   met2   host_in_data[31:0], host_in_valid,            x 1490.6 to 1611.2
+Host link       north   met2   host_in_data[31:0], host_in_valid,            x 1494.8 to 1659.0
                                host_in_ready, host_out_data[31:0],
-                               host_out_valid, host_out_ready, clk, rst_n
-Decoder         east    met3   sym_data[31:0], sym_valid, sym_ready          y 1182.0 to 1299.3
-Test            south   met2   test_mode, scan_en, scan_in[7:0],             x 1490.6 to 1982.0
+                               host_out_valid, host_out_ready, clk, rst_n    (L41: 1490.6 to 1611.2)
+Decoder         east    met3   sym_data[31:0], sym_valid, sym_ready          y 1131.2 to 1257.7 (L41:
+                                                                             1182.0 to 1299.3)
+Test            south   met2   test_mode, scan_en, scan_in[7:0],             x 1490.6 to 1926.7 (L41:
+                                                                             1490.6 to 1982.0)
                                scan_out[7:0]
 ==============  ======  =====  ============================================  ===========================
 
@@ -104,23 +107,23 @@ them.
 =====  ======  ======  ================================  ===========================
 Net    Layer   Pins    Position                          Size
 =====  ======  ======  ================================  ===========================
-VDD    met5    162     81 straps, y 38.4 to 2214.4 um    4 x 4.8 um at x 0 and 2706
+VDD    met5    158     79 straps, y 40.8 to 2162.4 um    4 x 4.8 um at x 0 and 2651
                        every 27.2 um, west and east end
-VSS    met5    162     81 straps, y 24.8 to 2200.8 um    4 x 4.8 um at x 0 and 2706
+VSS    met5    160     80 straps, y 27.2 to 2176.0 um    4 x 4.8 um at x 0 and 2651
                        every 27.2 um, west and east end
 =====  ======  ======  ================================  ===========================
 
 The top's grid must join every strap at both ends, at the west and the east
-edge of the block. Sign-off of L41 fed the supplies at exactly these pins,
+edge of the block. Sign-off of L50 fed the supplies at exactly these pins,
 with 8 mW for each SRAM, and the block then takes the following share of
 the specification's static IR drop limit of 3% per rail.
 
 =====================================  ================================
-Figure                                 Value (sign-off of L41)
+Figure                                 Value (sign-off of L50)
 =====================================  ================================
-Static IR drop, worst rail             5.3 mV (0.295%)
-Share left to the top's grid           2.70% (48.7 mV) per rail
-Block power                            277.7 mW
+Static IR drop, worst rail             3.2 mV (0.178%)
+Share left to the top's grid           2.82% (50.8 mV) per rail
+Block power (estimate)                 183.7 mW
 =====================================  ================================
 
 The drops of the two levels add, so the top's own drop, from its supply
@@ -132,15 +135,15 @@ The grid's currents at that power, from the same sign-off run, stay within
 the kit's average current limits (``make current_density``, run record
 R19). The most loaded parts are the met4 to met5 crossings on the SRAM
 rings next to the supply pins, where the sign-off's solver draws each
-SRAM's current. The following table gives the worst segment of each kind.
+SRAM's current. The following table gives the worst segment of each kind
+on L50 (``make current_density`` on the clean checkout's sign-off run).
 
 =====================  ==========================  ==================
 Layer                  Worst current               Share of the limit
 =====================  ==========================  ==================
-via4 (three cuts)      5.07 mA, 1.69 mA a cut      68%
-met4                   2.85 mA/um                  42%
-met5                   1.10 mA/um                  11%
-met1, via, via2, via3  0.25 mA/um on met1          under 9%
+via4 (three cuts)      4.23 mA, 1.41 mA a cut      57%
+met4                   2.47 mA/um                  36%
+met5                   0.92 mA/um                  9%
 =====================  ==========================  ==================
 
 A top that feeds fewer strap ends draws more current through each of them
@@ -165,27 +168,31 @@ two-stage synchronizers. The top must treat the clocks as asynchronous.
 The timing models give the insertion delay from each clock pin to the
 block's registers as the minimum and maximum clock tree path, which a top's
 tree builder can balance against. The following table gives them for a
-clock edge of 0 ns slew at the pin (views of L41, built as in run record
-R09).
+clock edge of 0 ns slew at the pin (views of L50, built as in run record
+R09), with the clk minimum period as the period less the worst setup slack
+of sign-off at that corner.
 
 ========  ====================  ====================  ====================
 Corner    clk min / max ns      sample_clk min /      clk minimum
                                 max ns                period ns
 ========  ====================  ====================  ====================
-slow      4.75 / 5.19           1.08 / 1.11           9.202
-typical   2.59 / 2.84           0.61 / 0.62           4.821 (estimate)
-fast      1.70 / 1.86           0.41 / 0.42           3.586 (estimate)
+slow      5.39 / 6.48           2.00 / 2.12           9.341
+typical   2.94 / 3.56           1.12 / 1.18           6.932 (estimate)
+fast      1.94 / 2.32           0.75 / 0.78           6.426 (estimate)
 ========  ====================  ====================  ====================
 
-The sign-off run of L41 reported a mean clk arrival of 5.23 ns at the
-registers, which span 0.634 ns, at the slow corner. At the typical and fast
-corners the worst clk path starts or ends at an SRAM, so the minimum period
-there rests on the SRAM's typical view. The clk insertion delay at the slow
-corner is 0.3 ns longer than on L39 (views 4.41 / 4.92 ns, mean arrival
-4.96 ns at sign-off), since the tree keeps at most 700 um between two of
-its cells (run record R18), and close to that of L24 (4.76 / 5.22 ns, mean
-5.29 ns), whose tree stage saw wire loads estimated from fitted values
-rather than the extraction rules (run record R13).
+The sign-off run of L50 reported a mean clk arrival of 6.37 ns at the
+registers at the slow corner, 3.48 ns at the typical and 2.29 ns at the
+fast corner. That is 1.14 ns later at the slow corner than release 1.7
+(views 4.75 / 5.19 ns, mean arrival 5.23 ns on L41), against the
+specification's aim of no later, which four layouts did not reach (run
+record R22, signoff/pending). Every gated register passes one more gate
+and the tree is deeper, so a top that balanced its tree to release 1.7
+must move its own clock to the new figures. The sample_clk tree is also
+about 1 ns later than on L41 (1.08 / 1.11 ns); its cause was not analysed.
+At the typical and fast
+corners the worst clk path starts or ends at an SRAM, so the minimum
+period there rests on the SRAM's typical view.
 
 Resets
 ======
@@ -249,21 +256,22 @@ sky130_fd_sc_hd__buf_4 driving every input and 20 fF on every output.
 Scan
 ====
 
-All 15,930 flops of the block stand on eight scan chains. The following
-table gives them (chain file of L41).
+All 15,938 flops of the block stand on eight scan chains. The following
+table gives them (chain file of L50, where chain 5 holds 2198).
 
 =======  ===========  ======  ==========  ===========
 Chain    Clock        Flops   Input       Output
 =======  ===========  ======  ==========  ===========
 0        sample_clk   558     scan_in[0]  scan_out[0]
-1 to 7   clk          2196    scan_in[n]  scan_out[n]
+1 to 7   clk          2197    scan_in[n]  scan_out[n]
 =======  ===========  ======  ==========  ===========
 
 To shift, the tester holds test_mode and scan_en at 1 and both resets at 1
 (inactive), and runs both clocks at 25 MHz. A chain takes scan_in at each
 rising edge of its clock, and a bit applied before edge c appears at
 scan_out before edge c + L, where L is the chain's length. Lockup latches
-stand wherever a chain passes between clock branches (328 in all on L41), so
+stand wherever a chain passes between clock branches (983 in all on L50,
+where every local gate starts a branch of its own; 328 on L41), so
 the chains hold across the skew between those branches. In function scan_out
 is 0.
 
@@ -304,7 +312,10 @@ the block's clock pin, with the block's insertion delay added to each input
 delay and taken from each output delay. The insertion delay is the middle of
 the model's least and greatest clock tree path. The following table gives
 the worst slack at the top on the views of L24 and of L41, the layout of
-this release (trial top of R12, run again on L41 as in run record R19).
+release 1.7 (trial top of R12, run again on L41 as in run record R19). The
+trial top was not run on the views of L50, whose outline, pin places and
+318 supply pins differ; a top must build its margin and straps for them
+afresh.
 
 =========  ==================  ==================  ===================================
 Corner     Setup ns L24 / L41  Hold ns L24 / L41   Insertion delay clk / sample_clk ns
@@ -330,7 +341,8 @@ The following points hold for every use of the views.
 - The kit gives the SRAM macros a typical Liberty view only. Every corner
   takes it with the SDC's 10% derate, so every figure of a path that starts
   or ends at an SRAM is an estimate. No port of the block has such a path
-  (views of L41), and the clk minimum periods marked above rest on one.
+  (views of L41; not checked again on L50), and the clk minimum periods
+  marked above rest on one.
 - The models' setup and hold arcs hold the block's 5% derates, while their
   clock-to-output arcs and clock tree paths are nominal. A top that applies
   the block's derates (``set_timing_derate -early 0.95`` and ``-late 1.05``

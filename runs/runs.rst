@@ -69,6 +69,16 @@ L40g  90,906    final         +0.187     0         +0.111    0         0        
 L40h  90,906    final         +0.619     0         +0.113    0         0                    r18_clock_branches
 L40   90,906    final         +0.461     0         +0.112    0         0      57.2%         r18_clock_branches
 L41   90,906    final         +0.231     0         +0.105    0         0      57.2%         r19_supply_current
+L42   82,548    final         +0.327     0         +0.097                                   r22_local_clock_gates
+L43   73,350    final         +0.137     0         +0.102                                   r22_local_clock_gates
+L44   73,350    final         +0.189     0         +0.101                                   r22_local_clock_gates
+L45   73,557    final         -0.080     -0.080    +0.097                                   r22_local_clock_gates
+L46   73,557    cts                                                                         r22_local_clock_gates
+L47   73,557    final         +0.085     0         +0.094              0      50.1%         r22_local_clock_gates
+L48   73,557    final         +0.018     0         +0.101                     55.9%         r22_local_clock_gates
+L49   73,557    final         +0.229     0         +0.103              0      55.9%         r22_local_clock_gates
+L49a  73,557    final         -0.110     -0.110    +0.096                                   r22_local_clock_gates
+L50   73,557    final         +0.103     0         +0.097                     55.9%         r22_local_clock_gates
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -119,4 +129,11 @@ trial (r18_clock_branches). Their overflow is that on real tracks. L41 is
 L40's set-up with met5 supply straps 4.8 um wide, built from the floorplan
 on in a separate work tree at 8 threads; a clean clone built the same final
 DEF (r19_supply_current). The sign-off run of release 1.7, on a clean clone,
-built L41's final DEF once more (r20_chip_overload).
+built L41's final DEF once more (r20_chip_overload). L42 to L50 ran
+in separate work trees at 7 or 8 threads, each from synthesis of its own
+RTL, and try the local clock gates (r22_local_clock_gates): L42 gates the
+fingers and the read sequencer alone, L43 to L46 every unit with the gates
+where the placer puts them, copied per register cluster, or beside their
+root gates, L47 mends the SRAM clock pins, and L48 to L50 run on the
+smaller outline. Their overflow was not kept. L50 is the layout of release
+2.0.

@@ -17,50 +17,70 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.7 is declared on commit d98e6ef, layout run L41, and the block
-is **signed off**: `make signoff` from a clean checkout of commit b7c4fbe
-ends SIGNOFF PASS with every check passed, and the release run on d98e6ef
-(`signoff run --release`) passes all 30 checks, the lock and the record
-among them (`runs/r20_chip_overload.rst`).
-Releases 1.6 (commit 70bd427), 1.5
-(commit b72d31a, layout run L40), 1.4 (commit a358349, L39), 1.3
-(commit f74eece, L34), 1.2 (commit 619750c, L29), 1.1 (commit 172237a, L27)
-and 1.0 (commit 48d02fd, L24) are superseded.
-Since 1.6 the testbench checks what the block does when chips come faster
-than read rounds, which a sample clock at about twice its rated frequency
-gives: the host run ends with 480 such chips, and the fresh count must
-restart at every dropped chip. That catches the mutant that never drops a
-chip, and the all-module mutant bar is met with 26 of 30. The RTL and the
-layout are those of release 1.6, and `signoff/pending` holds no row.
-The block is placed, routed and checked at full size (NUM_FINGERS = 12,
-90,894 synthesized cells, twelve SRAM macros) on a 2710 x 2240 um die
-(6.07 mm2, 57.2% of the free rows placed), layout run L41, which the clean
-checkout rebuilt byte for byte.
+Release 2.0 is declared on layout run L50, and the block
+is **not signed off**. `make signoff` from a clean checkout of commit
+f85f33b ends SIGNOFF OPEN: 28 checks pass, the power goals among them, and
+the all-module mutant bar is open in `signoff/pending` (23 of 30 caught
+against 26). The release run (`signoff run --release`) is recorded in
+`runs/r23_release_2_0.rst`. Release 1.7 (commit d98e6ef, layout run
+L41) was signed off, and it stays buildable from its commit; releases 1.6
+(commit 70bd427), 1.5 (b72d31a, L40), 1.4 (a358349, L39), 1.3 (f74eece,
+L34), 1.2 (619750c, L29), 1.1 (172237a, L27) and 1.0 (48d02fd, L24) are
+superseded.
 
-Every own check passes on L41 (`make checks`), the wire and stage
-correlation, the read-back of the views and the supply current density
-among them. The hand-off views (`make views`) are built from the final
-database; on L41 their models lie within 5.7 ps of flat timing at every
-port (`make views_arcs`), and a trial top routes to them and times them at
-every corner (`make views_top`, `runs/r12_integration_trial.rst`). The
-integration notes are [doc/integration.rst](doc/integration.rst), and the
-wire figures and stage margins are in
-[doc/correlation.rst](doc/correlation.rst).
+Release 2.0 cuts full-load power by local clock gating. Every register
+group of eight bits or more that loads in a minority of cycles has a clock
+gate of its own under the root gate of its branch, enabled by its load
+condition, and its hold multiplexers are gone (337 local gates, 12,891 of
+15,938 registers behind them). The standard cells' power fell from 150.1 to
+56.1 mW and the block's from 277.75 to 183.73 mW at tt_025C_1v80 on the
+workload. The testbench, its cases and the power windows are those of
+release 1.7 and are locked; every output port carries the same value at
+every clk edge as release 1.7's RTL in all twelve bench runs
+(`make port_equivalence`). The smaller cell area shrank the outline at
+1.2:1 to 2655 x 2195 um (5.83 mm2, 55.9% of the free rows placed), with
+every pin on its edge and in its order of release 1.7
+([doc/integration.rst](doc/integration.rst) gives what moved). The clean
+checkout rebuilt L50's final DEF byte for byte.
+
+Every own check but `clock_balance` passes on L50 (`make checks`), among
+them the wire and stage correlation, the read-back of the views, the supply
+current density, the DRX idle ratio and the port equivalence. The plan
+and its review are in the specification's clocking section and the review
+document, the power breakdown that chose the groups is in
+`runs/r21_power_breakdown.rst`, and the layouts on the way are in
+`runs/r22_local_clock_gates.rst`.
+
+The following items are open in `signoff/pending`:
+
+- `lugo_rake:mutants:all`: 23 of 30 caught (26 needed; 18 of 20 in control
+  logic, 14 needed). The gates changed the RTL's expressions, so the
+  mutant draw moved, and the locked testbench can take no new test.
+  Survivors 4, 6, 12, 14, 21, 22 and 25 show at no port in a bench run; 12,
+  14, 21 and 22 are release 1.7's survivors.
+- `clock_insertion_delay`: mean clk arrival at ss_100C_1v60 6.37 ns against
+  release 1.7's 5.23 ns (slow view 5.39 / 6.48 ns against 4.75 / 5.19 ns).
+  Four structures were tried; the best, local gates beside their root
+  gates (5.61 ns), misses setup on the gates' reset term. Every gated
+  register passes one more gate and the tree is deeper.
+- `clock_balance`: the worst register clock stands 0.624 ns from the mean
+  arrival at the slow corner (a lockup latch) against a window of 0.3 ns;
+  the fast corner passes, and sign-off's clocks check, which holds the port
+  registers to their window, passes.
 
 The following weaknesses are known and recorded:
 
-- Four mutants survive (11, 14, 21 and 22): a register loaded in every
-  cycle and read only with its valid, a clock-gate enable that only keeps
-  gated branches running in DRX idle, a flag cleared one cycle later where
-  nothing reads it, and a filter of single-cycle synchronizer jumps. Their
-  reasons rest on reading the RTL; the proof that would set them aside does
-  not finish within its fixed CPU limit (`runs/r20_chip_overload.rst`).
-- The wire correlation passes on every layer with the least room on met1
-  (0.919) and met3 (0.925) against 0.9; the estimate does not see a layer's
-  density, so a change that crowds the horizontal layers can take either
-  out again (`runs/r18_clock_branches.rst`).
-- The worst clock slew on sign-off's extraction is 0.464 ns against 0.5 ns,
-  on a branch net of a gated tree (`runs/r19_supply_current.rst`).
+- The mutant survivors' reasons rest on reading the RTL; the proof that
+  would set them aside does not decide within its limit.
+- The block's power rests on the SRAMs' typical-only Liberty, which charges
+  every clock edge alike, and on the 8 mW per macro of the limits, so it is
+  an estimate. The SRAM clocks are not gated.
+- The worst setup path is a clock gate's reset term from the core reset
+  synchronizer (+0.093 ns at the slow corner).
+- The wire correlation passes with the least room on met3 (0.907) against
+  0.9.
+- The trial top (`make views_top`) was last run on the views of L41, not on
+  those of L50.
 - The supply current density is judged only as the average DC current on
   the supply grid, at sign-off's workload power and with its model of each
   SRAM's current at one node; peak and RMS current and signal wires are not
@@ -68,29 +88,36 @@ The following weaknesses are known and recorded:
 
 ## Targets
 
-The following table gives the specification's targets against the figures
-of the sign-off run of layout run L41 from a clean checkout (commit
-b7c4fbe, SIGNOFF PASS, recorded in `runs/signoff.csv`) and of the own
-checks on the same build, unless another run is named.
+The following table gives the specification's targets and those of
+release 2.0 against the figures of the sign-off run of layout run L50 from
+a clean checkout (commit f85f33b, SIGNOFF OPEN, recorded in
+`runs/signoff.csv`) and of the own checks on the same build, unless another
+run is named.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV, 0.28 ns uncertainty | 106 MHz (9.433 ns) | +0.415 ns worst slack (func; shift +5.11) | met |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.100 ns worst | met |
+| Core clock, setup at ss_100C_1v60 with 5% OCV, 0.28 ns uncertainty | 106 MHz (9.433 ns) | +0.093 ns worst slack (func; shift +5.12) | met |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.070 ns worst | met |
 | Sample clock, asynchronous | 15.36 MHz | timed, crossings through synchronizers | met |
 | Scan shift mode | 25 MHz, 8 chains | slack met; shift test 8 of 8 chains | met |
 | I/O budgets at the mean clock arrival | rx 29 ns in; host 4.2 in / 3.8 out; sym 4.7 out, ready 4.2 in | in the SDC, sign-off's sdc check | met |
-| Outline | 1.2:1, 55% utilization, under 7 mm2; goal at most 6,150,000 um2 | 2710 x 2240 um, 6.07 mm2; 57.2% placed | met |
+| Outline | 1.2:1, 55% utilization, under 7 mm2; goal at most 6,150,000 um2 | 2655 x 2195 um, 5.83 mm2; 55.9% placed | met |
 | Layers | signals met1-met4, power met4-met5 | routing and layer rules pass | met |
-| Static IR drop, 8 mW per SRAM | 3% per rail | 0.295% (5.3 mV), fed at both ends of every met5 strap | met |
-| DRX idle standard-cell power | at most 15% of full load | 13.953 mW against 157.401 mW, 8.9% (typical corner, netlist activity) | met |
-| Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.919, met2 0.946, met3 0.925, met4 0.971 | met |
-| Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 0 of 200 beyond 0.25 ns (largest 0.209 ns) | met |
+| Static IR drop, 8 mW per SRAM | 3% per rail | 0.178% (3.2 mV), fed at both ends of every met5 strap | met |
+| DRX idle standard-cell power | at most 15% of full load | 8.094 mW against 61.325 mW, 13.2% (typical corner, netlist activity; 1.7: 13.953 against 157.401 mW) | met |
+| Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.918, met2 0.930, met3 0.907, met4 0.945 | met |
+| Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 0 of 200 beyond 0.25 ns (largest 0.212 ns) | met |
 | Throughput | at most 27.6 core cycles per chip | 26.292 (capacity run) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 16 of 20 (80%) | met |
-| Coverage | 90% of lines and branches | 98.07% of lines, 96.63% of branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (76.7%), 18 of 20 (90%) | open |
+| Coverage | 90% of lines and branches | 98.22% of lines, 96.57% of branches | met |
 | DRC and LVS | no marker | KLayout DRC and Magic/Netgen LVS pass | met |
-| Supply current density (own check, not a limit of the specification) | the kit's average DC limits per layer and per via cut | worst via4 crossing 1.69 mA a cut, 68% of 2.49 mA (`make current_density`) | met |
+| Power of the block (release 2.0 goal) | at most 240 mW | 183.73 mW (estimate; 1.7: 277.75) | met |
+| Standard-cell power (release 2.0 goal) | at most 112.6 mW | 56.10 mW (1.7: 150.1) | met |
+| clk insertion delay at ss_100C_1v60 (release 2.0) | no longer than 1.7: mean 5.23 ns, view max 5.19 ns | mean 6.37 ns, view 5.39 / 6.48 ns | open |
+| Placed utilization (release 2.0) | at least 55%, outline at 1.2:1 if shrunk | 55.9% on 2655 x 2195 um, pins on their edges in 1.7's order | met |
+| Port function (release 2.0) | every port as release 1.7 in every cycle | 12 of 12 bench runs identical (`make port_equivalence`) | met |
+| Clock balance (own check, not a limit of the specification) | every register within 0.3 ns of the mean arrival | 0.624 ns at ss_100C_1v60 (lockup latch), 0.210 ns at ff_n40C_1v95 | open |
+| Supply current density (own check, not a limit of the specification) | the kit's average DC limits per layer and per via cut | worst via4 crossing 1.41 mA a cut, 57% of 2.49 mA (`make current_density`) | met |
 
 ## Building
 
@@ -104,7 +131,8 @@ netlist, SPEF and SDC of the block), `make views_check` and `make
 views_arcs` (their read-back and the models against flat timing), `make
 views_top` (a trial top routed to the views and timed on them), `make
 checks` (every own check, about half an hour on the final layout; the
-supply current density among them reads the IR run of `make signoff`) and
+supply current density among them reads the IR run of `make signoff`, and
+the port equivalence needs commit d98e6ef in the clone's history) and
 `make signoff` (the whole sign-off run, outside CI, about 40 minutes at
 THREADS=8; SIGNOFF_OPTIONS=--record or --release passes to it). `build/`
 may be a link to a cache folder; every stage is redone when the content of
