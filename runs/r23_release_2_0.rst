@@ -30,6 +30,22 @@ check but ``clock_balance``, which is open in signoff/pending (worst
 register 0.624 ns from the mean at ss_100C_1v60, a lockup latch; the fast
 corner passes at 0.210 ns).
 
+Release run
+===========
+
+``signoff run --release`` on the release commit 3c089a5, in a clone of it on
+the clean checkout's build, ends:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL lugo_rake (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, so the mutant bar that the sign-off run
+listed as open fails here; the lock and the record pass with every other
+check.
+
 Before and after by unit
 ========================
 

@@ -17,12 +17,13 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 2.0 is declared on layout run L50, and the block
+Release 2.0 is declared on commit 3c089a5, layout run L50, and the block
 is **not signed off**. `make signoff` from a clean checkout of commit
 f85f33b ends SIGNOFF OPEN: 28 checks pass, the power goals among them, and
 the all-module mutant bar is open in `signoff/pending` (23 of 30 caught
-against 26). The release run (`signoff run --release`) is recorded in
-`runs/r23_release_2_0.rst`. Release 1.7 (commit d98e6ef, layout run
+against 26). The release run on 3c089a5 (`signoff run --release`) passes
+29 checks, the lock and the record among them, and fails on that mutant bar,
+since a release allows no open item (`runs/r23_release_2_0.rst`). Release 1.7 (commit d98e6ef, layout run
 L41) was signed off, and it stays buildable from its commit; releases 1.6
 (commit 70bd427), 1.5 (b72d31a, L40), 1.4 (a358349, L39), 1.3 (f74eece,
 L34), 1.2 (619750c, L29), 1.1 (172237a, L27) and 1.0 (48d02fd, L24) are
