@@ -228,7 +228,8 @@ table gives its findings.
        asynchronously.
      - low
      - The reset term is the unit's own reset, ``core_rst_n`` from the
-       reset synchronizer, so it is a timed path.
+       reset synchronizer, so it is a timed path. Release 2.1 takes the
+       term out (G9).
      - Sign-off's slack and constrained checks.
    * - G8
      - The power figures rest on a typical-only SRAM view and on the 8 mW
@@ -236,3 +237,15 @@ table gives its findings.
      - low
      - The specification marks the block's power figure as an estimate.
      - Specification, clocking section.
+   * - G9
+     - The reset term of the local gates' enables (G7) rests on a
+       simulation that sees a reset low from its start only at clock edges,
+       and it was the worst setup path of layout run L50 (+0.093 ns), from
+       the core reset synchronizer to every gate of a group with a reset.
+     - medium
+     - No gate enable carries a reset term, since a register's clear needs
+       no clock edge. The testbench starts its first core reset after three
+       clk edges with rst_n high, so the synchronized reset falls as an edge.
+     - Four-state reset check; reset_core and reset_sample runs; gate-level
+       runs from random starts in sign-off; port_equivalence against
+       release 1.7.

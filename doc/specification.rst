@@ -628,13 +628,20 @@ gate is open. A wrong enable therefore changes a stored value, which shows
 at a port and not only in power. A choice between two loaded values, such
 as an assignment against a step, stays as a data multiplexer.
 
-A group whose registers have an asynchronous reset also opens its gate while
-the unit's reset is asserted (enable C or not ``core_rst_n``, the
-synchronized reset that every unit receives), as the root gates do, because
-a simulation applies a reset that is low from the start only at clock
-edges. The reset term is a timed path from the reset synchronizer.
-A group without reset never opens in reset, so it holds its value through
-reset exactly as it did behind its hold multiplexer.
+No gate enable carries a reset term. A group whose registers have an
+asynchronous reset takes its reset values from the clear pins, which need no
+clock edge, so its gate stays closed in reset like any other. The register
+file's write gates follow the same rule. A group without reset holds its
+value through reset exactly as it did behind its hold multiplexer.
+
+Release 2.0 opened these gates in reset, because a simulation from a random
+start sees no falling edge of the synchronized reset when the synchronizer
+already starts low, and its registers then reset only at clock edges. That
+is a property of the simulation, not of the hardware, and the term was the
+worst setup path of layout run L50 (+0.093 ns at ss_100C_1v60). The
+testbench therefore starts its first core reset with three clk edges of
+rst_n high, so that ``core_rst_n`` is high and falls as an edge at every
+register with a clear.
 
 The following table lists the local gates by unit. Counts are for
 NUM_FINGERS = 12, and the register counts are those of the synthesized
@@ -722,9 +729,10 @@ view, taken with a 0 ns edge at the pin (5.19 ns on L41).
 Resets and DRX idle
 -------------------
 
-In reset every root gate is open, and every local gate of a group with a
-reset opens too. Enables leave their reset values one cycle after
-``reset_sync`` releases ``core_rst_n``. The sample reset acts only on the
+In reset every root gate is open and every local gate is closed, since its
+group's registers take their reset values from their clear pins. Enables
+leave their reset values one cycle after ``reset_sync`` releases
+``core_rst_n``. The sample reset acts only on the
 FIFO's write side, which has no local gate. In DRX idle a root gate stops
 all gates below it; their latches stay transparent while the clock is low
 and follow their enables, so the first edge after the branch reopens

@@ -158,7 +158,7 @@ module combiner #(
 
   clock_gate u_combine_index_gate (
     .clk         (clk),
-    .enable      ((!flush && ((control == INACTIVE && activate) || index_step)) || !rst_n),
+    .enable      (!flush && ((control == INACTIVE && activate) || index_step)),
     .test_enable (scan_en),
     .gated_clk   (combine_index_clock)
   );
@@ -423,7 +423,7 @@ module combiner #(
   // one and a symbol still being summed.
   clock_gate u_flush_count_gate (
     .clk         (clk),
-    .enable      (flush || !rst_n),
+    .enable      (flush),
     .test_enable (scan_en),
     .gated_clk   (flush_count_clock)
   );

@@ -352,7 +352,7 @@ module deskew_buffer #(
   for (genvar b = 0; b < 4; b++) begin : g_bank_port
     clock_gate u_bank_address_gate (
       .clk         (clk),
-      .enable      ((port_write[b] | port_read[b]) || !rst_n),
+      .enable      (port_write[b] | port_read[b]),
       .test_enable (scan_en),
       .gated_clk   (bank_address_clock[b])
     );
@@ -468,25 +468,23 @@ module deskew_buffer #(
   logic [NUM_FINGERS-1:0] expected_index_clock;
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_region
-    // The pointers' gates also open in reset, since their reset values are
-    // not zero and a simulation applies the start-up reset only at edges.
     clock_gate u_write_address_gate (
       .clk         (clk),
-      .enable      ((flush | (hit[f] & b_store)) || !rst_n),
+      .enable      (flush | (hit[f] & b_store)),
       .test_enable (scan_en),
       .gated_clk   (write_address_clock[f])
     );
 
     clock_gate u_read_address_gate (
       .clk         (clk),
-      .enable      ((flush | read_grant[f]) || !rst_n),
+      .enable      (flush | read_grant[f]),
       .test_enable (scan_en),
       .gated_clk   (read_address_clock[f])
     );
 
     clock_gate u_count_gate (
       .clk         (clk),
-      .enable      ((flush | ((hit[f] & b_store) ^ read_grant[f])) || !rst_n),
+      .enable      (flush | ((hit[f] & b_store) ^ read_grant[f])),
       .test_enable (scan_en),
       .gated_clk   (count_clock[f])
     );

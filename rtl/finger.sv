@@ -285,7 +285,7 @@ module finger #(
 
   clock_gate u_pointer_gate (
     .clk         (clk),
-    .enable      (pointer_load || !rst_n),
+    .enable      (pointer_load),
     .test_enable (scan_en),
     .gated_clk   (pointer_clock)
   );
@@ -415,10 +415,9 @@ module finger #(
     .gated_clk   (code_clock)
   );
 
-  // The counters' gate also opens in reset, so that they see edges while reset is asserted.
   clock_gate u_chip_gate (
     .clk         (clk),
-    .enable      (chip_load || !rst_n),
+    .enable      (chip_load),
     .test_enable (scan_en),
     .gated_clk   (chip_clock)
   );
@@ -694,7 +693,7 @@ module finger #(
 
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (count_load || !rst_n),
+    .enable      (count_load),
     .test_enable (scan_en),
     .gated_clk   (count_clock)
   );

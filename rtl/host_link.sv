@@ -356,14 +356,14 @@ module host_link #(
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (request_load || !rst_n),
+    .enable      (request_load),
     .test_enable (scan_en),
     .gated_clk   (request_clock)
   );
 
   clock_gate u_cursor_gate (
     .clk         (clk),
-    .enable      (cursor_load || !rst_n),
+    .enable      (cursor_load),
     .test_enable (scan_en),
     .gated_clk   (cursor_clock)
   );
@@ -516,10 +516,10 @@ module host_link #(
   logic [REG_COUNT-1:0] register_clock;
   logic [REG_COUNT-1:0] register_enable;
 
-  // The gates also open in reset, so that the registers see clock edges
-  // while reset is asserted. The enable falls in the low phase after reset
-  // ends, so no edge loads a register before its first write.
-  assign register_enable = write_select_q | {REG_COUNT{~rst_n}};
+  // A register loads only at its own write. Reset acts through the
+  // registers' asynchronous clear and needs no clock edge, so the gates
+  // carry no reset term.
+  assign register_enable = write_select_q;
 
   for (genvar r = 0; r < REG_COUNT; r++) begin : g_register_gate
     clock_gate u_gate (
@@ -753,42 +753,42 @@ module host_link #(
 
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (command_load || !rst_n),
+    .enable      (command_load),
     .test_enable (scan_en),
     .gated_clk   (command_clock)
   );
 
   clock_gate u_cmd_status_gate (
     .clk         (clk),
-    .enable      (cmd_status_load || !rst_n),
+    .enable      (cmd_status_load),
     .test_enable (scan_en),
     .gated_clk   (cmd_status_clock)
   );
 
   clock_gate u_wake_gate (
     .clk         (clk),
-    .enable      (wake_load || !rst_n),
+    .enable      (wake_load),
     .test_enable (scan_en),
     .gated_clk   (wake_clock)
   );
 
   clock_gate u_check_gate (
     .clk         (clk),
-    .enable      (check_load || !rst_n),
+    .enable      (check_load),
     .test_enable (scan_en),
     .gated_clk   (check_clock)
   );
 
   clock_gate u_spread_gate (
     .clk         (clk),
-    .enable      (spread_load || !rst_n),
+    .enable      (spread_load),
     .test_enable (scan_en),
     .gated_clk   (spread_clock)
   );
 
   clock_gate u_spread_select_gate (
     .clk         (clk),
-    .enable      (spread_select_load || !rst_n),
+    .enable      (spread_select_load),
     .test_enable (scan_en),
     .gated_clk   (spread_select_clock)
   );
@@ -990,7 +990,7 @@ module host_link #(
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_load || !rst_n),
+    .enable      (read_load),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
@@ -1344,28 +1344,28 @@ module host_link #(
 
   clock_gate u_lost_gate (
     .clk         (clk),
-    .enable      (event_lost || !rst_n),
+    .enable      (event_lost),
     .test_enable (scan_en),
     .gated_clk   (lost_clock)
   );
 
   clock_gate u_drop_gate (
     .clk         (clk),
-    .enable      (event_drop || !rst_n),
+    .enable      (event_drop),
     .test_enable (scan_en),
     .gated_clk   (drop_clock)
   );
 
   clock_gate u_flushed_gate (
     .clk         (clk),
-    .enable      (event_flush || !rst_n),
+    .enable      (event_flush),
     .test_enable (scan_en),
     .gated_clk   (flushed_clock)
   );
 
   clock_gate u_symbol_gate (
     .clk         (clk),
-    .enable      (event_symbol || !rst_n),
+    .enable      (event_symbol),
     .test_enable (scan_en),
     .gated_clk   (symbol_clock)
   );
@@ -1444,7 +1444,7 @@ module host_link #(
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load || !rst_n),
+    .enable      (output_load),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );

@@ -63,7 +63,7 @@ module phase_writer (
 
     clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (tag_load || !rst_n),
+      .enable      (tag_load),
       .test_enable (scan_en),
       .gated_clk   (tag_clock)
     );
@@ -124,7 +124,7 @@ module phase_writer (
 
       clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (word_load[buffer] || !rst_n),
+        .enable      (word_load[buffer]),
         .test_enable (scan_en),
         .gated_clk   (word_clock[buffer])
       );
@@ -188,7 +188,7 @@ module phase_writer (
 
     clock_gate u_address_gate (
       .clk         (clk),
-      .enable      (address_load || !rst_n),
+      .enable      (address_load),
       .test_enable (scan_en),
       .gated_clk   (address_clock)
     );

@@ -260,7 +260,7 @@ module read_sequencer #(
 
     clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (issued || !rst_n),
+      .enable      (issued),
       .test_enable (scan_en),
       .gated_clk   (capture_clock)
     );
@@ -362,14 +362,14 @@ module read_sequencer #(
 
   clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (capture_tag_valid || !rst_n),
+    .enable      (capture_tag_valid),
     .test_enable (scan_en),
     .gated_clk   (select_clock)
   );
 
   clock_gate u_bcast_gate (
     .clk         (clk),
-    .enable      (select_valid || !rst_n),
+    .enable      (select_valid),
     .test_enable (scan_en),
     .gated_clk   (bcast_clock)
   );

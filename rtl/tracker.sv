@@ -538,7 +538,7 @@ module tracker #(
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_strength
     clock_gate u_strength_gate (
       .clk         (clk),
-      .enable      ((window_end && (work_finger == INDEX_BITS'(f))) || !rst_n),
+      .enable      (window_end && (work_finger == INDEX_BITS'(f))),
       .test_enable (scan_en),
       .gated_clk   (strength_clock[f])
     );
@@ -634,7 +634,7 @@ module tracker #(
 
   clock_gate u_reference_gate (
     .clk         (clk),
-    .enable      (become_reference || !rst_n),
+    .enable      (become_reference),
     .test_enable (scan_en),
     .gated_clk   (reference_clock)
   );
@@ -672,7 +672,7 @@ module tracker #(
 
   clock_gate u_range_report_gate (
     .clk         (clk),
-    .enable      (decision_report || !rst_n),
+    .enable      (decision_report),
     .test_enable (scan_en),
     .gated_clk   (range_report_clock)
   );
@@ -708,7 +708,7 @@ module tracker #(
   // Step counter
   clock_gate u_step_count_gate (
     .clk         (clk),
-    .enable      (step_valid || !rst_n),
+    .enable      (step_valid),
     .test_enable (scan_en),
     .gated_clk   (step_count_clock)
   );
