@@ -83,7 +83,7 @@ SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(wildcard /opt/signoff
 # placement stage once scan_insertion is 1 in the block's setup.tcl
 SCAN_SCRIPTS = $(wildcard $(FLOW_LIB)/scan_swap.tcl $(FLOW_LIB)/scan_stitch.tcl)
 
-$(PLACE_DIR)/place.sha256: $(FLOORPLAN_DIR)/pins.sha256 $(FLOW_LIB)/place.tcl $(SDC_FILES) $(SCAN_SCRIPTS) FORCE
+$(PLACE_DIR)/place.sha256: $(FLOORPLAN_DIR)/pins.sha256 $(FLOW_LIB)/place.tcl $(FLOW_BLOCK)/clock.tcl $(SDC_FILES) $(SCAN_SCRIPTS) FORCE
 	$(stamp)
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/place.sha256 $(FLOORPLAN_DIR)/pins.odb
 	$(call run_stage,$(FLOW_LIB)/place.tcl,$(PLACE_DIR)/place.log)

@@ -29,10 +29,14 @@ set enable_input     [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__buf_
 set enable_buffers   0
 set wire_capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_corner]] * 1e6}]
 
-# A change of clock branch costs a lockup latch, so the walk stays on its
+# A change of root branch costs a lockup latch, so the walk stays on its
 # branch while the nearest flop of the branch is at most this much farther
-# (um) than the nearest flop of any branch.
+# (um) than the nearest flop of any branch. Every gate is open in shift, and
+# the registers behind one root gate share its upper tree, which the tree
+# builder balances; a step between two local gates of one root branch is
+# timed for hold in shift mode and repaired like any other path.
 set branch_penalty 150.0
+source [file join $block_dir clock.tcl]
 
 # First stages of sync_cell, inside reset_sync too. Such a flop may only be
 # followed by a flop of its own branch: a lockup latch or a scan_out port
@@ -59,7 +63,7 @@ proc net_driver {net} {
     return ""
 }
 
-# Port, clock gates from the root and inversions on the way to a clock pin
+# Port, root clock gate and inversions on the way to a clock pin
 proc clock_branch {iterm} {
     set gates {}
     set inverted 0
@@ -70,7 +74,11 @@ proc clock_branch {iterm} {
             error "[[$iterm getInst] getName] has an unconnected clock"
         }
         foreach bterm [$net getBTerms] {
-            return [list [$bterm getName] [join [concat [$bterm getName] [lreverse $gates]] >] $inverted]
+            set root [lindex [lreverse $gates] 0]
+            if {$root eq "" || ![regexp $::root_gate_pattern $root]} {
+                set root ""
+            }
+            return [list [$bterm getName] [join [concat [$bterm getName] $root] >] $inverted]
         }
         set driver [net_driver $net]
         if {$driver eq ""} {
