@@ -65,6 +65,64 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Trunk and always-on branch
+# ---------------------------------------------------------------------------
+
+# The always-on registers and gates leave the port net for a buffer of their
+# own beside the root gates, behind a buffer that stands in for a root gate's
+# delay. One trunk buffer in the block then drives the sixteen root gates and
+# that chain, so the port net has one load and the tree above the block is a
+# trunk from the pin.
+set port_net [[$block findBTerm $clock_port] getNet]
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set trunk_x [expr {$origin_x - $root_gate_pitch_x}]
+set always_on_cells {}
+set feed_net $port_net
+for {set stage 0} {$stage < $clock_always_on_stages} {incr stage} {
+    set cell [odb::dbInst_create $block $trunk_master clock_always_on_$stage]
+    set net [odb::dbNet_create $block clock_always_on_$stage]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $feed_net
+    [$cell findITerm X] connect $net
+    $cell setLocation [expr {round($trunk_x * $dbu)}] [expr {round(($origin_y + 2 * $stage * $row_h) * $dbu)}]
+    $cell setPlacementStatus PLACED
+    lappend always_on_cells $cell
+    set feed_net $net
+}
+set moved 0
+foreach term [$port_net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] || $inst in $root_gates || $inst in $always_on_cells} {
+        continue
+    }
+    $term disconnect
+    $term connect $feed_net
+    incr moved
+}
+
+set trunk [odb::dbInst_create $block $trunk_master clock_trunk]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+foreach term [$port_net getITerms] {
+    if {![$term isOutputSignal]} {
+        $term disconnect
+        $term connect $trunk_net
+    }
+}
+[$trunk findITerm A] connect $port_net
+[$trunk findITerm X] connect $trunk_net
+$trunk setLocation [expr {round($trunk_x * $dbu)}] [expr {round(($origin_y - 2 * $row_h) * $dbu)}]
+$trunk setPlacementStatus PLACED
+detailed_placement
+foreach cell [concat [list $trunk] $always_on_cells] {
+    $cell setPlacementStatus FIRM
+    $cell setDoNotTouch 1
+}
+$trunk_net setDoNotTouch 1
+puts [format "trunk: %d root gates and the always-on branch (%d clock pins behind %d buffers) on %s" \
+    [llength $root_gates] $moved [llength $always_on_cells] [$trunk getName]]
+
+# ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
 
@@ -249,6 +307,94 @@ set reports [file join $layout_dir 4_cts]
 file mkdir $reports
 report_clock_skew -digits 3
 report_scene_slacks
+
+# ---------------------------------------------------------------------------
+# Local gates whose registers come early
+# ---------------------------------------------------------------------------
+
+# Register clock pins below a clock net, through buffers and inverters
+proc registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {__(clk)?(buf|inv)_} $master]} {
+                    lappend next [[$inst findITerm [expr {[regexp {inv} $master] ? "Y" : "X"}]] getNet]
+                } elseif {[[$inst getMaster] isSequential] && ![regexp {__sdlclkp_} $master]} {
+                    lappend pins "[$inst getName]/[[$term getMTerm] getName]"
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
+# Mean late arrival over the pins that have one (a pin that no clock edge
+# reaches reads -Inf)
+proc mean_arrival {pin_names} {
+    set total 0.0
+    set count 0
+    foreach name $pin_names {
+        set value [get_property [get_pins $name] arrival_max_rise]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+            set total [expr {$total + $value}]
+            incr count
+        }
+    }
+    expr {$count ? $total / $count : ""}
+}
+
+# The tree builder leaves some gates of the always-on branch at the level of
+# its registers, so their groups come up to 0.4 ns before the mean. Each gate
+# whose group is early by more than the limit gets delay buffers ahead of its
+# clock pin, one for each step of the buffer's delay.
+set clock_registers [all_registers -clock_pins -clock [get_clocks $clock_port]]
+set clock_mean [mean_arrival [lmap pin $clock_registers {get_full_name $pin}]]
+set delay_master [[ord::get_db] findMaster $clock_gate_delay_buffer]
+set delay_count 0
+set delayed_gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] || $inst in $root_gates} {
+        continue
+    }
+    set group_mean [mean_arrival [registers_below [[$inst findITerm GCLK] getNet]]]
+    if {$group_mean eq "" || $clock_mean - $group_mean <= $clock_gate_early_limit} {
+        continue
+    }
+    set steps [expr {max(1, int(round(($clock_mean - $group_mean) / $clock_gate_delay_step)))}]
+    set clock_pin [$inst findITerm CLK]
+    set feed [$clock_pin getNet]
+    $clock_pin disconnect
+    for {set step 0} {$step < $steps} {incr step} {
+        set cell [odb::dbInst_create $block $delay_master clock_gate_delay_$delay_count]
+        set net [odb::dbNet_create $block clock_gate_delay_$delay_count]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $feed
+        [$cell findITerm X] connect $net
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        set feed $net
+        incr delay_count
+    }
+    $clock_pin connect $feed
+    incr delayed_gates
+    puts [format "gate %-60s group %.3f ns against %.3f ns: %d delay buffers" \
+        [$inst getName] $group_mean $clock_mean $steps]
+}
+if {$delay_count} {
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+}
+puts "local gates delayed: $delayed_gates, with $delay_count buffers"
 
 # ---------------------------------------------------------------------------
 # Repair at both corners

@@ -21,6 +21,20 @@ set root_gate_pitch_x 16.56
 set root_gate_pitch_y [expr {2 * $row_h}]
 
 # ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+
+# Left to the tree builder, the port net's loads (the root gates and the
+# always-on registers all over the die) got a tree of the whole die, and the
+# root gates sat 6 to 9 cells and 2.6 to 3.2 ns from the pin (layout run L50).
+# A trunk buffer in the root-gate block drives the root gates and the
+# always-on branch, which starts behind a buffer of its own and one more that
+# stands in for a root gate's delay (run record R24).
+set clock_port             clk
+set clock_trunk_buffer     sky130_fd_sc_hd__clkbuf_16
+set clock_always_on_stages 2
+
+# ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
 
@@ -41,7 +55,13 @@ set clock_ndr none
 # 0.436 to 0.404 ns, for 123 more tree buffers and 0.25 ns more insertion
 # delay; 400 um added 1.5 ns of insertion delay, and 1,000 um left 0.464 ns
 # (trials of layout run L40).
-set clock_buffer_distance 700
+set clock_buffer_distance 1000
+
+# Local gates whose groups arrive more than this before the clock's mean get
+# clkbuf_4 cells ahead of their clock pins, one per step of about its delay.
+set clock_gate_early_limit 0.15
+set clock_gate_delay_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_gate_delay_step   0.28
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
