@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import itertools
 import math
 import os
 import random
@@ -12,12 +13,13 @@ import sys
 
 import rake
 from builder import EARLIEST, RUN, STEP, TRACK, CaseBuilder, pool, run_profile, signal_chip
+from codes import ovsf_value
 from downlink import Downlink, Path, Segment
 from rake import (ADDR_DPCH, ADDR_FINGERS, ADDR_ID, ADDR_NCO_FREQ, ADDR_PTR, ADDR_REPORT_EN, ADDR_TRACK_CFG,
                   ADDR_WEIGHT_CFG, ADDR_WRITE_CHIP, HALF_SAMPLE, ONE_SAMPLE, Profile, RakeModel)
 
 RUNS = ["workload", "capacity", "idle", "tracking", "reset_core", "reset_sample", "host", "backpressure",
-        "limits", "seed", "window", "steps"]
+        "limits", "seed", "window", "steps", "queue", "strength", "reset_rounds"]
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PLAN = Profile("plan", 3, 7, 2, 10, 5, 3, 2, 2, 1, 5, 8, 2, 21)
 OVERLOAD_PERIOD_PS = 31000
@@ -1050,6 +1052,204 @@ def run_tracking(n, variant=4):
 
 
 # -----------------------------------------------------------------------------
+# Further cases, each run after the case of an existing run
+# -----------------------------------------------------------------------------
+
+def run_queue(n, stall=92):
+    paths = standard_paths()[:3]
+    lags = [34 + 6 * position + paths[position].delay % 1 for position in range(3)]
+    specs = lag_specs(paths, lags)
+    fingers = [spec[0] for spec in specs]
+    builder = stream_case("queue", n, 727, 2, paths, 900, specs, run_chip=12, shift=2)
+    builder.fields["sym_stall"] = stall
+    builder.fields["stall_seed"] = 27
+    builder.note(f"Fingers {fingers[0]} to {fingers[-1]} run at SF 4 from chip {builder.run_chip}, lags "
+                 f"{lags[0]:.1f} to {lags[-1]:.1f} chips, with sym_ready low in {stall}% of cycles. " + STREAM_NOTE)
+    result = plan(builder)
+    opened = all_open(builder, result, fingers)
+
+    # A backlog that drains slower than the combiner forms symbols keeps the queue full
+    start = quiet_index(builder, result, opened + 4 * 8, kinds=("form",), margin=40.0)
+    length = 4 * 240
+    builder.fields["sym_window"] = (start, length)
+    result = plan(builder)
+    if result.reports:
+        raise RuntimeError(f"queue: {len(result.reports)} reports, the regions must not drop")
+    region = 512 // ((n + 3) // 4)
+    backlog = stored_between_forms(result, timing(builder).gate_time(start + length))
+    builder.note(f"sym_ready is low from sample {start} for {length} samples, so the queue fills and the regions "
+                 f"store about {length // 16} symbols each, below their {region} entries. Afterwards sym_ready "
+                 f"stays low in {stall}% of cycles, slower than the combiner forms symbols from the stored "
+                 f"entries, so the queue stays full for most of the drain and the symbols pass through every one "
+                 f"of its entries.")
+    if backlog < 100:
+        raise RuntimeError(f"queue: a backlog of only {backlog} stored symbols when sym_ready returns")
+    stop_and_read(builder, builder.chip_at(start + length) + 80, fingers)
+    return builder
+
+
+def window_energies(nominal, spread=2):
+    """On-time energies (u0, v0, u1, v1) of two pilot symbols whose sum ends in twelve ones, the first even."""
+    choices = [tuple(value + offset for value, offset in zip(nominal, offsets))
+               for offsets in itertools.product(range(-spread, spread + 1), repeat=4)]
+    for first in choices:
+        energy = sum(value * value for value in first)
+        if energy % 2:
+            continue
+        for second in choices:
+            total = energy + sum(value * value for value in second)
+            if total % 4096 == 4095 and second != first:
+                return first, second
+    raise RuntimeError("no pair of pilot energies ends in twelve ones")
+
+
+def run_strength(n, finger=7, delay=40, sf_log2=4, ovsf=5, data=4):
+    # The signal is built chip by chip from the finger's own code, so that every pilot sum of its on-time tap is
+    # set exactly. Four equal samples per chip put the on-time sample of phase 0 (mu = 0) on the chip value.
+    code_number = 16 * 150
+    downlink = Downlink(seed=1717, code_number=code_number, frame_offset=0, symbol_base=3000,
+                        segments=[Segment(0, sf_log2, ovsf)], paths=[Path(10.0, (0.5, 0.5))])
+    builder = CaseBuilder("strength", n, downlink, 8)
+    run_chip = max(24, setup_chip(1, n))
+    while not legal_start([delay], run_chip):
+        run_chip += 1
+    first_read = run_chip + 1 - delay
+    pilot_chip = run_chip + 2 + 6
+    base = 38400 * 2 + 2560
+    first_absolute = base - (pilot_chip - first_read)
+    chips = pilot_chip + 2 * 256 + 120
+
+    nominal = (37, 37, 26, 26)
+    energies = window_energies(nominal)
+    totals = [sum(value * value for value in pilot) for pilot in energies]
+
+    def pilot_parts(pilot, position):
+        """Half the despread pilot value of one chip, per antenna and part, summing to 32 u + 16 over 256 chips."""
+        parts = []
+        for value in energies[pilot]:
+            total = 32 * value + 16
+            parts.append(total // 256 + (1 if position < total % 256 else 0))
+        return parts
+
+    words = []
+    for chip in range(chips):
+        absolute = first_absolute + chip - first_read
+        frame_chip = absolute % 38400
+        ci, cq = downlink.code.ci[frame_chip], downlink.code.cq[frame_chip]
+        position = (chip - pilot_chip) % 256
+        pilot = ((chip - pilot_chip) // 256) % 2
+        halves = pilot_parts(pilot, position)
+        spread = ovsf_value(frame_chip, sf_log2, ovsf)
+        bit_i, bit_q = downlink.data_bits(absolute)
+        word = 0
+        for antenna in range(2):
+            real = halves[2 * antenna] + data * spread * bit_i
+            imag = halves[2 * antenna + 1] + data * spread * bit_q
+            sample_i = ci * real - cq * imag
+            sample_q = cq * real + ci * imag
+            word |= ((sample_i & 0xFF) | ((sample_q & 0xFF) << 8)) << (16 * antenna)
+        words.extend([word] * 4)
+    builder.rx = [0] + words
+
+    builder.write(0, ADDR_DPCH, [sf_log2])
+    builder.write(0, ADDR_WEIGHT_CFG, [weight_config(4)])
+    builder.write(0, ADDR_TRACK_CFG, [0x31])
+    values = downlink.assignment(first_absolute)
+    builder.write(0, ADDR_PTR, [(first_read % 512) * 8, values["x_state"], values["y_state"], values["x_frame"],
+                                values["frame_chip"], values["symbol"], values["ovsf"]])
+    builder.command(0, 1, finger)
+    builder.exact.add(finger)
+    builder.start_run(run_chip, RUN)
+    builder.note(f"Finger {finger} runs alone at SF {1 << sf_log2} from chip {run_chip} with an on-time delay of "
+                 f"exactly {delay} chips, phase 0 and TRACK at 0. The signal is made chip by chip from the "
+                 f"finger's scrambling code: every sample of a chip holds the chip's value, so the on-time sample "
+                 f"(phase 0, mu = 0) is the chip itself, and the pilot part of each chip is chosen so that the "
+                 f"on-time pilot sums of every symbol are set exactly, while the DPCH part (OVSF {ovsf}) sums to "
+                 f"zero over a pilot symbol. A pilot boundary lies six chips after the first fresh chip.")
+    builder.note(f"TRACK_CFG has WINDOW 1, so a decision sums two pilot symbols. Their on-time terms "
+                 f"(TI >>> 6 and TQ >>> 6 of both antennas) are {energies[0]} and {energies[1]}, energies of "
+                 f"{totals[0]} and {totals[1]}, whose sum {sum(totals)} (0x{sum(totals):X}) ends in twelve ones. "
+                 f"F_STRENGTH must read {sum(totals) >> 12}, and it reads one more wherever the lowest bit of the "
+                 f"first energy is lost or set.")
+
+    result = plan(builder)
+    accumulated = [detail for _, kind, index, detail in result.events if kind == "accumulate" and index == finger]
+    if len(accumulated) < 2 or accumulated[0] != (base + 255) % 38400:
+        raise RuntimeError(f"strength: finger {finger} accumulates pilot symbols ending at {accumulated[:2]}")
+    stop_and_read(builder, pilot_chip + 2 * 256 + 40, [finger])
+    strengths = [word.value for word in plan(builder).replies if word.address == ADDR_FINGERS + 4 * finger + 2]
+    if strengths[-1:] != [sum(totals) >> 12]:
+        raise RuntimeError(f"strength: F_STRENGTH reads {strengths[-1:]}, the pilot sums give {sum(totals) >> 12}")
+    return builder
+
+
+def run_reset_rounds(n, reset_at=None, fast_period=OVERLOAD_PERIOD_PS):
+    paths = standard_paths()[:2]
+    last = n - 1
+    early = [(last, 0, 60), (3, 1, 74)]
+    offset = 38400 * 3 + 1024
+    downlink = Downlink(seed=1818, code_number=16 * 93, frame_offset=offset, symbol_base=500,
+                        segments=[Segment(0, 4, 2)], paths=paths)
+    builder = CaseBuilder("reset_rounds", n, downlink, 4 * 900, fast_period, rake.NCO_FREQ_MIN)
+
+    # Chips faster than rounds, so that every round starts as the one before ends
+    run_chip = 24
+    builder.write(0, ADDR_NCO_FREQ, [rake.NCO_FREQ_MIN])
+    for finger, path_index, delay in early:
+        builder.assign(0, finger, paths[path_index], run_chip + 1 - delay)
+    builder.start_run(run_chip, RUN)
+    at = reset_at or builder.run_at(run_chip) + 4 * 60
+    length = 6
+    builder.fields["core_reset"] = (at, length)
+    builder.fields["clock_switch"] = (at + length, 65104)
+    builder.switch_freqs = (rake.NCO_FREQ_MIN, HALF_SAMPLE)
+    names = " and ".join(str(spec[0]) for spec in early)
+    builder.note(f"Fingers {names} are assigned while RUN is 0, and RUN rises at chip {run_chip} with NCO_FREQ at "
+                 f"its lower limit and the sample clock at {fast_period} ps, so a chip takes "
+                 f"{8 * rake.NCO_FREQ_MIN / ONE_SAMPLE * fast_period / rake.CLK_PS:.2f} core cycles against a "
+                 f"round of {n + 1}: chips are dropped and every round starts as the one before ends. The samples "
+                 f"of the last finger's slot then arrive after the next round has positioned its chip, so it holds "
+                 f"two chips in flight for part of every round. rst_n is asserted at sample {at} for {length} "
+                 f"sample cycles, inside that part of a round. The sample clock returns to 65104 ps with the first "
+                 f"sample of the new timeline.")
+
+    # Restart at the rated clock: the pilot boundary of the last finger falls on its first fresh chip
+    after = at + length
+    builder.origin = after
+    builder.nco_freq = HALF_SAMPLE
+    builder.read(after, ADDR_ID, 7)
+    builder.read(after, rake.ADDR_WRITE_CHIP, 10)
+    builder.write(after, ADDR_DPCH, [4])
+    builder.write(after, ADDR_WEIGHT_CFG, [weight_config(5)])
+    builder.write(after, ADDR_TRACK_CFG, [0x30])
+    restart = [(last, 0, 30), (3, 1, 34)]
+    configure = after + 8
+    chip = builder.chip_at(configure) + 20
+    while True:
+        if legal_start([delay for _, _, delay in restart], chip):
+            _, absolute = builder.placement(paths[0], chip + 1 - restart[0][2])
+            if (absolute + restart[0][2] + 1) % 256 == 0:
+                break
+        chip += 1
+    for finger, path_index, delay in restart:
+        builder.assign(configure, finger, paths[path_index], chip + 1 - delay)
+        builder.exact.add(finger)
+    builder.start_run(chip, RUN | TRACK)
+    builder.note(f"After the reset the script reads the reset values and configures again. Fingers "
+                 f"{restart[0][0]} and {restart[1][0]} are assigned while RUN is 0 with on-time delays of exactly "
+                 f"{restart[0][2]} and {restart[1][2]} chips, and RUN is set at sample {builder.run_at(chip)}. "
+                 f"Finger {last}'s first fresh chip is the first chip of a pilot symbol, so its first pilot symbol "
+                 f"is complete and gives its estimate, and its symbols join the stream from that pilot symbol on.")
+    result = plan(builder)
+    accumulated = [detail for _, kind, index, detail in result.events if kind == "accumulate" and index == last]
+    if not accumulated or accumulated[0] != (absolute + restart[0][2] + 1 + 255) % 38400:
+        raise RuntimeError(f"reset_rounds: finger {last} accumulates pilot symbols ending at {accumulated[:2]}")
+    reopened = all_open(builder, result, [spec[0] for spec in restart], after=timing(builder).gate_time(configure))
+    stop_and_read(builder, builder.chip_at(reopened) + 160, [spec[0] for spec in restart])
+    return builder
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -1065,6 +1265,9 @@ BUILDERS = {
     "limits": run_limits,
     "window": run_window,
     "steps": run_steps,
+    "queue": run_queue,
+    "strength": run_strength,
+    "reset_rounds": run_reset_rounds,
 }
 
 TIMING_NOTE = ("Timing choices: RUN writes fall in the middle of a chip, so the first and last chips written are "
@@ -1116,7 +1319,8 @@ def chip_count(builder):
     switch = builder.fields.get("clock_switch", (0, 0))[0]
     if not switch:
         return len(builder.rx) / builder.chip_samples
-    return switch / builder.chip_samples + (len(builder.rx) - switch) * ONE_SAMPLE / (8 * rake.NCO_FREQ_MIN)
+    before, after = getattr(builder, "switch_freqs", (builder.nco_freq, rake.NCO_FREQ_MIN))
+    return (switch * ONE_SAMPLE / (8 * before) + (len(builder.rx) - switch) * ONE_SAMPLE / (8 * after))
 
 
 def about_text(builder, symbols, replies, reports, cycles):
@@ -1178,7 +1382,7 @@ def generate(name, n, seed, executor, root):
                      f"the model's fast, slow, two mixed and planning profiles this happens for "
                      f"{', '.join(counts)} advancing steps; it depends on the design's latency from a chip's write "
                      f"to the step.")
-    if "clock_switch" in builder.fields:
+    if hasattr(builder, "overload"):
         problems.extend(overload_figures(builder))
     cycles = core_cycles(builder, plan(builder))
     folder = builder.write_files(root, symbols, replies, reports)
