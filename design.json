@@ -60,13 +60,13 @@
       "+test=capacity",
       "+test=idle",
       "+test=tracking",
-      "+test=reset_core",
+      "+test=reset_core +next=reset_rounds",
       "+test=reset_sample",
       "+test=host",
-      "+test=backpressure",
+      "+test=backpressure +next=queue",
       "+test=limits",
       "+test=seed",
-      "+test=window",
+      "+test=window +next=strength",
       "+test=steps"
     ]
   },
