@@ -249,3 +249,82 @@ table gives its findings.
      - Four-state reset check; reset_core and reset_sample runs; gate-level
        runs from random starts in sign-off; port_equivalence against
        release 1.7.
+
+Mutant survivors
+================
+
+The table gives each survivor of sign-off's draw of 30 mutants over all
+modules on the twelve runs alone, the test written for it or the reason that
+no port can show it, and its verdict in the last mutant run, which caught 25
+of 30, one short of the bar of 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 40 22
+
+   * - Mutant
+     - What it changes
+     - Test
+     - Result
+   * - 4
+     - Bit 0 of finger 7's on-time energy window stuck at 1
+       (``u_tracker.window_ontime[189]``).
+     - Further case strength after the window run: finger 7 alone on a
+       signal built from its own code, with WINDOW 1 and two pilot energies
+       that sum to 0x1FFF, the first one even, so that F_STRENGTH reads 1
+       and a lost or set lowest bit makes it 2.
+     - caught (test=window,next=strength)
+   * - 6
+     - Bit 4 of the output queue's third entry stuck at 1 as it moves to
+       the second (``u_combiner.behind[68]``).
+     - Further case queue after the backpressure run: sym_ready low in 92%
+       of cycles after a window of 240 chips, so the backlog drains slower
+       than the combiner forms symbols and every symbol passes through the
+       full queue, with exact symbols.
+     - caught (test=backpressure,next=queue)
+   * - 17
+     - Finger 11's second chip in flight kept through a core reset
+       (``tail_valid`` not reset).
+     - Further case reset_rounds after the reset_core run: rst_n while chips
+       come faster than rounds, then a restart in which finger 11's first
+       fresh chip opens a pilot symbol, so a kept entry makes that pilot
+       symbol stale and changes the symbols.
+     - caught (test=reset_core,next=reset_rounds)
+   * - 21
+     - The settle flag of a finger's first pilot symbol is cleared on
+       antenna 1 instead of antenna 0.
+     - None. The change shows only when a move decided for a finger falls in
+       the cycle in which the same finger's first pilot symbol after an
+       assignment enters on antenna 0, two cycles after the pilot symbol it
+       decides on. A finger holds one pilot result, the next one needs 256
+       more rounds (and a new assignment 256 despread chips), the tracker
+       decides within a few cycles of taking a result, and a release, a
+       timeline break or a core reset clears the result.
+     - survives
+   * - 12
+     - ``step_stage1_dir`` without reset.
+     - None. It loads the tracker's step direction in every cycle, reset
+       included, and every later stage uses a direction only with its valid
+       bit, which the reset clears.
+     - survives
+   * - 14
+     - ``any_assigned`` stuck at 1, so the tracker, weighting and deskew
+       branches keep their clocks in DRX idle.
+     - None at a port. A root gate stops a branch only while the branch is
+       idle at its edges, so a branch that keeps running changes power and
+       no port value; the testbench sees no clock or power.
+     - survives
+   * - 22
+     - ``jump_seen`` stuck at 1, so a jump of the synchronized drop count
+       moves the reference at once instead of after two cycles.
+     - None. The only jump is the count clearing in a sample reset, which
+       holds for many cycles, so the reference reaches the same value one
+       cycle earlier. A jump that lasts one cycle needs a synchronizer that
+       resolves bits in different cycles, which a zero-delay simulation
+       never does.
+     - survives
+   * - 25
+     - One bit of the command tail count changes on a bad command word.
+     - None. The tail count is set to 2 on every entry into the tail step,
+       before it is read.
+     - survives
