@@ -80,7 +80,7 @@ set always_on_cells {}
 set feed_net $port_net
 for {set stage 0} {$stage < $clock_always_on_stages} {incr stage} {
     set cell [odb::dbInst_create $block $trunk_master clock_always_on_$stage]
-    set net [odb::dbNet_create $block clock_always_on_$stage]
+    set net [odb::dbNet_create $block clock_always_on_${stage}_x]
     $net setSigType CLOCK
     [$cell findITerm A] connect $feed_net
     [$cell findITerm X] connect $net
@@ -101,7 +101,7 @@ foreach term [$port_net getITerms] {
 }
 
 set trunk [odb::dbInst_create $block $trunk_master clock_trunk]
-set trunk_net [odb::dbNet_create $block clock_trunk]
+set trunk_net [odb::dbNet_create $block clock_trunk_x]
 $trunk_net setSigType CLOCK
 foreach term [$port_net getITerms] {
     if {![$term isOutputSignal]} {
@@ -375,7 +375,7 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
     for {set step 0} {$step < $steps} {incr step} {
         set cell [odb::dbInst_create $block $delay_master clock_gate_delay_$delay_count]
-        set net [odb::dbNet_create $block clock_gate_delay_$delay_count]
+        set net [odb::dbNet_create $block clock_gate_delay_${delay_count}_x]
         $net setSigType CLOCK
         [$cell findITerm A] connect $feed
         [$cell findITerm X] connect $net

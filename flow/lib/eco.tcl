@@ -178,17 +178,23 @@ for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} 
         puts "eco round $round: [llength $held_cells] held cells open to limit repair, [hold_new_cells $names_before] new cells held"
     }
 
-    # Limit repair leaves clock nets alone, so a tree buffer whose loads see
-    # more than the clock slew limit takes the next size up.
+    # Limit repair leaves clock nets alone, so a tree buffer or clock gate
+    # whose loads see more than the clock slew limit takes the next size up.
     set upsized 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(.*__clkbuf_)(4|8)$} [[$inst getMaster] getName] -> stem size]} {
+        if {![regexp {^(.*__(?:clkbuf_(?=4|8)|sdlclkp_(?=1|2)))(1|2|4|8)$} [[$inst getMaster] getName] -> stem size]} {
             continue
         }
-        set net [[$inst findITerm X] getNet]
-        if {$net eq "NULL"} {
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} {
+                set output $term
+            }
+        }
+        if {$output eq "" || [$output getNet] eq "NULL"} {
             continue
         }
+        set net [$output getNet]
         set worst 0.0
         foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
             if {[get_property $pin direction] eq "input"} {
@@ -200,7 +206,7 @@ for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} 
             incr upsized
         }
     }
-    puts "eco round $round: $upsized clock tree buffers upsized"
+    puts "eco round $round: $upsized clock tree buffers and gates upsized"
 
     # Each repair only where its own check fails: on L20 hold repair with
     # 95 ps of slack left still added 64 buffers on nets that the repair
