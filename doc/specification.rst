@@ -702,8 +702,11 @@ Test mode and scan shift
 ------------------------
 
 SCE of every gate, root and local, is ``scan_en``, so every branch runs
-during shift and a chain that passes between two branches goes through a
-lockup latch. In the capture cycle the gates follow their functional
+during shift. A chain that passes between two root branches (a root gate's
+or the always-on branch) goes through a lockup latch. Registers behind one
+root gate share its upper tree, which the tree builder balances, so a step
+between two local gates of one root branch has no latch and is timed for
+hold in shift mode like any other path. In the capture cycle the gates follow their functional
 enables, which the chains have just loaded. Test mode also holds the SRAMs
 deselected, as before.
 
@@ -716,9 +719,31 @@ builder builds each gate's own tree out to its registers. The tree builder
 balances register clock pins against each other, leaf against leaf, with
 every gate timed as a cell on the way: a local gate's pin is reached
 earlier than an ungated register of its branch by the gate's delay and its
-own tree. The skew bound of 0.25 ns holds over register clock pins only. A
-chain that passes from an ungated register to a gated one of the same root
-branch passes between clock branches and gets a lockup latch.
+own tree. The skew bound of 0.25 ns holds over register clock pins only.
+
+The clock enters at the north pin and runs as a trunk of two tree buffers to
+one clkbuf_16 beside the root-gate block, which drives the 16 root gates and
+the always-on branch. The always-on branch starts behind two clkbuf_16 of
+its own in the block, the first of which stands in for a root gate's delay.
+Left to the tree builder, the port net's loads got a tree of the whole die,
+and the root gates stood 6 to 9 cells and 2.6 to 3.2 ns from the pin (layout
+run L50). Local gates whose groups still arrive more than 0.15 ns before the
+clock's mean get a clkbuf_4 ahead of their clock pin.
+
+The following table gives the depth budget of a register's clock path at
+ss_100C_1v60, in cells and in delay from the pin, against the tree stage of
+L50. The figures are the tree stage's estimates (run record R24).
+
+================  ==================  ==================  ================
+Stage             L50 cells / ns      Budget cells / ns   Trunk tree stage
+================  ==================  ==================  ================
+Trunk             6 to 9 / 2.73       3 / 1.6             3 / 1.56
+Root gate         1 / 0.38            1 / 0.45            1 / 0.41
+Upper tree        4 to 15 / 2.14      5 / 2.0             2 to 12 / 2.01
+Local gate        1 / 0.38            1 / 0.45            1 / 0.40
+Leaf tree         0 to 7 / 1.17       3 / 1.0             0 to 6 / 1.04
+Mean arrival      6.61                5.2                 5.24
+================  ==================  ==================  ================
 
 The clk insertion delay at ss_100C_1v60 must be no longer than that of
 release 1.7, because the modem top balances its tree to it. It is judged

@@ -79,6 +79,7 @@ L48   73,557    final         +0.018     0         +0.101                     55
 L49   73,557    final         +0.229     0         +0.103              0      55.9%         r22_local_clock_gates
 L49a  73,557    final         -0.110     -0.110    +0.096                                   r22_local_clock_gates
 L50   73,557    final         +0.103     0         +0.097                     55.9%         r22_local_clock_gates
+L51   72,919    final         +0.071     0         +0.093                                   r24_clock_trunk
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -136,4 +137,6 @@ fingers and the read sequencer alone, L43 to L46 every unit with the gates
 where the placer puts them, copied per register cluster, or beside their
 root gates, L47 mends the SRAM clock pins, and L48 to L50 run on the
 smaller outline. Their overflow was not kept. L50 is the layout of release
-2.0.
+2.0. L51 ran on the main checkout at 8 threads, with the tree trials of
+r24_clock_trunk on its placement and one before it; its overflow was not
+kept.

@@ -52,22 +52,43 @@ document, the power breakdown that chose the groups is in
 `runs/r21_power_breakdown.rst`, and the layouts on the way are in
 `runs/r22_local_clock_gates.rst`.
 
-The following items are open in `signoff/pending`:
+### Work toward release 2.1
 
-- `lugo_rake:mutants:all`: 23 of 30 caught (26 needed; 18 of 20 in control
-  logic, 14 needed). The gates changed the RTL's expressions, so the
-  mutant draw moved, and the locked testbench can take no new test.
-  Survivors 4, 6, 12, 14, 21, 22 and 25 show at no port in a bench run; 12,
-  14, 21 and 22 are release 1.7's survivors.
-- `clock_insertion_delay`: mean clk arrival at ss_100C_1v60 6.37 ns against
-  release 1.7's 5.23 ns (slow view 5.39 / 6.48 ns against 4.75 / 5.19 ns).
-  Four structures were tried; the best, local gates beside their root
-  gates (5.61 ns), misses setup on the gates' reset term. Every gated
-  register passes one more gate and the tree is deeper.
-- `clock_balance`: the worst register clock stands 0.624 ns from the mean
-  arrival at the slow corner (a lockup latch) against a window of 0.3 ns;
-  the fast corner passes, and sign-off's clocks check, which holds the port
-  registers to their window, passes.
+The head of `main` carries the work of release 2.1, on which no release is
+declared and no whole sign-off run was made. It holds the following
+changes, recorded in `runs/r24_clock_trunk.rst`:
+
+- No clock gate enable carries a reset term, since a register's clear needs
+  no clock edge. The worst setup path of L50 was that term. The testbench
+  starts its first core reset after three clk edges with rst_n high.
+- The testbench can run a further case after a run's own case (`+next`),
+  and three runs carry one: `reset_rounds`, `queue` and `strength`, written
+  for mutant survivors. Every port still matches release 1.7 at every edge.
+- A trunk buffer in the root-gate block drives the root gates and the
+  always-on branch, tree spans reach 1,000 um, and local gates whose groups
+  come early get a delay buffer. On layout run L51 the mean clk arrival at
+  ss_100C_1v60 is 5.378 ns against 6.369 ns on L50 (target 5.23 ns).
+- Lockup latches stand only where a scan chain changes root branch (288 at
+  placement against 949).
+
+Layout run L51 at the head of `main` meets setup (+0.071 ns at the final
+stage) and hold (+0.093 ns). A partial sign-off run and `make
+clock_balance` on it gave the figures in the run record. The clock balance
+fails at the slow corner (0.573 ns, a lockup latch), and the insertion delay
+target is missed by 0.15 ns.
+
+The following items are open in `signoff/pending`, with the figures of the
+head of `main`:
+
+- `lugo_rake:mutants:all`: 25 of 30 caught (26 needed; 18 of 20 in control
+  logic, 14 needed). The new cases catch survivors 4, 6 and 17. Survivors
+  12, 14, 21, 22 and 25 remain, with the reasons in the row.
+- `clock_insertion_delay`: mean clk arrival at ss_100C_1v60 5.378 ns on
+  L51 against release 1.7's 5.23 ns (6.369 ns on L50). The slow view was not
+  built on L51.
+- `clock_balance`: the worst register clock stands 0.573 ns from the mean
+  arrival at the slow corner on L51 (a lockup latch) against a window of
+  0.3 ns; the fast corner passes (0.213 ns).
 
 The following weaknesses are known and recorded:
 
@@ -76,8 +97,9 @@ The following weaknesses are known and recorded:
 - The block's power rests on the SRAMs' typical-only Liberty, which charges
   every clock edge alike, and on the 8 mW per macro of the limits, so it is
   an estimate. The SRAM clocks are not gated.
-- The worst setup path is a clock gate's reset term from the core reset
-  synchronizer (+0.093 ns at the slow corner).
+- On L50, the release 2.0 layout, the worst setup path is a clock gate's
+  reset term from the core reset synchronizer (+0.093 ns at the slow
+  corner). The head of `main` has no such term.
 - The wire correlation passes with the least room on met3 (0.907) against
   0.9.
 - The trial top (`make views_top`) was last run on the views of L41, not on
