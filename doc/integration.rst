@@ -194,6 +194,23 @@ At the typical and fast
 corners the worst clk path starts or ends at an SRAM, so the minimum
 period there rests on the SRAM's typical view.
 
+The layout at the head of the main branch (layout run L51, no release
+declared) has a clock trunk to the root gates (run record R24). Its views
+and a partial sign-off run give the following insertion delays, which a top
+should plan for once a release is declared on it.
+
+========  ====================  ====================  ====================
+Corner    clk min / max ns      sample_clk min /      clk mean arrival
+                                max ns                (sign-off) ns
+========  ====================  ====================  ====================
+slow      4.36 / 5.36           1.44 / 1.51           5.17
+typical   2.37 / 2.93           0.80 / 0.85           2.83
+fast      1.54 / 1.90           0.53 / 0.57           1.85
+========  ====================  ====================  ====================
+
+Sign-off's register clock skew on L51 is 1.333 ns (1.100 ns on L50). The
+sample_clk tree has four levels against six on L50 (run record R24).
+
 Resets
 ======
 

@@ -171,29 +171,41 @@ at 8 threads from synthesis on (5.5 minutes from the tree stage). The
 routed repair now also sizes up a clock gate whose loads see more than the
 clock slew limit. On the first build two gate outputs reached 0.502 ns
 against 0.5 ns at sign-off, and seven cells were sized up on the second.
-The figures come from ``signoff run --only slack,electrical`` and ``make
-clock_balance`` on the final layout.
+The figures come from ``signoff run --only slack,electrical,clocks,power``
+(all four pass) and ``make clock_balance`` on the final layout, and for L50
+from the sign-off run of release 2.0.
 
 =========================================  ==============  ==============
 Figure                                     L50             L51
 =========================================  ==============  ==============
 Synthesized cells                          73,557          72,919
-Setup at ss_100C_1v60 (sign-off)           +0.093 ns       passes
-Setup at the final stage                   +0.103 ns       +0.071 ns
-Hold at ff_n40C_1v95, final stage          +0.097 ns       +0.093 ns
-Mean clk arrival at ss (clock_balance)     6.369 ns        5.378 ns
-Mean clk arrival at ff (clock_balance)                     1.906 ns
+Setup at ss_100C_1v60 (sign-off)           +0.093 ns       +0.240 ns
+Hold at ff_n40C_1v95 (sign-off)            +0.070 ns       +0.078 ns
+Shift hold at ss / tt / ff (sign-off)                      +0.226 / +0.145 / +0.078 ns
+Mean clk arrival at ss (sign-off)          6.369 ns        5.171 ns
+Mean clk arrival at tt / ff (sign-off)     3.479 / 2.285   2.831 / 1.846 ns
+Register clock skew (sign-off)             1.100 ns        1.333 ns
+Clock network power                        32.47 mW        26.20 mW
+Standard-cell power                        56.10 mW        49.68 mW
+Power of the block                         183.73 mW       177.31 mW
+Mean clk arrival at ss (clock_balance)                     5.378 ns
+clk view min / max, ss                     5.39 / 6.48     4.36 / 5.36 ns
+clk view min / max, tt                     2.94 / 3.56     2.37 / 2.93 ns
+clk view min / max, ff                     1.94 / 2.32     1.54 / 1.90 ns
 Worst register from the mean, ss           0.624 ns        0.573 ns
 Worst register from the mean, ff           0.210 ns        0.213 ns
 Cells from the pin, tree stage             17 to 23        10 to 16
 Clock tree buffers, tree stage             5,421           3,333
 Lockup latches                             983             288
-sample_clk mean arrival at ss              about 2.3 ns    1.743 ns
+sample_clk mean arrival at ss (sign-off)   2.369 ns        1.669 ns
 Electrical check                           passes          passes
 =========================================  ==============  ==============
 
-The worst setup path on L51 is a resampler data path whose capture
-register's clock arrives about 0.5 ns before the launch's. The picture of
+The worst setup path at the final stage of L51 is a resampler data path
+whose capture register's clock arrives about 0.5 ns before the launch's.
+Sign-off's register clock skew grew from 1.100 to 1.333 ns, although the
+mean fell by 1.2 ns and the register groups' spread narrowed; the pair
+behind that skew was not read. The picture of
 L51 is ``doc/layout_l51.png``.
 
 Not done
@@ -201,13 +213,20 @@ Not done
 
 The following items were not done in this record.
 
-- No sign-off run from a clean checkout, and no release run, was made on
-  L51, so no release is declared on it, and the clock and power figures of
-  sign-off were not read.
-- The slow timing view of L51 was not built, so its largest clk tree path
-  is not known, and the trial top (``make views_top``) was not run on new
-  views.
-- Shift hold at every corner and the lockup count of the final netlist
-  were not read from a sign-off run; the count of 288 is that of the stitch.
-- ``make checks`` was not run on L51 beyond ``clock_balance``.
+- No whole sign-off run, from a clean checkout or otherwise, and no
+  release run, was made on L51, so no release is declared on it.
+- The views of L51 were built (``make views``), but their read-back
+  (``make views_check``) was not run.
+- The trial top (``make views_top``) ran on L51's views and fails. Its
+  timing passes at every corner (setup +0.489, +2.669 and +3.540 ns, hold
+  +0.846, +0.405 and +0.236 ns at ss, tt and ff). It counts 160 met5
+  supply feeds of each net into the block where its script expects 162, the
+  count of release 1.7's taller outline, and the top's router leaves 2
+  violations, whose cause was not read.
+- The lockup count of the final netlist was not read; the count of 288 is
+  that of the stitch.
+- ``make ci-checks`` ran on L51: every own check passes but
+  ``clock_balance``. The correlation checks, the views' read-back, the
+  current density and the port equivalence on the final build were not run
+  (port equivalence ran on the RTL).
 - The integration notes still give the insertion delay of release 2.0.

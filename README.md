@@ -66,16 +66,18 @@ changes, recorded in `runs/r24_clock_trunk.rst`:
   for mutant survivors. Every port still matches release 1.7 at every edge.
 - A trunk buffer in the root-gate block drives the root gates and the
   always-on branch, tree spans reach 1,000 um, and local gates whose groups
-  come early get a delay buffer. On layout run L51 the mean clk arrival at
-  ss_100C_1v60 is 5.378 ns against 6.369 ns on L50 (target 5.23 ns).
+  come early get a delay buffer. On layout run L51 sign-off's mean clk
+  arrival at ss_100C_1v60 is 5.171 ns against 6.369 ns on L50 (target
+  5.23 ns), and the clock network draws 26.20 mW against 32.47 mW.
 - Lockup latches stand only where a scan chain changes root branch (288 at
   placement against 949).
 
-Layout run L51 at the head of `main` meets setup (+0.071 ns at the final
-stage) and hold (+0.093 ns). A partial sign-off run and `make
-clock_balance` on it gave the figures in the run record. The clock balance
-fails at the slow corner (0.573 ns, a lockup latch), and the insertion delay
-target is missed by 0.15 ns.
+A partial sign-off run of layout run L51 at the head of `main` (`--only
+slack,electrical,clocks,power`) passes all four checks: setup +0.240 ns,
+hold +0.078 ns, power 177.31 mW with 49.68 mW of standard cells. `make
+ci-checks` on L51 passes every own check but `clock_balance`, which fails at
+the slow corner (0.573 ns, a lockup latch). The run record gives the
+figures.
 
 The following items are open in `signoff/pending`, with the figures of the
 head of `main`:
@@ -83,9 +85,10 @@ head of `main`:
 - `lugo_rake:mutants:all`: 25 of 30 caught (26 needed; 18 of 20 in control
   logic, 14 needed). The new cases catch survivors 4, 6 and 17. Survivors
   12, 14, 21, 22 and 25 remain, with the reasons in the row.
-- `clock_insertion_delay`: mean clk arrival at ss_100C_1v60 5.378 ns on
-  L51 against release 1.7's 5.23 ns (6.369 ns on L50). The slow view was not
-  built on L51.
+- `clock_insertion_delay`: sign-off's mean clk arrival at ss_100C_1v60 is
+  5.171 ns on L51 against release 1.7's 5.23 ns (6.369 ns on L50), so that
+  figure is met. The slow view's largest clk tree path, the second figure,
+  is 5.36 ns against 5.19 ns (6.48 ns on L50).
 - `clock_balance`: the worst register clock stands 0.573 ns from the mean
   arrival at the slow corner on L51 (a lockup latch) against a window of
   0.3 ns; the fast corner passes (0.213 ns).
@@ -101,9 +104,14 @@ The following weaknesses are known and recorded:
   reset term from the core reset synchronizer (+0.093 ns at the slow
   corner). The head of `main` has no such term.
 - The wire correlation passes with the least room on met3 (0.907) against
-  0.9.
-- The trial top (`make views_top`) was last run on the views of L41, not on
-  those of L50.
+  0.9 on L50; it was not run on L51.
+- The `reset_rounds` case catches mutant 17 only because rst_n falls within
+  about 5 cycles of each 13-cycle round, so a change to its timing can lose
+  the catch.
+- The trial top (`make views_top`) fails on the views of L51: its script
+  expects the 162 met5 supply feeds of release 1.7's taller outline where
+  the block now has 160, and the top's router leaves 2 violations that were
+  not analysed. Its timing passes at every corner.
 - The supply current density is judged only as the average DC current on
   the supply grid, at sign-off's workload power and with its model of each
   SRAM's current at one node; peak and RMS current and signal wires are not
