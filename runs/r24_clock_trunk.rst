@@ -199,6 +199,8 @@ Clock tree buffers, tree stage             5,421           3,333
 Lockup latches                             983             288
 sample_clk mean arrival at ss (sign-off)   2.369 ns        1.669 ns
 Electrical check                           passes          passes
+DRX idle / full load, own check, tt        8.094 / 61.325  7.268 / 54.902 mW
+Idle ratio (limit 15%)                     13.2%           13.2%
 =========================================  ==============  ==============
 
 The worst setup path at the final stage of L51 is a resampler data path
