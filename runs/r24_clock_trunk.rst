@@ -25,7 +25,10 @@ rst_n high, so that ``core_rst_n`` is high when rst_n falls and falls as an
 edge at every register with a clear. Nothing else in the testbench changed.
 On the new RTL the four-state reset check passes, and ``make
 port_equivalence`` finds every output port equal to release 1.7's RTL at
-every clk edge in all twelve runs.
+every clk edge in all twelve runs. Sign-off's gate-level runs (``signoff run
+--only gatesim``, on the synthesized and the final netlist of L51, from three
+random starts and from all ones, with the further cases below) pass 24 of
+24.
 
 The mutant draw moved with the changed expressions. On the new RTL the
 benches catch 22 of 30 mutants over all modules and 18 of 20 in control
