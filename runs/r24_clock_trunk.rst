@@ -219,7 +219,10 @@ Not done
 The following items were not done in this record.
 
 - No whole sign-off run, from a clean checkout or otherwise, and no
-  release run, was made on L51, so no release is declared on it.
+  release run, was made on L51, so no release is declared on it. Partial
+  runs on L51 passed slack, electrical, clocks, power, gatesim, equiv,
+  routing, IR drop and LVS. The DRC and rtl checks were started in the
+  same partial run and had not finished when this record was written.
 - The views of L51 were built (``make views``), but their read-back
   (``make views_check``) was not run.
 - The trial top (``make views_top``) ran on L51's views and fails. Its
