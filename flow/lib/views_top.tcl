@@ -398,20 +398,38 @@ if {$step eq "layout"} {
     pdngen
 
     # The grid stops its met5 straps short of the block, whose abstract
-    # closes met5 over the whole outline. Each strap that faces a supply pin
-    # of the integration notes (81 straps of each net, 4.8 um wide, VSS from
-    # 24.8 um and VDD from 38.4 um every 27.2 um) is carried 4 um into the
-    # block at its west and east ends, over that pin.
+    # closes met5 over the whole outline. Each strap that faces a met5 supply
+    # pin of the block's abstract (the integration notes give them: one at
+    # each end of every strap, 4.8 um wide) is carried 4 um into the block
+    # at its west and east ends, over that pin. The pins are read from the
+    # abstract, so the count follows the outline; every pin needs one feed.
     set block_box [$block_inst getBBox]
     set pin_depth [expr {round(4.0 * $dbu)}]
     set reach     [expr {round(($halo + 2.0) * $dbu)}]
     set overlap   [expr {round(0.1 * $dbu)}]
     set met5      [[$db getTech] findLayer met5]
-    set planned   [dict create VSS 24.8 VDD 38.4]
+    set transform [$block_inst getTransform]
     foreach net_name {VDD VSS} {
         set strap_ends {}
-        for {set index 0} {$index < 81} {incr index} {
-            dict set strap_ends [expr {round(($margin + [dict get $planned $net_name] + $index * $strap_pitch) * $dbu)}] 1
+        set pin_count 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getName] ne $net_name} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "met5"} {
+                        continue
+                    }
+                    set rect [$box getBox]
+                    $transform apply $rect
+                    dict set strap_ends [$rect yMin] 1
+                    incr pin_count
+                }
+            }
+        }
+        if {$pin_count == 0} {
+            problem "the abstract has no met5 pin of $net_name"
         }
         set net [$dbblock findNet $net_name]
         set swire [lindex [$net getSWires] 0]
@@ -434,9 +452,9 @@ if {$step eq "layout"} {
                 }
             }
         }
-        emit feeds $net_name $feeds
-        if {$feeds != 162} {
-            problem "$feeds met5 feeds of $net_name reach the block, not 162"
+        emit feeds $net_name $feeds pins $pin_count
+        if {$feeds != $pin_count} {
+            problem "$feeds met5 feeds of $net_name reach the block, against $pin_count met5 pins"
         }
     }
 
