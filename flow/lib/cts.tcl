@@ -123,6 +123,106 @@ puts [format "trunk: %d root gates and the always-on branch (%d clock pins behin
     [llength $root_gates] $moved [llength $always_on_cells] [$trunk getName]]
 
 # ---------------------------------------------------------------------------
+# Local gates split by where their registers stand
+# ---------------------------------------------------------------------------
+
+# A local gate's registers can stand over much of the die, where the logic
+# that they serve is spread, and the tree below the gate then runs that
+# distance again after the upper tree has run it (run record R25). A gate
+# whose registers' box is larger than the limit is cut into copies, each
+# with the same clock, enable and test enable, by halving its registers
+# along the longer side of their box at the median until each part fits the
+# limit or would fall below the smallest part. Each copy stands at the
+# centre of its part. An empty limit splits no gate.
+proc pin_location {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        lassign [[$term getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc halve_sinks {sinks limit smallest} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit || [llength $sinks] < 2 * $smallest} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [halve_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $smallest] \
+                   [halve_sinks [lrange $sorted $half end] $limit $smallest]]
+}
+
+set split_gates 0
+set split_copies 0
+set split_candidates {}
+if {$clock_gate_split_span ne ""} {
+    set split_limit [expr {round($clock_gate_split_span * $dbu)}]
+    set split_candidates [$block getInsts]
+}
+foreach inst $split_candidates {
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] || $inst in $root_gates} {
+        continue
+    }
+    set out_net [[$inst findITerm GCLK] getNet]
+    if {$out_net eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach term [$out_net getITerms] {
+        if {![$term isOutputSignal]} {
+            lappend sinks [list $term {*}[pin_location $term]]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set parts [halve_sinks $sinks $split_limit $clock_gate_split_smallest]
+    set index 0
+    foreach part $parts {
+        set xs [lmap sink $part {lindex $sink 1}]
+        set ys [lmap sink $part {lindex $sink 2}]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$out_net getName]_part_$index"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $part {
+                set term [lindex $sink 0]
+                $term disconnect
+                $term connect $net
+            }
+            incr split_copies
+        }
+        if {[llength $parts] > 1} {
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+        }
+        incr index
+    }
+    if {[llength $parts] > 1} {
+        incr split_gates
+        puts [format "gate %-60s %4d registers in %d parts" [$inst getName] [llength $sinks] [llength $parts]]
+    }
+}
+if {$split_copies} {
+    detailed_placement
+    global_connect
+}
+puts "local gates split: $split_gates, into $split_copies more copies"
+
+# ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
 
@@ -389,12 +489,70 @@ foreach inst [$block getInsts] {
     puts [format "gate %-60s group %.3f ns against %.3f ns: %d delay buffers" \
         [$inst getName] $group_mean $clock_mean $steps]
 }
+puts "local gates delayed: $delayed_gates, with $delay_count buffers"
+
+# Registers that no local gate stops hang on leaves of the root gates' and
+# the always-on branch's trees, which have one gate fewer than the rest. The
+# same rule holds there: a leaf whose registers are early by more than the
+# limit gets delay buffers ahead of its leaf buffer. A leaf that a gate or
+# the trunk drives directly, or that also feeds a gate or a buffer, is left
+# alone.
+set delayed_leaves 0
+set tree_roots [lmap gate $root_gates {[$gate findITerm GCLK] getNet}]
+lappend tree_roots [[[lindex $always_on_cells end] findITerm X] getNet]
+foreach root_net $tree_roots {
+    foreach leaf [ungated_leaves $root_net] {
+        set driver [[$leaf getFirstOutput] getInst]
+        if {![regexp {__clkbuf_} [[$driver getMaster] getName]] || [$driver getName] in [lmap cell $always_on_cells {$cell getName}]} {
+            continue
+        }
+        set pins {}
+        set others 0
+        foreach term [$leaf getITerms] {
+            set inst [$term getInst]
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            if {[[$inst getMaster] isSequential] && ![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+                lappend pins "[$inst getName]/[[$term getMTerm] getName]"
+            } else {
+                incr others
+            }
+        }
+        if {$others} {
+            continue
+        }
+        set group_mean [mean_arrival $pins]
+        if {$group_mean eq "" || $clock_mean - $group_mean <= $clock_gate_early_limit} {
+            continue
+        }
+        set steps [expr {max(1, int(round(($clock_mean - $group_mean) / $clock_gate_delay_step)))}]
+        set input [$driver findITerm A]
+        set feed [$input getNet]
+        $input disconnect
+        for {set step 0} {$step < $steps} {incr step} {
+            set cell [odb::dbInst_create $block $delay_master clock_gate_delay_$delay_count]
+            set net [odb::dbNet_create $block clock_gate_delay_${delay_count}_x]
+            $net setSigType CLOCK
+            [$cell findITerm A] connect $feed
+            [$cell findITerm X] connect $net
+            $cell setLocation {*}[$driver getLocation]
+            $cell setPlacementStatus PLACED
+            set feed $net
+            incr delay_count
+        }
+        $input connect $feed
+        incr delayed_leaves
+        puts [format "leaf %-40s %3d registers %.3f ns against %.3f ns: %d delay buffers" \
+            [$leaf getName] [llength $pins] $group_mean $clock_mean $steps]
+    }
+}
 if {$delay_count} {
     detailed_placement
     global_connect
     estimate_parasitics -placement
 }
-puts "local gates delayed: $delayed_gates, with $delay_count buffers"
+puts "leaves delayed: $delayed_leaves; delay buffers in all: $delay_count"
 
 # ---------------------------------------------------------------------------
 # Repair at both corners

@@ -57,8 +57,24 @@ set clock_ndr none
 # (trials of layout run L40).
 set clock_buffer_distance 1000
 
+# Local gates whose registers' box (width plus height) is larger than this,
+# in microns, can be cut into copies that each serve a part no larger than
+# it, with no part smaller than clock_gate_split_smallest registers; empty
+# splits none. On layout run L51 the groups of a finger's gates spanned up to
+# 2,400 um, and their trees ran spans of up to 1,280 um below the gate. Cut
+# at 600 um into 250 more copies, every register came within 0.284 ns of the
+# mean at ss_100C_1v60, but the copies' clock pins join the tree that runs in
+# every cycle, and the clock network drew 34.87 mW against 26.20 mW; fewer
+# copies (110 and 183) left registers 0.434 and 0.378 ns from the mean at
+# 29.35 and 32.46 mW (run record R25). No gate is split.
+set clock_gate_split_span     ""
+set clock_gate_split_smallest 8
+
 # Local gates whose groups arrive more than this before the clock's mean get
-# clkbuf_4 cells ahead of their clock pins, one per step of about its delay.
+# clkbuf_4 cells ahead of their clock pins, one per step of about its delay,
+# and so do the leaf buffers of registers that no local gate stops, whose
+# leaves have one gate fewer on the way. On L51 the 41 such registers of
+# finger 11's root gate came up to 0.573 ns before the mean.
 set clock_gate_early_limit 0.15
 set clock_gate_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_gate_delay_step   0.28
