@@ -9,15 +9,16 @@ LUGO-RAKE is the resampling finger tracker of the modem's WCDMA receiver. It
 is delivered to the modem top as one hard block with its own clock trees,
 power grid and scan chains. Its ports and registers are specified in the
 LUGO-RAKE interface document, and its floorplan and clocking in the
-LUGO-RAKE specification. The figures below are those of layout run L50, the
-layout of release 2.0, of its sign-off run from a clean checkout, and of the
-views built from its final database (run records R22 and R23), as each row
-names. Release 2.0 puts local clock gates under the root gates of release
+LUGO-RAKE specification. The figures below are those of layout run L52, the
+layout of release 2.1, of its sign-off run from a clean checkout, and of the
+views built from its final database (run records R24 and R25), as each row
+names. Release 2.0 put local clock gates under the root gates of release
 1.7, and its smaller cell area shrank the outline at 1.2:1 from 2710 x 2240
-to 2655 x 2195 um. Every pin keeps its edge and its order along the edge;
-its place moved with the interface spans, as the tables below give. The
-block is not signed off on L50: sign-off ends SIGNOFF OPEN on the mutant bar
-alone (signoff/pending).
+to 2655 x 2195 um; release 2.1 keeps that outline and its pins and reworks
+the clock tree. Every pin keeps its edge and its order along the edge of
+release 1.7; its place moved with the interface spans, as the tables below
+give. The block is not signed off on L52: sign-off ends SIGNOFF OPEN on the
+mutant bar alone (signoff/pending).
 
 .. sectnum::
 
@@ -64,16 +65,17 @@ following table gives its outline.
 =====================  =================  ==========================
 Figure                 Value              Source
 =====================  =================  ==========================
-Width x height         2655 x 2195 um     layout run L50, LEF SIZE
-Area                   5.8277 mm2         sign-off of L50
+Width x height         2655 x 2195 um     layout run L52, LEF SIZE
+Area                   5.8277 mm2         sign-off of L52
 Aspect                 1.21:1
-Cell utilization       55.9% placed       layout run L50
+Cell utilization       55.4% placed       layout run L52
 =====================  =================  ==========================
 
 Every signal pin lies on the die edge of its interface. Pins on the north and
 south edges are met2 (0.14 x 0.485 um), pins on the west and east edges are
 met3 (0.8 x 0.3 um). The following table gives the pins by interface, with
-the span that they take along the edge on L50, and on L41 for release 1.7.
+the span that they take along the edge on L50 and L52 (the same), and on
+L41 for release 1.7.
 
 ==============  ======  =====  ============================================  ===========================
 Interface       Edge    Layer  Pins                                          Span um
@@ -114,16 +116,16 @@ VSS    met5    160     80 straps, y 27.2 to 2176.0 um    4 x 4.8 um at x 0 and 2
 =====  ======  ======  ================================  ===========================
 
 The top's grid must join every strap at both ends, at the west and the east
-edge of the block. Sign-off of L50 fed the supplies at exactly these pins,
+edge of the block. Sign-off of L52 fed the supplies at exactly these pins,
 with 8 mW for each SRAM, and the block then takes the following share of
 the specification's static IR drop limit of 3% per rail.
 
 =====================================  ================================
-Figure                                 Value (sign-off of L50)
+Figure                                 Value (sign-off of L52)
 =====================================  ================================
-Static IR drop, worst rail             3.2 mV (0.178%)
-Share left to the top's grid           2.82% (50.8 mV) per rail
-Block power (estimate)                 183.7 mW
+Static IR drop, worst rail             3.07 mV (0.171%)
+Share left to the top's grid           2.83% (50.9 mV) per rail
+Block power (estimate)                 177.8 mW
 =====================================  ================================
 
 The drops of the two levels add, so the top's own drop, from its supply
@@ -136,14 +138,14 @@ the kit's average current limits (``make current_density``, run record
 R19). The most loaded parts are the met4 to met5 crossings on the SRAM
 rings next to the supply pins, where the sign-off's solver draws each
 SRAM's current. The following table gives the worst segment of each kind
-on L50 (``make current_density`` on the clean checkout's sign-off run).
+on L52 (``make current_density`` on the clean checkout's sign-off run).
 
 =====================  ==========================  ==================
 Layer                  Worst current               Share of the limit
 =====================  ==========================  ==================
-via4 (three cuts)      4.23 mA, 1.41 mA a cut      57%
-met4                   2.47 mA/um                  36%
-met5                   0.92 mA/um                  9%
+via4 (three cuts)      4.30 mA, 1.43 mA a cut      58%
+met4                   2.37 mA/um                  35%
+met5                   0.93 mA/um                  9%
 =====================  ==========================  ==================
 
 A top that feeds fewer strap ends draws more current through each of them
@@ -168,48 +170,39 @@ two-stage synchronizers. The top must treat the clocks as asynchronous.
 The timing models give the insertion delay from each clock pin to the
 block's registers as the minimum and maximum clock tree path, which a top's
 tree builder can balance against. The following table gives them for a
-clock edge of 0 ns slew at the pin (views of L50, built as in run record
-R09), with the clk minimum period as the period less the worst setup slack
-of sign-off at that corner.
+clock edge of 0 ns slew at the pin (views of layout run L52, release 2.1,
+built by the clean checkout's sign-off run as in run record R09), with the
+clk minimum period as the period less the worst setup slack of sign-off at
+that corner, and sign-off's mean clk arrival at the registers in func mode.
 
-========  ====================  ====================  ====================
-Corner    clk min / max ns      sample_clk min /      clk minimum
-                                max ns                period ns
-========  ====================  ====================  ====================
-slow      5.39 / 6.48           2.00 / 2.12           9.341
-typical   2.94 / 3.56           1.12 / 1.18           6.932 (estimate)
-fast      1.94 / 2.32           0.75 / 0.78           6.426 (estimate)
-========  ====================  ====================  ====================
+========  ====================  ====================  ==============  ====================
+Corner    clk min / max ns      sample_clk min /      clk mean        clk minimum
+                                max ns                arrival ns      period ns
+========  ====================  ====================  ==============  ====================
+slow      4.56 / 5.28           1.45 / 1.50           5.18            8.968
+typical   2.47 / 2.88           0.80 / 0.85           2.84            6.760 (estimate)
+fast      1.61 / 1.87           0.53 / 0.57           1.85            6.129 (estimate)
+========  ====================  ====================  ==============  ====================
 
-The sign-off run of L50 reported a mean clk arrival of 6.37 ns at the
-registers at the slow corner, 3.48 ns at the typical and 2.29 ns at the
-fast corner. That is 1.14 ns later at the slow corner than release 1.7
-(views 4.75 / 5.19 ns, mean arrival 5.23 ns on L41), against the
-specification's aim of no later, which four layouts did not reach (run
-record R22, signoff/pending). Every gated register passes one more gate
-and the tree is deeper, so a top that balanced its tree to release 1.7
-must move its own clock to the new figures. The sample_clk tree is also
-about 1 ns later than on L41 (1.08 / 1.11 ns); its cause was not analysed.
-At the typical and fast
-corners the worst clk path starts or ends at an SRAM, so the minimum
-period there rests on the SRAM's typical view.
+The shift mode has the same trees, as every gate is open in shift. At the
+typical and fast corners the worst clk path starts or ends at an SRAM, so
+the minimum period there rests on the SRAM's typical view.
 
-The layout at the head of the main branch (layout run L51, no release
-declared) has a clock trunk to the root gates (run record R24). Its views
-and a partial sign-off run give the following insertion delays, which a top
-should plan for once a release is declared on it.
+What moved since release 1.7 (L41: views 4.75 / 5.19 ns at the slow
+corner, mean arrival 5.23 ns; sample_clk 1.08 / 1.11 ns):
 
-========  ====================  ====================  ====================
-Corner    clk min / max ns      sample_clk min /      clk mean arrival
-                                max ns                (sign-off) ns
-========  ====================  ====================  ====================
-slow      4.36 / 5.36           1.44 / 1.51           5.17
-typical   2.37 / 2.93           0.80 / 0.85           2.83
-fast      1.54 / 1.90           0.53 / 0.57           1.85
-========  ====================  ====================  ====================
-
-Sign-off's register clock skew on L51 is 1.333 ns (1.100 ns on L50). The
-sample_clk tree has four levels against six on L50 (run record R24).
+- The clk mean arrival at the slow corner is 0.05 ns earlier, and the
+  view's largest path 0.09 ns later, against the specification's aim of no
+  later, which is open in signoff/pending (run record R25). The smallest
+  path is 0.19 ns earlier, so the spread of the block's clk insertion grew
+  from 0.44 to 0.72 ns; a top that balanced its tree to release 1.7 should
+  check its hold margins at the block's ports against the new minimum.
+- Release 2.0 (L50) had made clk 1.1 ns later (views 5.39 / 6.48 ns, mean
+  6.37 ns); a top that moved its clock for 2.0 must move it back.
+- The sample_clk tree is 0.37 to 0.39 ns later than on L41 at the slow
+  corner (1.45 / 1.50 against 1.08 / 1.11 ns): the FIFO's storage registers
+  stand farther into the die on the smaller outline (run record R24).
+- Sign-off's register clock skew is 1.099 ns on L52 (1.100 ns on L50).
 
 Resets
 ======

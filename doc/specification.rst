@@ -728,7 +728,16 @@ its own in the block, the first of which stands in for a root gate's delay.
 Left to the tree builder, the port net's loads got a tree of the whole die,
 and the root gates stood 6 to 9 cells and 2.6 to 3.2 ns from the pin (layout
 run L50). Local gates whose groups still arrive more than 0.15 ns before the
-clock's mean get a clkbuf_4 ahead of their clock pin.
+clock's mean get a clkbuf_4 ahead of their clock pin, and so do the leaf
+buffers of registers that hang on a root gate or the always-on branch with
+no local gate ahead of them, since their path has one gate fewer.
+
+A local gate's registers stand where the placer puts the logic that they
+serve, and a finger's gates serve registers over much of the finger field
+and the middle band, so the tree below such a gate runs long spans again after the
+upper tree. Cutting those gates into copies near their registers brought
+every register within 0.3 ns of the mean, but only at a clock network power
+above release 2.0's, so the gates are not cut (run record R25).
 
 The following table gives the depth budget of a register's clock path at
 ss_100C_1v60, in cells and in delay from the pin, against the tree stage of
@@ -771,20 +780,20 @@ of its gated registers on L41 (run record R21), since their load share is
 under 1% for most groups, less about 15 uW for each new gate. The
 following table gives that bound by unit.
 
-==================  ===============  ==============  ==============
-Unit                Registers and    Share of its    Expected
-                    clock on L41 mW  registers gated saving mW
-==================  ===============  ==============  ==============
-finger (each)       5.75             93%             5.2
-tracker             13.66            92%             12.0
-channel_weighting   10.24            93%             9.1
-deskew_buffer       8.90             94%             7.2
-host_link           8.16             74%             5.6
-phase_writer        4.32             98%             3.9
-read_sequencer      5.64             66%             3.6
-combiner            3.89             85%             3.1
-all units                                            106.6
-==================  ===============  ==============  ==============
+==================  ===============  ===============  ==============
+Unit                Registers and    Share of its     Expected
+                    clock on L41 mW  registers gated  saving mW
+==================  ===============  ===============  ==============
+finger (each)       5.75             93%              5.2
+tracker             13.66            92%              12.0
+channel_weighting   10.24            93%              9.1
+deskew_buffer       8.90             94%              7.2
+host_link           8.16             74%              5.6
+phase_writer        4.32             98%              3.9
+read_sequencer      5.64             66%              3.6
+combiner            3.89             85%              3.1
+all units                                             106.6
+==================  ===============  ===============  ==============
 
 The bound is reached only where a gated group's tree stops whole, so the
 standard cells' 150.1 mW should fall by somewhat less than 106.6 mW, well
@@ -793,14 +802,14 @@ past the quarter that the target asks for.
 Release 2.0 has the following targets of its own, at tt_025C_1v80 on
 sign-off's workload run.
 
-==============================================  ================  ==========
-Figure                                          Release 1.7 (L41) Target
-==============================================  ================  ==========
-Power of the block                              277.75 mW         240 mW
-Standard cells (clock, sequential, logic)       150.1 mW          112.6 mW
-DRX idle against full load (own check)          8.9%              15%
-clk insertion delay at ss_100C_1v60, mean       5.23 ns           5.23 ns
-==============================================  ================  ==========
+==============================================  =================  ==========
+Figure                                          Release 1.7 (L41)  Target
+==============================================  =================  ==========
+Power of the block                              277.75 mW          240 mW
+Standard cells (clock, sequential, logic)       150.1 mW           112.6 mW
+DRX idle against full load (own check)          8.9%               15%
+clk insertion delay at ss_100C_1v60, mean       5.23 ns            5.23 ns
+==============================================  =================  ==========
 
 The SRAM macros' Liberty charges the same internal power at each clock edge
 whether the macro is selected or not (clk0 in all four states of csb0 and

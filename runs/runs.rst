@@ -80,6 +80,7 @@ L49   73,557    final         +0.229     0         +0.103              0      55
 L49a  73,557    final         -0.110     -0.110    +0.096                                   r22_local_clock_gates
 L50   73,557    final         +0.103     0         +0.097                     55.9%         r22_local_clock_gates
 L51   72,919    final         +0.071     0         +0.093                                   r24_clock_trunk
+L52   72,907    final         +0.347     0         +0.094    2474      0      55.4%         r25_release_2_1
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -139,4 +140,7 @@ root gates, L47 mends the SRAM clock pins, and L48 to L50 run on the
 smaller outline. Their overflow was not kept. L50 is the layout of release
 2.0. L51 ran on the main checkout at 8 threads, with the tree trials of
 r24_clock_trunk on its placement and one before it; its overflow was not
-kept.
+kept. L52 is the layout of release 2.1, built on a clean clone at 8 threads
+by the sign-off run of r25_release_2_1; the gate split trials of that record
+ran in separate work trees on L51's placement. Its overflow is the global
+route's, which detailed routing cleared.
