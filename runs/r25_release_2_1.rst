@@ -184,8 +184,13 @@ gate with clkbuf_16 spans behind each, arrives at 5.505 ns on the global
 routes and 5.743 ns on the extracted routes, and the data path adds 0.06
 ns. The capture clock moves by 0.03 ns. The same check on L51 finds 7
 endpoints beyond 0.25 ns, and on L50 none (largest 0.212 ns), so the 1,000
-um spans of R24 are the likely cause. No fix was tried, as the check was
-first run on the release build; it is open in signoff/pending.
+um spans of R24 were suspected. A trial with 700 um spans between tree cells
+(from L52's placement, 8 threads, in a work tree of its own) still left 2
+endpoints beyond 0.25 ns (largest 0.286 ns, now resampler registers), with
+sign-off's slack at +0.06 ns on those paths, the mean clk arrival at ss up
+to 5.988 ns and the worst register 0.490 ns from it, so the spans are not
+the cause, or not the only one. The two endpoints' paths of that trial were
+not read. The row is open in signoff/pending.
 
 Before and after
 ================
@@ -220,3 +225,22 @@ Mutants, all modules / control             23 / 18 of 30   25 / 18 of 30
 The lockup count of L52 is read from its final DEF as for L51 (288
 instances of the lockup latch); that of L50 is from its record. The views
 of L52 come from the clean checkout's build (``make signoff`` builds them).
+
+Release run
+===========
+
+``make signoff THREADS=8 SIGNOFF_OPTIONS=--release`` on the release commit
+512afda, in a clone of it on the clean checkout's build (no stage was
+rebuilt, 1,314 s), ends:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   FAIL  mutants      1 of 2 items passed, 780 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL lugo_rake (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, so the mutant bar that the sign-off run
+listed as open fails here; every other check passes, the lock and the record
+among them.

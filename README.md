@@ -17,11 +17,14 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 2.1 is declared on layout run L52, and the block is **not signed
-off**. `make signoff` from a clean checkout of commit
+Release 2.1 is declared on commit 512afda, layout run L52, and the block
+is **not signed off**. `make signoff` from a clean checkout of commit
 4cd81f8 ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, the power goals and
 the rtl check among them, and the all-module mutant bar is open in
-`signoff/pending` (25 of 30 caught against 26).
+`signoff/pending` (25 of 30 caught against 26). The release run on 512afda
+(`signoff run --release`) passes 29 checks, the lock and the record among
+them, and fails on that mutant bar, since a release allows no open item
+(`runs/r25_release_2_1.rst`).
 Release 1.7 (commit d98e6ef, layout run L41) was signed off and stays
 buildable from its commit. Release 2.0 (commit 3c089a5, layout run L50)
 is superseded by 2.1, as are releases 1.6 (commit 70bd427), 1.5 (b72d31a,
@@ -78,7 +81,8 @@ The following items are open in `signoff/pending`:
   clock network above release 2.0's 32.47 mW, so it is not used.
 - `stage_correlation`: 2 of the 200 worst endpoints after global route lie
   more than 0.25 ns from their sign-off slack (largest 0.268 ns); no
-  endpoint that meets a stage's margin fails sign-off. No fix was tried.
+  endpoint that meets a stage's margin fails sign-off. One trial with
+  shorter tree spans did not mend it.
 
 The following weaknesses are known and recorded:
 
