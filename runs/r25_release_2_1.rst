@@ -190,7 +190,20 @@ endpoints beyond 0.25 ns (largest 0.286 ns, now resampler registers), with
 sign-off's slack at +0.06 ns on those paths, the mean clk arrival at ss up
 to 5.988 ns and the worst register 0.490 ns from it, so the spans are not
 the cause, or not the only one. The two endpoints' paths of that trial were
-not read. The row is open in signoff/pending.
+not read.
+
+The reading above had put the largest gaps at the clkbuf_8 and clkbuf_4
+stages of the broadcast gate's tree, which drive long wires at a slew of
+0.35 to 0.39 ns at sign-off, where the resistive part of the wire that the
+global routes' estimate sees least weighs most. A second trial left clkbuf_4
+out of the tree buffers (clkbuf_8 and clkbuf_16 only; the delay buffers stay
+clkbuf_4), from L52's placement in the same work tree. It passes the check:
+0 endpoints beyond 0.25 ns, largest 0.219 ns. The worst register stood 0.309
+ns from the mean at ss (0.119 ns at ff), setup +0.247 ns and hold +0.077 ns
+at sign-off (``signoff run --only power,slack``), but the clock network drew
+33.60 mW (block 184.77 mW), above release 2.0's 32.47 mW, which this release
+must not exceed, so it was not taken. The row is open in signoff/pending
+with both trials.
 
 Before and after
 ================

@@ -81,8 +81,9 @@ The following items are open in `signoff/pending`:
   clock network above release 2.0's 32.47 mW, so it is not used.
 - `stage_correlation`: 2 of the 200 worst endpoints after global route lie
   more than 0.25 ns from their sign-off slack (largest 0.268 ns); no
-  endpoint that meets a stage's margin fails sign-off. One trial with
-  shorter tree spans did not mend it.
+  endpoint that meets a stage's margin fails sign-off. Shorter tree spans
+  did not mend it; a tree without clkbuf_4 did, but drew 33.60 mW in the
+  clock network, above release 2.0's 32.47 mW.
 
 The following weaknesses are known and recorded:
 
