@@ -103,87 +103,87 @@ cycles in which its group loads. The following table gives it by gate,
 grouped where a gate repeats (finger for every finger, [*] for each
 index).
 
-==========================================================  =====  ======  ======
-Local gate                                                  Count  Mean    Largest
-==========================================================  =====  ======  ======
-finger.u_assign_gate                                           12  0.0000  0.0000
-finger.u_carry_gate                                            12  0.0302  0.0302
-finger.u_chip_gate                                             12  0.0345  0.0345
-finger.u_code_gate                                             12  0.0303  0.0303
-finger.u_count_gate                                            12  0.0062  0.0062
-finger.u_despread_gate                                         12  0.0302  0.0302
-finger.u_pointer_gate                                          12  0.0345  0.0345
-finger.u_position_gate                                         12  0.0302  0.0302
-finger.u_rebase_position_gate                                  12  0.0000  0.0000
-finger.u_symbol_gate                                           12  0.0017  0.0018
-g_finger_gate[*].u_gate                                        12  0.9881  0.9982
-u_channel_weighting.g_estimate[*].g_antenna[*].u_estimate_gate     24  0.0001  0.0001
-u_channel_weighting.u_operand_gate                              1  0.0236  0.0236
-u_channel_weighting.u_operand_tag_gate                          1  0.0118  0.0118
-u_channel_weighting.u_product_gate                              1  0.0236  0.0236
-u_channel_weighting.u_total_gate                                1  0.0236  0.0236
-u_channel_weighting.u_update_gate                               1  0.0022  0.0022
-u_channel_weighting.u_wsym_gate                                 1  0.0118  0.0118
-u_combiner.g_behind[*].u_behind_gate                            3  0.0000  0.0000
-u_combiner.g_sum[*].u_sum_gate                                  4  0.0036  0.0036
-u_combiner.u_combine_index_gate                                 1  0.0052  0.0052
-u_combiner.u_flush_count_gate                                   1  0.0042  0.0042
-u_combiner.u_pair_gate                                          1  0.0009  0.0009
-u_combiner.u_sym_data_gate                                      1  0.0009  0.0009
-u_combiner.u_total_gate                                         1  0.0009  0.0009
-u_deskew_buffer.g_bank_port[*].u_bank_address_gate              4  0.0097  0.0098
-u_deskew_buffer.g_bank_port[*].u_bank_write_data_gate           4  0.0028  0.0029
-u_deskew_buffer.g_read_capture[*].u_read_data_gate              4  0.0027  0.0027
-u_deskew_buffer.g_region[*].u_count_gate                       12  0.0060  0.0062
-u_deskew_buffer.g_region[*].u_expected_index_gate              12  0.0010  0.0010
-u_deskew_buffer.g_region[*].u_read_address_gate                12  0.0051  0.0051
-u_deskew_buffer.g_region[*].u_start_index_gate                 12  0.0000  0.0000
-u_deskew_buffer.g_region[*].u_write_address_gate               12  0.0051  0.0052
-u_deskew_buffer.u_decision_gate                                 1  0.0118  0.0118
-u_deskew_buffer.u_input_gate                                    1  0.0118  0.0118
-u_deskew_buffer.u_request_gate                                  1  0.0113  0.0113
-u_host_link.g_reply_gate[*].u_reply_gate                        4  0.0014  0.0014
-u_host_link.g_report_gate[*].u_report_gate                      8  0.0000  0.0000
-u_host_link.u_check_gate                                        1  0.0048  0.0048
-u_host_link.u_cmd_status_gate                                   1  0.0048  0.0048
-u_host_link.u_command_gate                                      1  0.0048  0.0048
-u_host_link.u_cursor_gate                                       1  0.0110  0.0110
-u_host_link.u_drop_gate                                         1  0.0042  0.0042
-u_host_link.u_flush_gate                                        1  0.0000  0.0000
-u_host_link.u_flushed_gate                                      1  0.0042  0.0042
-u_host_link.u_lost_gate                                         1  0.0042  0.0042
-u_host_link.u_output_gate                                       1  0.0100  0.0100
-u_host_link.u_range_gate                                        1  0.0000  0.0000
-u_host_link.u_read_gate                                         1  0.0087  0.0087
-u_host_link.u_request_gate                                      1  0.0063  0.0063
-u_host_link.u_spread_gate                                       1  0.0126  0.0126
-u_host_link.u_spread_select_gate                                1  0.0109  0.0109
-u_host_link.u_stage1_gate                                       1  0.0037  0.0037
-u_host_link.u_stage2_gate                                       1  0.0037  0.0037
-u_host_link.u_symbol_gate                                       1  0.0051  0.0051
-u_host_link.u_wake_gate                                         1  0.0053  0.0053
-u_host_link.u_word_gate                                         1  0.0068  0.0068
-u_phase_writer.g_buffer[*].u_address_gate                       2  0.0193  0.0193
-u_phase_writer.g_phase[*].g_word[*].u_word_gate                16  0.0193  0.0193
-u_phase_writer.g_tag[*].u_tag_gate                              5  0.2459  0.2459
-u_read_sequencer.g_bank[*].u_capture_gate                       8  0.1402  0.1565
-u_read_sequencer.u_bcast_gate                                   1  0.3668  0.3668
-u_read_sequencer.u_select_gate                                  1  0.3668  0.3668
-u_tracker.g_strength[*].u_strength_gate                        12  0.0043  0.0043
-u_tracker.g_window[*].u_window_gate                            12  0.0001  0.0001
-u_tracker.u_decision_gate                                       1  0.0007  0.0007
-u_tracker.u_energy_gate                                         1  0.0022  0.0022
-u_tracker.u_intake_gate                                         1  0.0011  0.0011
-u_tracker.u_legal_gate                                          1  0.0011  0.0011
-u_tracker.u_range_report_gate                                   1  0.0042  0.0042
-u_tracker.u_reference_gate                                      1  0.0043  0.0043
-u_tracker.u_scaled_gate                                         1  0.0022  0.0022
-u_tracker.u_side_gate                                           1  0.0011  0.0011
-u_tracker.u_square_gate                                         1  0.0022  0.0022
-u_tracker.u_step_count_gate                                     1  0.0042  0.0042
-u_tracker.u_work_start_gate                                     1  0.0011  0.0011
-u_tracker.u_work_sum_gate                                       1  0.0022  0.0022
-==========================================================  =====  ======  ======
+================================================================  =====  ======  ======
+Local gate                                                        Count  Mean    Largest
+================================================================  =====  ======  ======
+finger.u_assign_gate                                                 12  0.0000  0.0000
+finger.u_carry_gate                                                  12  0.0302  0.0302
+finger.u_chip_gate                                                   12  0.0345  0.0345
+finger.u_code_gate                                                   12  0.0303  0.0303
+finger.u_count_gate                                                  12  0.0062  0.0062
+finger.u_despread_gate                                               12  0.0302  0.0302
+finger.u_pointer_gate                                                12  0.0345  0.0345
+finger.u_position_gate                                               12  0.0302  0.0302
+finger.u_rebase_position_gate                                        12  0.0000  0.0000
+finger.u_symbol_gate                                                 12  0.0017  0.0018
+g_finger_gate[*].u_gate                                              12  0.9881  0.9982
+u_channel_weighting.g_estimate[*].g_antenna[*].u_estimate_gate       24  0.0001  0.0001
+u_channel_weighting.u_operand_gate                                    1  0.0236  0.0236
+u_channel_weighting.u_operand_tag_gate                                1  0.0118  0.0118
+u_channel_weighting.u_product_gate                                    1  0.0236  0.0236
+u_channel_weighting.u_total_gate                                      1  0.0236  0.0236
+u_channel_weighting.u_update_gate                                     1  0.0022  0.0022
+u_channel_weighting.u_wsym_gate                                       1  0.0118  0.0118
+u_combiner.g_behind[*].u_behind_gate                                  3  0.0000  0.0000
+u_combiner.g_sum[*].u_sum_gate                                        4  0.0036  0.0036
+u_combiner.u_combine_index_gate                                       1  0.0052  0.0052
+u_combiner.u_flush_count_gate                                         1  0.0042  0.0042
+u_combiner.u_pair_gate                                                1  0.0009  0.0009
+u_combiner.u_sym_data_gate                                            1  0.0009  0.0009
+u_combiner.u_total_gate                                               1  0.0009  0.0009
+u_deskew_buffer.g_bank_port[*].u_bank_address_gate                    4  0.0097  0.0098
+u_deskew_buffer.g_bank_port[*].u_bank_write_data_gate                 4  0.0028  0.0029
+u_deskew_buffer.g_read_capture[*].u_read_data_gate                    4  0.0027  0.0027
+u_deskew_buffer.g_region[*].u_count_gate                             12  0.0060  0.0062
+u_deskew_buffer.g_region[*].u_expected_index_gate                    12  0.0010  0.0010
+u_deskew_buffer.g_region[*].u_read_address_gate                      12  0.0051  0.0051
+u_deskew_buffer.g_region[*].u_start_index_gate                       12  0.0000  0.0000
+u_deskew_buffer.g_region[*].u_write_address_gate                     12  0.0051  0.0052
+u_deskew_buffer.u_decision_gate                                       1  0.0118  0.0118
+u_deskew_buffer.u_input_gate                                          1  0.0118  0.0118
+u_deskew_buffer.u_request_gate                                        1  0.0113  0.0113
+u_host_link.g_reply_gate[*].u_reply_gate                              4  0.0014  0.0014
+u_host_link.g_report_gate[*].u_report_gate                            8  0.0000  0.0000
+u_host_link.u_check_gate                                              1  0.0048  0.0048
+u_host_link.u_cmd_status_gate                                         1  0.0048  0.0048
+u_host_link.u_command_gate                                            1  0.0048  0.0048
+u_host_link.u_cursor_gate                                             1  0.0110  0.0110
+u_host_link.u_drop_gate                                               1  0.0042  0.0042
+u_host_link.u_flush_gate                                              1  0.0000  0.0000
+u_host_link.u_flushed_gate                                            1  0.0042  0.0042
+u_host_link.u_lost_gate                                               1  0.0042  0.0042
+u_host_link.u_output_gate                                             1  0.0100  0.0100
+u_host_link.u_range_gate                                              1  0.0000  0.0000
+u_host_link.u_read_gate                                               1  0.0087  0.0087
+u_host_link.u_request_gate                                            1  0.0063  0.0063
+u_host_link.u_spread_gate                                             1  0.0126  0.0126
+u_host_link.u_spread_select_gate                                      1  0.0109  0.0109
+u_host_link.u_stage1_gate                                             1  0.0037  0.0037
+u_host_link.u_stage2_gate                                             1  0.0037  0.0037
+u_host_link.u_symbol_gate                                             1  0.0051  0.0051
+u_host_link.u_wake_gate                                               1  0.0053  0.0053
+u_host_link.u_word_gate                                               1  0.0068  0.0068
+u_phase_writer.g_buffer[*].u_address_gate                             2  0.0193  0.0193
+u_phase_writer.g_phase[*].g_word[*].u_word_gate                      16  0.0193  0.0193
+u_phase_writer.g_tag[*].u_tag_gate                                    5  0.2459  0.2459
+u_read_sequencer.g_bank[*].u_capture_gate                             8  0.1402  0.1565
+u_read_sequencer.u_bcast_gate                                         1  0.3668  0.3668
+u_read_sequencer.u_select_gate                                        1  0.3668  0.3668
+u_tracker.g_strength[*].u_strength_gate                              12  0.0043  0.0043
+u_tracker.g_window[*].u_window_gate                                  12  0.0001  0.0001
+u_tracker.u_decision_gate                                             1  0.0007  0.0007
+u_tracker.u_energy_gate                                               1  0.0022  0.0022
+u_tracker.u_intake_gate                                               1  0.0011  0.0011
+u_tracker.u_legal_gate                                                1  0.0011  0.0011
+u_tracker.u_range_report_gate                                         1  0.0042  0.0042
+u_tracker.u_reference_gate                                            1  0.0043  0.0043
+u_tracker.u_scaled_gate                                               1  0.0022  0.0022
+u_tracker.u_side_gate                                                 1  0.0011  0.0011
+u_tracker.u_square_gate                                               1  0.0022  0.0022
+u_tracker.u_step_count_gate                                           1  0.0042  0.0042
+u_tracker.u_work_start_gate                                           1  0.0011  0.0011
+u_tracker.u_work_sum_gate                                             1  0.0022  0.0022
+================================================================  =====  ======  ======
 
 Gates that open in reset (those of groups with a reset) count the reset
 cycles of the run too. The estimates, reports, windows and start indices
