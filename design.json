@@ -65,7 +65,7 @@
       "+test=host",
       "+test=backpressure +next=queue",
       "+test=limits",
-      "+test=seed",
+      "+test=seed +next=rereference",
       "+test=window +next=strength",
       "+test=steps"
     ]

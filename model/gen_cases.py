@@ -19,7 +19,7 @@ from rake import (ADDR_DPCH, ADDR_FINGERS, ADDR_ID, ADDR_NCO_FREQ, ADDR_PTR, ADD
                   ADDR_WEIGHT_CFG, ADDR_WRITE_CHIP, HALF_SAMPLE, ONE_SAMPLE, Profile, RakeModel)
 
 RUNS = ["workload", "capacity", "idle", "tracking", "reset_core", "reset_sample", "host", "backpressure",
-        "limits", "seed", "window", "steps", "queue", "strength", "reset_rounds"]
+        "limits", "seed", "window", "steps", "queue", "strength", "reset_rounds", "rereference"]
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PLAN = Profile("plan", 3, 7, 2, 10, 5, 3, 2, 2, 1, 5, 8, 2, 21)
 OVERLOAD_PERIOD_PS = 31000
@@ -1249,6 +1249,91 @@ def run_reset_rounds(n, reset_at=None, fast_period=OVERLOAD_PERIOD_PS):
     return builder
 
 
+def run_rereference(n, finger=3, window=2):
+    path = Path(12.40, (0.75 + 0.35j, -0.45 + 0.60j))
+    run_chip = 12
+    frame_chip = 2560
+
+    def build(offset):
+        downlink = Downlink(seed=1919, code_number=16 * 191, frame_offset=offset, symbol_base=6000,
+                            segments=[Segment(0, 5, 7)], paths=[path])
+        builder = CaseBuilder("rereference", n, downlink, 4 * 6000)
+        builder.write(0, ADDR_DPCH, [5])
+        builder.write(0, ADDR_TRACK_CFG, [0x30])
+        builder.start_run(run_chip, RUN | TRACK)
+        return builder
+
+    # Frame offset that puts the first chip of the first assignment at frame_chip
+    builder = build(0)
+    assign = builder.run_at(run_chip) + 4 * 300
+    first_read = builder.round_estimate(assign) - 40
+    _, chip = builder.placement(path, first_read)
+    builder = build(38400 * 2 + (frame_chip - chip) % 38400)
+    live_assign(builder, assign, finger, path, path.delay + 40)
+    builder.note(f"Finger {finger} runs alone at SF 32 with TRACK set and TRACK_CFG 0x30 (WINDOW 0, THRESHOLD 3), "
+                 f"so it decides on every pilot symbol. It is assigned at sample {assign}, 300 chips after RUN "
+                 f"rises at chip {run_chip}, at an on-time delay of about 40 chips with its first chip at "
+                 f"chip-in-frame {frame_chip}, so its first pilot symbol is complete.")
+
+    # Release after several decisions, clear of the finger's symbol ends and decisions
+    result = plan(builder)
+    settled = assign + 4 * 700
+    builder.read(settled, rake.ADDR_REFERENCE)
+    release = quiet_index(builder, result, settled + 8, kinds=("end", "store", "decide"), fingers=(finger,),
+                          margin=60.0)
+    builder.release(release, finger)
+    builder.read(release, rake.ADDR_REFERENCE)
+
+    # Second assignment with the staging values of the first apart from PTR
+    reassign = release + 8
+    pointer, _ = builder.placement(path, builder.round_estimate(reassign) - 60)
+    builder.write(reassign, ADDR_TRACK_CFG, [0x30 | window])
+    builder.assign(reassign, finger, path, first_read, pointer=pointer)
+    builder.uncertain.add(finger)
+    builder.note(f"REFERENCE is read at sample {settled}, after several decisions, and again after finger {finger} "
+                 f"is released at sample {release}. TRACK_CFG is then set to 0x{0x30 | window:02X} (WINDOW "
+                 f"{window}, {1 << window} pilot symbols per decision), and finger {finger} is assigned again at "
+                 f"sample {reassign} at an on-time delay of about 60 chips, with the staging values of the first "
+                 f"assignment apart from PTR. Its first chip is again at chip-in-frame {frame_chip}, so its first "
+                 f"pilot symbol is complete and its estimate is valid from there on. Its code no longer matches "
+                 f"the path, which the reference does not depend on.")
+
+    # After the third pilot symbol of the new assignment, well before its first decision
+    result = plan(builder)
+    model = timing(builder)
+    after = model.gate_time(reassign)
+    pilots = [time for time, kind, index, _ in result.events
+              if kind == "accumulate" and index == finger and time > after]
+    decided = first_event(result, "decide", finger, after)
+    check = index_after(builder, pilots[2]) + 4 * 30
+    if builder.chip_at(check) + 100 > builder.chip_at(index_after(builder, decided)):
+        raise RuntimeError(f"rereference: the read at sample {check} lies within 100 chips of the first decision")
+    builder.read(check, rake.ADDR_REFERENCE)
+    builder.read(check, ADDR_FINGERS + 4 * finger)
+    chosen = index_after(builder, decided) + 4 * 20
+    builder.read(chosen, rake.ADDR_REFERENCE)
+    builder.note(f"At sample {check}, {builder.chip_at(check) - builder.chip_at(reassign)} chips after the "
+                 f"second assignment, finger {finger} has accumulated three pilot symbols and holds a valid "
+                 f"estimate, but no finger has decided since the release, so REFERENCE must read 0. F_STATE is "
+                 f"read beside it and must show the finger assigned with a valid estimate. Finger {finger} makes "
+                 f"its first decision on pilot symbol {1 << window} of the new assignment and becomes the "
+                 f"reference, which REFERENCE shows at sample {chosen}.")
+    builder.note("No read of this case is treated as a read of a running finger, so only the fields that differ "
+                 "between the timing profiles are masked (the F_STATE pointer and the final F_CHIPS).")
+    stop_and_read(builder, builder.chip_at(chosen) + 20, [finger], exact_fingers=(finger,))
+
+    # The reference ends with the release and returns only with a decision
+    result = plan(builder)
+    reference = [word.value for word in result.replies if word.address == rake.ADDR_REFERENCE]
+    state = [word.value for word in result.replies if word.address == ADDR_FINGERS + 4 * finger]
+    between = [time for time, kind, _, _ in result.events
+               if kind == "decide" and model.gate_time(release) < time < model.gate_time(check)]
+    if reference[:4] != [0x100 | finger, 0, 0, 0x100 | finger] or state[0] & 0x3000 != 0x3000 or between:
+        raise RuntimeError(f"rereference: REFERENCE reads {[hex(value) for value in reference[:4]]}, F_STATE "
+                           f"0x{state[0]:04X}, {len(between)} decisions before the check")
+    return builder
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -1268,6 +1353,7 @@ BUILDERS = {
     "queue": run_queue,
     "strength": run_strength,
     "reset_rounds": run_reset_rounds,
+    "rereference": run_rereference,
 }
 
 TIMING_NOTE = ("Timing choices: RUN writes fall in the middle of a chip, so the first and last chips written are "

@@ -642,12 +642,23 @@ module tracker #(
   always_ff @(posedge reference_clock or negedge rst_n) begin
     if (!rst_n) begin
       reference_q <= '0;
-      reference_set <= 1'b0;
       reference_strength <= '0;
     end else begin
       reference_q <= decision_finger;
-      reference_set <= 1'b1;
       reference_strength <= decision_strength;
+    end
+  end
+
+  // The reference ends when its finger stops being assigned (a release or a
+  // timeline break), so the finger's next assignment becomes the reference
+  // again only at one of its decisions.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_set <= 1'b0;
+    end else if (become_reference) begin
+      reference_set <= 1'b1;
+    end else if (!finger_assigned[reference_q]) begin
+      reference_set <= 1'b0;
     end
   end
 
