@@ -160,18 +160,20 @@ Reports
 -------
 
 A report is one word. It is queued in an 8-entry report queue. A report that
-finds the queue full is dropped and counted in ``REPORT_DROPS``. A report type
-is sent only while its bit in ``REPORT_EN`` is set.
+finds the queue full is dropped and counted in ``REPORT_DROPS``. A report of a
+type whose bit in ``REPORT_EN`` is clear is neither queued nor counted in
+``REPORT_DROPS``. The report word has the following fields.
 
-=======  ========  ===============================================
+=======  ========  ==========================================================
 Bits     Field     Meaning
-=======  ========  ===============================================
+=======  ========  ==========================================================
 31:28    opcode    14
 27:24    type      1 LOST, 2 RANGE, 3 DROP, 4 FLUSH
 23:16    finger    finger index, or 255 where no finger applies
-15:0     info      LOST: LOST_COUNT; RANGE: the rejected pointer;
-                   DROP: DESKEW_DROPS; FLUSH: symbols flushed
-=======  ========  ===============================================
+15:0     info      LOST: LOST_COUNT; RANGE: the rejected pointer (the finger's
+                   pointer at the decision plus the move); DROP: DESKEW_DROPS;
+                   FLUSH: symbols flushed
+=======  ========  ==========================================================
 
 Reports raised in the same cycle are queued in the order LOST, RANGE, DROP,
 FLUSH. The queue's eight entries include the report on offer. A write of
@@ -179,9 +181,9 @@ FLUSH. The queue's eight entries include the report on offer. A write of
 after the edge that takes its data word, and a report raised at the first edge
 after it is still sent or suppressed by the old value. DROP and LOST
 reports carry the counter value after the event is counted. One LOST report is
-sent for each timeline break. One RANGE report is sent for
-each tracker move that is not made. One DROP report is sent for each symbol
-dropped by a full deskew region. One FLUSH report is sent when a timeline break
+sent for each timeline break. One RANGE report is sent for each tracker move
+that the legal range refuses. One DROP report is sent for each symbol dropped
+by a full deskew region. One FLUSH report is sent when a timeline break
 flushes the symbol path, with the number of symbols removed.
 
 Register map
@@ -210,9 +212,9 @@ Address  Name          Type  Reset        Fields
 0x0012   X_STATE       RW    0            17:0 x register at the first chip
 0x0013   Y_STATE       RW    0            17:0 y register at the first chip
 0x0014   X_FRAME       RW    0            17:0 x register at chip 0 of every frame
-0x0015   FRAME_CHIP    RW    0            15:0 chip-in-frame of the first chip, 0 to 38399
+0x0015   FRAME_CHIP    RW    0            15:0 chip-in-frame of the first chip
 0x0016   SYMBOL        RW    0            15:0 index of the DPCH symbol holding the first chip
-0x0017   OVSF          RW    0            8:0 OVSF code number, 0 to SF - 1
+0x0017   OVSF          RW    0            8:0 OVSF code number
 0x0020   WRITE_CHIP    RO    0            8:0 chip address W last written to the banks,
                                           25:16 fresh chips (saturating at 512)
 0x0021   ASSIGNED      RO    0            NUM_FINGERS-1:0 assigned fingers
@@ -228,7 +230,9 @@ Address  Name          Type  Reset        Fields
 
 Counters wrap at 2^16. The staging registers 0x0011 to 0x0017 hold one
 finger's assignment. The CMD write that assigns finger f copies them into
-finger f in the same cycle.
+finger f when the checks pass. ``FRAME_CHIP`` and ``OVSF`` are stored as written,
+and their ranges are checked only at the assignment (check 4 under
+Assignment).
 
 Each finger f has four read-only registers at 0x0100 + 4f.
 
@@ -247,6 +251,10 @@ one position more or less in a round that makes a move or commits a re-base.
 A commit clears bit 14 in the same cycle, so no read shows the re-base step
 without the cleared flag or the reverse.
 
+An unassigned finger's pointer, ``F_CHIPS``, ``F_STRENGTH`` and ``F_SYMBOL``
+keep their last values. An assignment loads the pointer and ``F_SYMBOL`` and
+clears ``F_CHIPS``. ``F_STRENGTH`` changes only at the finger's window ends.
+
 Assignment
 ----------
 
@@ -264,8 +272,9 @@ checked in this order, and the first failing check gives the status.
    as a signed difference modulo ``2^16 * SF``, where R is the deskew region
    size, or the status is SPREAD.
 
-The checks take about NUM_FINGERS + 9 cycles, during which ``host_in_ready``
-is low. A rejected assignment changes nothing. A CMD write with op 2 releases finger
+While the checks run, ``host_in_ready`` is low. It is low for at most
+NUM_FINGERS + 13 cycles after the CMD word of an assignment and at most 6 after
+a release, while fewer than three earlier reply words wait. A rejected assignment changes nothing. A CMD write with op 2 releases finger
 f: it stops despreading at once, its pending move and re-base are dropped, and
 its combining range ends at its last stored symbol. Releasing an unassigned
 finger is allowed and changes nothing. A CMD write with op 0 or 3, or with a
@@ -285,6 +294,12 @@ resource.
 - A DPCH write while any finger is assigned is refused with BUSY.
 - A write of NCO_FREQ takes effect from the next output interval. A write of
   CTRL.RUN takes effect at the next chip boundary of the resampler.
+- A write of ``TRACK_CFG.WINDOW`` applies to every finger's window in progress,
+  which then ends at the first valid pilot symbol that brings its count to 2^K
+  or more.
+- A common step that takes effect while ``host_in_ready`` is low after the CMD
+  word of an assignment may or may not re-base the new finger, so the order is
+  free. Every later step re-bases it.
 - A read of a counter gives its value in the cycle in which the reply word is
   formed. Events in the same cycle may or may not be counted, so the order is
   free.
@@ -325,7 +340,9 @@ breaks the timeline. The block then
 3. counts the break in ``LOST_COUNT`` and sends a LOST report,
 4. removes every stored symbol that is not yet offered, counts them in
    ``FLUSHED`` (region entries, queued symbols behind the offered one, and a
-   symbol being summed, which counts as one) and sends a FLUSH report, with a count of 0 too,
+   symbol being summed, which counts as one, while the entries that the
+   combiner has not yet taken for it count as region entries) and sends a FLUSH
+   report, with a count of 0 too,
 5. keeps ``sym_valid`` low after the offered symbol, if any, has been taken,
    until the host assigns fingers again and they produce symbols.
 

@@ -213,7 +213,9 @@ while RUN is 1. It stops, at a chip boundary, when RUN falls. After a start,
 an output is written to the banks only if it belongs to a chip whose phase-0
 output was emitted at a sample with at least four samples received since the
 start, so that every filter window holds new samples and every written chip is
-complete.
+complete. The samples received since a start are counted from the ``CTRL.RUN``
+write. Whether a sample that arrives within five clk cycles after the write is
+counted is free, since the start takes up to that long to reach the resampler.
 
 The fresh count is the number of chips written since the start, saturating at
 512, and it is 0 after a core reset or a timeline break. A stop clears it at
@@ -279,9 +281,10 @@ Legal range
 An on-time pointer is legal when ``8 <= D <= 500``. The early sample is then at
 most 502 chips old, clear of the chip that the next write slot overwrites
 (512 chips old). An assignment with an illegal pointer is refused with RANGE.
-A tracker move that would leave the legal range is not made and is reported
-(RANGE report). A re-base may take a pointer one position beyond the range,
-which the 502-chip margin allows.
+A tracker move is checked with ``D`` of the finger's next round after the
+decision, at the moved pointer. A move that would leave the legal range is not
+made, is reported (RANGE report) and changes nothing else. A re-base may take a
+pointer one position beyond the range, which the 502-chip margin allows.
 
 Finger
 ======
@@ -383,12 +386,15 @@ window, with ``TS = TRACK_CFG.THRESHOLD``,
 and both sums restart. ``acc_o`` of the window is kept as the finger's
 strength. After a move is made, the finger's next valid pilot symbol was
 despread at the old position, so it is not accumulated, and the next window
-starts with the pilot symbol in which the move takes effect. A move that is
-refused for the range is reported and changes nothing else. With
-``CTRL.TRACK`` at 0 no move is decided and nothing is reported. A move is made only while ``CTRL.TRACK`` is 1, and only if the moved
-pointer stays in the legal range. A move decided on the pilot symbol that ends
-with chip-in-frame ``t`` takes effect at the first chip of the pilot symbol
-after the next one (chip-in-frame ``t + 257``).
+starts with the pilot symbol in which the move takes effect.
+
+``CTRL.TRACK`` and the legal range are taken at the decision. With
+``CTRL.TRACK`` at 0, windows still end, ``F_STRENGTH`` is set, the reference is
+revised and common steps are made, but no move is decided and nothing is
+reported. A move decided with ``CTRL.TRACK`` at 1 and within the range is made
+at its chip, whatever ``CTRL.TRACK`` is by then. A move decided on the pilot
+symbol that ends with chip-in-frame ``t`` takes effect at the first chip of the
+pilot symbol after the next one (chip-in-frame ``t + 257``).
 
 Reference path and common steps
 -------------------------------
@@ -405,12 +411,14 @@ is revised at every decision. Whether the decision on a finger's first valid
 pilot symbol already sees the estimate made from that symbol, and so whether
 the finger can become the reference at that decision, is free.
 
-After each decision of the reference finger, while ``CTRL.STEP`` is 1 and no
-assigned finger holds a pending re-base, the tracker makes a common step when
-the reference's on-time phase ``f`` (after its own move) is not 0: retarding for
-``f`` of 1 to 3, advancing for ``f`` of 4 to 7. The re-base of every finger then
-moves each pointer by ``d``, so the reference's phase moves one position toward
-0 while every finger stays on its own path. Steps are counted in ``STEPS``.
+After each decision that leaves its finger as the reference, while
+``CTRL.STEP`` is 1, no earlier step is in flight and no assigned finger holds a
+pending re-base, the tracker makes a common step when the reference's on-time
+phase ``f`` (after its own move) is not 0. The step retards for ``f`` of 1 to 3
+and advances for ``f`` of 4 to 7. The re-base of every finger then moves each
+pointer by ``d``, so the reference's phase moves one position toward 0 while
+every finger stays on its own path. A step is in flight from its decision until
+the fingers register its re-base. Steps are counted in ``STEPS``.
 
 Channel weighting
 =================
@@ -490,8 +498,8 @@ limits each sum to 16 bits, and queues the symbol. If no range holds ``J`` but
 some range starts after ``J``, it queues a zero symbol. If no range exists and
 no symbol is stored, the combiner becomes inactive. ``J`` then counts up by one.
 
-The output queue holds four symbols. A full queue stops the combiner, and
-full regions then drop symbols as above.
+The output queue holds four symbols, the one on offer among them. A full
+queue stops the combiner, and full regions then drop symbols as above.
 
 A timeline break closes every range, empties every region and the queue but for
 the symbol on offer, counts the removed symbols in ``FLUSHED`` and makes the
