@@ -25,23 +25,18 @@ source [file join $tech_dir kit.tcl]
 source [file join $project_dir flow $block_name setup.tcl]
 set rc_tcl [file join $tech_dir set_rc.tcl]
 
-# Estimates as the flow makes them: set_rc.tcl, then the slow corner's
-# extraction rules through the tool set-up's hook
 set router_hook [file join $project_dir tools layout_options.tcl]
 if {[file exists $router_hook]} {
     source $router_hook
 } else {
-    proc estimate_from_rules {rules} {
-        puts "check_setup.tcl: estimates from set_rc.tcl alone without the tool set-up"
-    }
     proc gate_inputs_one_by_one {} {
         error "check_setup.tcl: gate inputs cannot be timed one by one without the tool set-up"
     }
 }
 
+# Estimates as the flow makes them, from the fitted values per layer
 proc load_wire_values {} {
     source $::rc_tcl
-    estimate_from_rules $::tech(rcx_max)
 }
 
 set macro_lefs {}

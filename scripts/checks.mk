@@ -147,6 +147,7 @@ WIRE_DIR   ?= $(CHECKS_DIR)/wire_correlation
 WIRE_DB    ?= build/layout/final/lugo_rake.odb
 WIRE_SPEF  ?= $(dir $(WIRE_DB))lugo_rake.slow.spef
 WIRE_RUN   ?=
+WIRE_FIT   ?= routed
 WIRE_LIMIT ?= 1800
 
 wire_correlation:
@@ -159,7 +160,7 @@ wire_correlation:
 	    > $(WIRE_DIR)/parasitics.out 2>&1 || { status=$$?; \
 	    [ $$status = 124 ] && echo "$@: FAIL the parasitics run timed out" \
 	    || echo "$@: FAIL the parasitics run failed: $$(grep -m1 -E '^(Error|\[ERROR)' $(WIRE_DIR)/parasitics.out || echo status $$status)"; exit 1; }
-	@timeout $(WIRE_LIMIT) tclsh scripts/wire_correlation.tcl -run '$(WIRE_RUN)' $(WIRE_DIR) $(WIRE_DB) $(WIRE_SPEF)
+	@timeout $(WIRE_LIMIT) tclsh scripts/wire_correlation.tcl -run '$(WIRE_RUN)' -fit $(WIRE_FIT) $(WIRE_DIR) $(WIRE_DB) $(WIRE_SPEF)
 
 # Writes the fit of the last wire_correlation into the technology set-up's source
 .PHONY: rc_fit
@@ -194,6 +195,25 @@ stage_correlation:
 	    echo "$@: FAIL the sign-off timing run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(STAGE_DIR)/signoff.log || echo failed with status $$status)"; exit 1; }
 	@tclsh scripts/stage_correlation.tcl $(STAGE_MARGINS) $(STAGE_DIR)/signoff.txt \
 	    $(foreach entry,$(STAGE_DBS),$(firstword $(subst =, ,$(entry)))=$(STAGE_DIR)/$(firstword $(subst =, ,$(entry))).txt)
+
+# Wire delay of the worst paths, from which the technology set-up derives
+# the stage margins
+PATH_DIR   ?= $(CHECKS_DIR)/path_wire_delay
+PATH_DEF   ?= build/layout/final/lugo_rake.def
+PATH_LIMIT ?= 1800
+
+.PHONY: path_wire_delay
+path_wire_delay:
+	@mkdir -p $(PATH_DIR)
+	@$(call need_files,$@,$(PATH_DEF) scripts/endpoint_slacks.tcl scripts/path_wire_delay.tcl scripts/check_setup.tcl)
+	@rm -f $(PATH_DIR)/*.txt
+	@for stage in signoff no_wires; do \
+	  CHECK_STAGE=$$stage CHECK_DEF=$(PATH_DEF) CHECK_OUT=$(PATH_DIR)/$$stage.txt \
+	      timeout $(PATH_LIMIT) $(ROUTER) -no_init -exit -threads $(THREADS) scripts/endpoint_slacks.tcl \
+	      > $(PATH_DIR)/$$stage.log 2>&1 || { status=$$?; \
+	      echo "$@: FAIL the $$stage timing run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(PATH_DIR)/$$stage.log || echo failed with status $$status)"; exit 1; }; \
+	done
+	@tclsh scripts/path_wire_delay.tcl $(PATH_DIR)/signoff.txt $(PATH_DIR)/no_wires.txt
 
 # ----------------------------------------------------------------------------
 # Supply current density

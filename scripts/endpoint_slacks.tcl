@@ -5,21 +5,23 @@
 # CHECK_STAGE names the parasitics: placement and cts estimate from the
 # placement, global_route from the global routes (CHECK_DB, the router's own
 # database), signoff extracts the routed layout (CHECK_DEF) afresh with the
-# kit's max rules. The slow corner, func mode, one line per endpoint.
+# kit's max rules, and no_wires times the routed layout (CHECK_DEF) with no
+# parasitics, so that every wire, clock wires too, is free of resistance and
+# capacitance. The slow corner, func mode, one line per endpoint.
 
 source [file join [file dirname [info script]] check_setup.tcl]
 
 set stage [setting CHECK_STAGE ""]
 set out_path [setting CHECK_OUT ""]
-if {$stage ni {placement cts global_route signoff}} {
-    error "unknown stage '$stage': set CHECK_STAGE to placement, cts, global_route or signoff"
+if {$stage ni {placement cts global_route signoff no_wires}} {
+    error "unknown stage '$stage': set CHECK_STAGE to placement, cts, global_route, signoff or no_wires"
 }
 if {$out_path eq ""} {
     error "no output: set CHECK_OUT"
 }
 
 read_corner slow
-if {$stage eq "signoff"} {
+if {$stage in {signoff no_wires}} {
     read_layout [setting CHECK_DEF ""]
 } else {
     set database [setting CHECK_DB ""]
@@ -53,16 +55,18 @@ switch -- $stage {
     signoff {
         extract_for_timing slow [file rootname $out_path].spef
     }
+    no_wires {
+    }
 }
 
 # The reference times each input of a gate on its own, as sign-off's timer
 # does, where the stages keep the router's default.
-if {$stage eq "signoff"} {
+if {$stage in {signoff no_wires}} {
     gate_inputs_one_by_one
 }
 
 set channel [open $out_path w]
-set source_path [expr {$stage eq "signoff" ? "def" : "db"}]
+set source_path [expr {$stage in {signoff no_wires} ? "def" : "db"}]
 puts $channel "# $stage [file tail [setting CHECK_[string toupper $source_path] {}]]"
 set count 0
 foreach pin [sta::endpoints] {

@@ -28,11 +28,16 @@ proc verdict {passed {reason ""}} {
 }
 
 set run_name ""
-if {[lindex $argv 0] eq "-run"} {
-    set argv [lassign $argv option run_name]
+set fit_lengths routed
+while {[string index [lindex $argv 0] 0] eq "-"} {
+    switch -- [lindex $argv 0] {
+        -run    { set argv [lassign $argv option run_name] }
+        -fit    { set argv [lassign $argv option fit_lengths] }
+        default { verdict 0 "unknown option [lindex $argv 0]" }
+    }
 }
-if {[llength $argv] != 3} {
-    verdict 0 "usage: wire_correlation.tcl \[-run NAME\] DIR DATABASE SPEF"
+if {[llength $argv] != 3 || $fit_lengths ni {routed global}} {
+    verdict 0 "usage: wire_correlation.tcl \[-run NAME\] \[-fit routed|global\] DIR DATABASE SPEF"
 }
 lassign $argv work_dir database spef_path
 foreach path [concat [lmap name {estimated.spef routes.txt global_lengths.txt pin_caps.txt layer_rc.txt} {
@@ -430,6 +435,13 @@ foreach row [group_rows $ratios [concat $signal_layers mixed]] {
     }
 }
 set global_summary [group_rows $global_ratios [concat $signal_layers mixed]]
+
+# Every judged net together: the share of extracted delay that the estimate
+# on the global routes misses at the 10th percentile sets the stage margins.
+set all_ratios [concat {*}[dict values $ratios]]
+set pooled [list [percentile $all_ratios 0.1] [percentile $all_ratios 0.5] [percentile $all_ratios 0.9]]
+puts [format "all    %5d nets on the global routes: median %.3f, 10%% %.3f, 90%% %.3f" \
+    [llength $all_ratios] [lindex $pooled 1] [lindex $pooled 0] [lindex $pooled 2]]
 foreach row $global_summary {
     lassign $row group count middle low high spread
     if {$middle ne "-"} {
@@ -522,7 +534,11 @@ set layer_columns [lmap name $fit_layers { lsearch -exact $routing_layers $name 
 set cut_columns [lmap name $fit_cuts { expr {[llength $routing_layers] + [lsearch -exact $cut_layers $name]} }]
 
 # Extracted capacitance in pF on length per layer in um; extracted
-# resistance in ohm on length per layer and vias per cut layer.
+# resistance in ohm on length per layer and vias per cut layer. With -fit
+# global the capacitance is fitted on the lengths of the global routes, on
+# which the stages estimate, so that their excess length and detours enter
+# the values. The resistance stays on routed lengths and vias, which the
+# global routes do not count.
 set cap_rows {}
 set res_rows {}
 dict for {net values} $selected {
@@ -532,9 +548,34 @@ dict for {net values} $selected {
     lassign [dict get $extracted $net] capacitance resistance
     set lengths [lmap column $layer_columns { lindex $values $column }]
     set vias [lmap column $cut_columns { lindex $values $column }]
-    lappend cap_rows [list $lengths $capacitance]
     lappend res_rows [list [concat $lengths $vias] $resistance]
+    if {$fit_lengths eq "global"} {
+        if {![dict exists $global_lengths $net]} {
+            continue
+        }
+        set lengths [lmap column $layer_columns { lindex [dict get $global_lengths $net] $column }]
+    }
+    lappend cap_rows [list $lengths $capacitance]
 }
+
+# Global over routed length of every selected net together, per layer
+set excess [dict create]
+foreach layer $signal_layers {
+    set position [lsearch -exact $routing_layers $layer]
+    set global_total 0.0
+    set routed_total 0.0
+    dict for {net values} $selected {
+        if {[dict exists $global_lengths $net]} {
+            set global_total [expr {$global_total + [lindex [dict get $global_lengths $net] $position]}]
+            set routed_total [expr {$routed_total + [lindex $values $position]}]
+        }
+    }
+    if {$routed_total <= 0.0} {
+        verdict 0 "no routed length on $layer"
+    }
+    dict set excess $layer [expr {$global_total / $routed_total}]
+}
+puts "global over routed length per layer: [join [lmap {layer value} $excess { format {%s %.3f} $layer $value }] {, }]"
 if {[catch {
     set cap_fit [least_squares $cap_rows]
     set res_fit [least_squares $res_rows]
@@ -595,13 +636,17 @@ puts $channel ":Database: $database"
 puts $channel ":Run: [expr {$run_name eq "" ? "-" : $run_name}]"
 puts $channel ":Extraction: $spef_path"
 puts $channel ":Nets: [dict size $selected] routed nets over [format %.0f $length_min] um"
+puts $channel ":Fit lengths: $fit_lengths"
+puts $channel ":Route excess: [join [lmap {layer value} $excess { format {%s %.4f} $layer $value }]]"
 puts $channel [format ":Misfit: capacitance %.4f %.4f resistance %.4f %.4f" \
     [percentile $cap_misfit 0.5] [percentile $cap_misfit 0.9] [percentile $res_misfit 0.5] [percentile $res_misfit 0.9]]
+puts $channel [format ":Estimate: delay ratio %.4f %.4f %.4f" {*}$pooled]
 puts $channel ""
 puts $channel "The estimate on the global routes with the technology set-up's RC is compared"
 puts $channel "with extraction by the kit's max rules. Delay is the Elmore delay to the"
 puts $channel "farthest load, pin capacitance included. A net counts under the signal layer"
-puts $channel "that carries at least half of its length."
+puts $channel "that carries at least half of its length. The Estimate field gives the 10th"
+puts $channel "percentile, median and 90th percentile of the ratio over every net together."
 puts $channel ""
 puts $channel "GR length is the median of each net's global over routed length, and GR on"
 puts $channel "layer the global routes' length on the layer over the routed length on it."
@@ -638,9 +683,9 @@ foreach entry $global_summary {
 }
 puts $channel $rule
 puts $channel ""
-puts $channel "Least-squares fit of each net's extracted capacitance on its routed length per"
-puts $channel "layer, and of its extracted resistance on that length and its vias per cut"
-puts $channel "layer. Values are in pF and kilohm, per um on a layer and per cut on a via"
+puts $channel "Least-squares fit of each net's extracted capacitance on its $fit_lengths length per"
+puts $channel "layer, and of its extracted resistance on its routed length and vias per cut"
+puts $channel "layer. Route excess is the global over routed length of every net together. Values are in pF and kilohm, per um on a layer and per cut on a via"
 puts $channel "layer. The fit meets the median net's capacitance within"
 puts $channel [format "%.1f%% and its resistance within %.1f%%." \
     [expr {100 * [percentile $cap_misfit 0.5]}] [expr {100 * [percentile $res_misfit 0.5]}]]

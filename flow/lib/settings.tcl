@@ -44,9 +44,6 @@ if {[file exists $router_hook]} {
     proc route_on_layers {nets low high} {
         puts "settings.tcl: no layer range for [llength $nets] nets without the tool set-up"
     }
-    proc estimate_from_rules {rules} {
-        puts "settings.tcl: estimates from set_rc.tcl alone without the tool set-up"
-    }
     proc gate_inputs_one_by_one {} {
         puts "settings.tcl: gate inputs timed as the router's default without the tool set-up"
     }
@@ -143,10 +140,6 @@ proc load_timing {} {
         read_mode_constraints
     }
     source $::rc_tcl
-
-    # Estimates take the slow corner's extraction rules at every corner.
-    # The rules come after set_rc.tcl, since a later set_layer_rc ends them.
-    estimate_from_rules $::rcx_rules(slow)
     set_dont_use $::dont_use
     set_routing_layers -signal $::signal_layers
 }

@@ -4,10 +4,13 @@
 # Fitted wire RC from the wire correlation record
 # ============================================================================
 
-# Usage: tclsh flow/tech/fit_rc.tcl CORRELATION_RST OUTPUT_TCL
+# Usage: tclsh flow/tech/fit_rc.tcl [-values] CORRELATION_RST OUTPUT_TCL
 # The record is the correlation.rst that scripts/wire_correlation.tcl
 # writes. A fitted value below the kit's is taken only within the bound that
-# below_kit gives with its cause.
+# below_kit gives with its cause. The estimate's error on the global routes
+# is taken only from a record whose estimate used the fitted values; -values
+# writes a new fit with that error unmeasured, and the stage margins then
+# stay unset until the estimate has been measured with it.
 
 proc fail {message} {
     puts stderr "fit_rc.tcl: $message"
@@ -21,18 +24,27 @@ proc fail {message} {
 # About 0.09 um of met1 or met2 on each side accounts for the 0.30 ohm that
 # via reads low. Via values are recorded only, since the flow's extraction
 # takes them from the database.
+# The resistance of a layer is fitted together with that of its cuts, and
+# the two can trade a little: on layout run L53a met3 fitted 1.3% below the
+# kit while via3 fitted 3.2% above it.
 set pad_cause "via landing pads, whose wire the routed length counts and the extractor appears not to"
+set split_cause "the joint fit of length and cuts, which moves resistance between a layer and its vias"
 set below_kit [dict create \
     met1,resistance [list 0.99 $pad_cause] \
     met2,resistance [list 0.99 $pad_cause] \
-    met3,resistance [list 0.99 $pad_cause] \
-    met4,resistance [list 0.99 $pad_cause] \
+    met3,resistance [list 0.98 $split_cause] \
+    met4,resistance [list 0.98 $split_cause] \
     mcon,resistance [list 0.97 $pad_cause] \
     via,resistance  [list 0.90 $pad_cause] \
     via2,resistance [list 0.95 $pad_cause] \
     via3,resistance [list 0.97 $pad_cause]]
 
-if {[llength $argv] != 2} { fail "usage: fit_rc.tcl CORRELATION_RST OUTPUT_TCL" }
+set values_only 0
+if {[lindex $argv 0] eq "-values"} {
+    set values_only 1
+    set argv [lrange $argv 1 end]
+}
+if {[llength $argv] != 2} { fail "usage: fit_rc.tcl \[-values\] CORRELATION_RST OUTPUT_TCL" }
 lassign $argv source output
 if {![file readable $source]} { fail "cannot read $source" }
 
@@ -44,7 +56,7 @@ close $channel
 # Record
 # ----------------------------------------------------------------------------
 
-foreach field {Database Run Nets Misfit} {
+foreach field {Database Run Nets {Fit lengths} Misfit Estimate} {
     if {![regexp -line "^:$field: (.+)\$" $text -> value]} { fail "$source has no $field field" }
     set record($field) [string trim $value]
 }
@@ -53,13 +65,37 @@ if {![regexp {^capacitance (\S+) (\S+) resistance (\S+) (\S+)$} $record(Misfit) 
     fail "unparsed Misfit field in $source"
 }
 
+if {![regexp {^delay ratio (\S+) (\S+) (\S+)$} $record(Estimate) -> ratio_low ratio_median ratio_high]
+    || ![string is double -strict $ratio_low] || $ratio_low <= 0} {
+    fail "unparsed Estimate field in $source"
+}
+
+if {$record(Fit lengths) ni {routed global}} { fail "unparsed Fit lengths field in $source" }
+
+# A capacitance per um of global route reads below the wire's by the layer's
+# route excess (global over routed length), so only that share accounts for
+# a value below the kit's.
+set route_cause "global-route lengths, which exceed the routed ones on the layer"
+if {$record(Fit lengths) eq "global"} {
+    if {![regexp -line {^:Route excess: (.+)$} $text -> shares] || [llength $shares] % 2} {
+        fail "$source has no Route excess field"
+    }
+    foreach {name share} $shares {
+        if {![string is double -strict $share] || $share <= 0} { fail "unparsed Route excess field in $source" }
+        if {$share > 1.0} {
+            dict set below_kit $name,capacitance [list [expr {1.0 / $share}] $route_cause]
+        }
+    }
+}
+
 set layers {}
 set vias {}
+set foreign {}
 set below [dict create]
 foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+(layer|via)\s+(.*)$} $line -> name kind values]} continue
     if {[llength $values] != 6} { fail "unparsed row in $source: $line" }
-    lassign $values capacitance resistance kit_capacitance kit_resistance
+    lassign $values capacitance resistance kit_capacitance kit_resistance used_capacitance used_resistance
     foreach value [list $resistance $kit_resistance] {
         if {![string is double -strict $value] || $value <= 0} { fail "unparsed row in $source: $line" }
     }
@@ -71,6 +107,11 @@ foreach line [split $text \n] {
         lappend compare capacitance $capacitance $kit_capacitance
         lappend layers $name
         set fit($name) [list $capacitance $resistance]
+        foreach value [list $capacitance $resistance] used [list $used_capacitance $used_resistance] {
+            if {![string is double -strict $used] || abs($value / $used - 1.0) > 0.01} {
+                lappend foreign $name
+            }
+        }
     } else {
         lappend vias $name
         set fit(via,$name) $resistance
@@ -90,6 +131,11 @@ foreach line [split $text \n] {
 }
 if {![llength $layers]} { fail "no fitted layer in $source" }
 
+# The estimate's error belongs to this fit only where the estimate used it
+if {[llength $foreign] && !$values_only} {
+    fail "the estimate of $source used other values than its fit on [lsort -unique $foreign]: write this fit with\n  tclsh flow/tech/fit_rc.tcl -values $source $output\nrun make tech, and measure the estimate again"
+}
+
 # ----------------------------------------------------------------------------
 # Fitted values
 # ----------------------------------------------------------------------------
@@ -97,7 +143,7 @@ if {![llength $layers]} { fail "no fitted layer in $source" }
 set out "# Generated by flow/tech/fit_rc.tcl from the wire correlation of\n# $record(Database)"
 if {$record(Run) ne "-"} { append out " (layout run $record(Run))" }
 append out "; do not edit.\n"
-append out "# Nets: $record(Nets). Values in pF and kilohm,\n# per um on a layer and per cut on a via layer.\n"
+append out "# Nets: $record(Nets), fitted on their $record(Fit lengths) lengths.\n# Values in pF and kilohm, per um on a layer and per cut on a via layer.\n"
 dict for {cause entries} $below {
     append out "# Below the kit's, by $cause:\n"
     for {set index 0} {$index < [llength $entries]} {incr index 4} {
@@ -114,6 +160,13 @@ foreach cut $vias {
 }
 append out "\n# Share of a net's extracted capacitance that the fit misses, 90th percentile\n"
 append out [format "set rc_fit(misfit) %.3f\n" $cap_high]
+append out "\n# Share of a net's extracted delay that the estimate on the global routes\n"
+append out "# misses, 10th percentile over every net over 100 um\n"
+if {$values_only} {
+    append out "set rc_fit(route_error) unmeasured\n"
+} else {
+    append out [format "set rc_fit(route_error) %.3f\n" [expr {max(0.0, 1.0 - $ratio_low)}]]
+}
 
 set channel [open $output.tmp w]
 puts -nonewline $channel $out

@@ -337,31 +337,39 @@ write_file [file join $out set_rc.tcl] $text
 # Setup margin per stage
 # ----------------------------------------------------------------------------
 
-# Global route keeps the share of a worst path's wire delay that the fit
-# misses on a net's capacitance (rc_fit(misfit)). The wire delay is the
-# 90th percentile, over the 200 worst endpoints of layout run L21, of the
-# setup slack that the extracted wires take. The tree and the placement add
-# allowances for what their later stages change beyond the wires: clock
-# arrivals once the tree is built, detours and repair on the global routes.
-if {![info exists rc_fit(misfit)]} { fail "$rc_fit_file has no misfit" }
-set path_wire_ns    1.33
+# Global route keeps the share of a worst path's wire delay that the
+# estimate on the global routes misses (rc_fit(route_error)). The wire delay
+# is the 90th percentile, over the 200 worst endpoints, of the setup slack
+# that the extracted wires take (make path_wire_delay, 1.507 ns on layout
+# run L53a). The tree and the
+# placement add allowances for what their later stages change beyond the
+# wires: clock arrivals once the tree is built, detours and repair on the
+# global routes. A fit whose error is unmeasured sets no margin, so no stage
+# runs on it.
+if {![info exists rc_fit(route_error)]} { fail "$rc_fit_file has no route_error" }
+set path_wire_ns    1.51
 set tree_change_ns  0.05
 set route_change_ns 0.10
-set margin(global_route) [expr {ceil(100.0 * $rc_fit(misfit) * $path_wire_ns) / 100.0}]
-set margin(cts)          [expr {$margin(global_route) + $tree_change_ns}]
-set margin(placement)    [expr {$margin(cts) + $route_change_ns}]
-set margin(floorplan)    [expr {$margin(placement) + 0.10}]
-set margin(synthesis)    [expr {$margin(floorplan) + 0.10}]
+if {$rc_fit(route_error) eq "unmeasured"} {
+    set text "$banner\nerror \"margins.tcl: the estimate's error with the values of [file tail $rc_fit_file] is unmeasured (make wire_correlation, then make rc_fit)\"\n"
+} else {
+    if {![string is double -strict $rc_fit(route_error)]} { fail "$rc_fit_file: unparsed route_error" }
+    set margin(global_route) [expr {ceil(100.0 * $rc_fit(route_error) * $path_wire_ns) / 100.0}]
+    set margin(cts)          [expr {$margin(global_route) + $tree_change_ns}]
+    set margin(placement)    [expr {$margin(cts) + $route_change_ns}]
+    set margin(floorplan)    [expr {$margin(placement) + 0.10}]
+    set margin(synthesis)    [expr {$margin(floorplan) + 0.10}]
 
-set text "$banner\n# Setup slack in ns that a stage keeps in hand for later stages, from [file tail $rc_fit_file]:\n"
-append text [format "# global route %.2f = misfit %.3f x %.2f ns of wire delay on a worst path,\n" \
-    $margin(global_route) $rc_fit(misfit) $path_wire_ns]
-append text [format "# tree + %.2f ns for clock arrivals, placement + %.2f ns for route detours and repair.\n" \
-    $tree_change_ns $route_change_ns]
-foreach stage {synthesis floorplan placement cts global_route} {
-    append text [format "set tech(%-20s %.2f\n" "margin,$stage)" $margin($stage)]
+    set text "$banner\n# Setup slack in ns that a stage keeps in hand for later stages, from [file tail $rc_fit_file]:\n"
+    append text [format "# global route %.2f = estimate error %.3f x %.2f ns of wire delay on a worst path,\n" \
+        $margin(global_route) $rc_fit(route_error) $path_wire_ns]
+    append text [format "# tree + %.2f ns for clock arrivals, placement + %.2f ns for route detours and repair.\n" \
+        $tree_change_ns $route_change_ns]
+    foreach stage {synthesis floorplan placement cts global_route} {
+        append text [format "set tech(%-20s %.2f\n" "margin,$stage)" $margin($stage)]
+    }
+    append text "set tech(hold_margin)         0.10\n"
 }
-append text "set tech(hold_margin)         0.10\n"
 write_file [file join $out margins.tcl] $text
 
 # ----------------------------------------------------------------------------
