@@ -29,14 +29,6 @@ proc route_on_layers {nets low high} {
     }
 }
 
-# Estimates on placed or globally routed nets foretell extraction from the
-# kit's rules (set_extraction_rules_file, laypnr's own). Without rules they
-# take set_rc.tcl's values per layer alone, which read the nets' total
-# capacitance 21% above extraction on layout run L24.
-proc estimate_from_rules {rules} {
-    set_extraction_rules_file $rules
-}
-
 # Times each input of a gate on its own, as sign-off's timer does
 # (set_joint_inputs, laypnr's own). By default the router times inputs that
 # carry one signal as switching together, which speeds some early edges: on
