@@ -259,12 +259,13 @@ PORT_RTL_DIR   ?= .
 PORT_SEED      ?= 1
 PORT_LIMIT     ?= 600
 PORT_RUN_LIMIT ?= 300
+PORT_FAULTS    ?= tests/port_trace/base_faults.txt
 PORT_CELLS     := tests/idle_power/clock_gate_cells.v $(SRAM_MODEL)
 PORT_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 PORT_PERIOD     = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 port_equivalence:
-	@$(call need_files,$@,$(PORT_CELLS) $(PORT_BENCH) tests/port_trace/port_trace.sv scripts/port_compare.py $(PORT_RTL_DIR)/design.json)
+	@$(call need_files,$@,$(PORT_CELLS) $(PORT_BENCH) tests/port_trace/port_trace.sv scripts/port_compare.py $(PORT_FAULTS) $(PORT_RTL_DIR)/design.json)
 	@git rev-parse -q --verify '$(PORT_BASE)^{commit}' > /dev/null || { echo "$@: FAIL $(PORT_BASE) is no commit"; exit 1; }
 	@rm -rf $(PORT_DIR)/base $(PORT_DIR)/design $(PORT_DIR)/runs
 	@mkdir -p $(PORT_DIR)/base/source $(PORT_DIR)/design $(PORT_DIR)/runs/base $(PORT_DIR)/runs/design
@@ -293,7 +294,7 @@ port_equivalence:
 # Registers without a reset start from random values, of one seed on both
 # sides. The run's own plusargs follow, and the clock period comes last, as
 # in sign-off's bench runs.
-	@python3 scripts/port_compare.py runs $(DESIGN_JSON) > $(PORT_DIR)/runs.txt
+	@python3 scripts/port_compare.py runs $(DESIGN_JSON) --faults $(PORT_FAULTS) > $(PORT_DIR)/runs.txt
 	@while read -r name plusargs; do \
 	  for side in base design; do \
 	    while [ $$(jobs -rp | wc -l) -ge $(THREADS) ]; do wait -n || true; done; \
@@ -305,4 +306,4 @@ port_equivalence:
 	  done; \
 	done < $(PORT_DIR)/runs.txt; \
 	wait
-	@python3 scripts/port_compare.py compare $(DESIGN_JSON) $(PORT_DIR) $(PORT_DIR)/base/source $(PORT_RTL_DIR)
+	@python3 scripts/port_compare.py compare $(DESIGN_JSON) $(PORT_DIR) $(PORT_DIR)/base/source $(PORT_RTL_DIR) --faults $(PORT_FAULTS)

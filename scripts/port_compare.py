@@ -26,9 +26,40 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
-def bench_runs(design_json):
+def base_faults(path):
+    """Case name and fault of every case that the base RTL is known to fail."""
+    faults = {}
+    if path is None:
+        return faults
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            raise ValueError(f"unparsed line in {path}: {line}")
+        faults[fields[0]] = fields[1]
+    return faults
+
+
+def bench_runs(design_json, faults=None):
+    """Name, plusargs and expected base fault of each run. A further case
+    that the base is known to fail is split off into a run of its own."""
     design = json.loads(Path(design_json).read_text())
-    return [(run_name(plusargs), plusargs) for plusargs in design["bench"]["plusargs"]]
+    faults = faults or {}
+    runs = []
+    for plusargs in design["bench"]["plusargs"]:
+        words = plusargs.split()
+        known = [word for word in words if word.startswith("+next=") and word[len("+next="):] in faults]
+        if not known:
+            runs.append((run_name(plusargs), plusargs, None))
+            continue
+        own = " ".join(word for word in words if word not in known)
+        runs.append((run_name(own), own, None))
+        for word in known:
+            case = word[len("+next="):]
+            runs.append((run_name(f"+test={case}"), f"+test={case}", faults[case]))
+    return runs
 
 
 def top_outputs(root):
@@ -133,14 +164,25 @@ def first_difference(traces):
     return None
 
 
-def compare_run(work, name, outputs):
-    """One line for the run, and whether it passed."""
+def compare_run(work, name, outputs, fault=None):
+    """One line for the run, and whether it passed. A run of a known base
+    fault passes when the base fails the testbench and the design passes."""
     problems = []
     traces = {}
     for side in SIDES:
         folder = work / "runs" / side
         problem = run_problem(folder, name)
-        if problem:
+        if fault is not None and side == "base":
+            if problem is None:
+                problems.append(f"base run passed, so the known fault ({fault}) no longer shows")
+            else:
+                log = (folder / f"{name}.log").read_text(errors="replace") if (folder / f"{name}.log").is_file() else ""
+                failures = [line for line in log.splitlines() if line.startswith("BENCH FAIL")]
+                if failures:
+                    base_failure = failures[0][:160]
+                else:
+                    problems.append(f"base run {problem}, with no BENCH FAIL line")
+        elif problem:
             problems.append(f"{side} run {problem}")
         try:
             columns, edges = read_trace(folder / f"{name}.trace")
@@ -155,10 +197,15 @@ def compare_run(work, name, outputs):
 
     # A difference is named even where a run failed, since it shows where
     # the two designs part.
-    if len(traces) == len(SIDES):
-        difference = first_difference(traces)
-        if difference:
-            problems.insert(0, difference)
+    difference = first_difference(traces) if len(traces) == len(SIDES) else None
+    if fault is not None:
+        if problems:
+            return "; ".join(problems), False
+        if difference is None:
+            return f"the traces are the same, although the base failed ({base_failure})", False
+        return f"differs as the known base fault explains ({fault}): {difference}; base {base_failure}", True
+    if difference:
+        problems.insert(0, difference)
     if problems:
         return "; ".join(problems), False
 
@@ -172,7 +219,7 @@ def compare_run(work, name, outputs):
 # ----------------------------------------------------------------------------
 
 def list_runs(arguments):
-    for name, plusargs in bench_runs(arguments.design_json):
+    for name, plusargs, _ in bench_runs(arguments.design_json, base_faults(arguments.faults)):
         print(name, plusargs)
     return 0
 
@@ -185,7 +232,11 @@ def list_files(arguments):
 
 def compare(arguments):
     work = Path(arguments.work)
-    runs = bench_runs(arguments.design_json)
+    try:
+        runs = bench_runs(arguments.design_json, base_faults(arguments.faults))
+    except (OSError, ValueError) as error:
+        print(f"port_equivalence: FAIL {error}")
+        return 1
     if not runs:
         print("port_equivalence: FAIL design.json lists no bench run")
         return 1
@@ -203,9 +254,9 @@ def compare(arguments):
         return 1
 
     failed = []
-    for name, _ in runs:
+    for name, _, fault in runs:
         try:
-            verdict, passed = compare_run(work, name, outputs)
+            verdict, passed = compare_run(work, name, outputs, fault)
         except (OSError, TraceError) as error:
             verdict, passed = str(error), False
         print(f"{name}: {'PASS' if passed else 'FAIL'} {verdict}")
@@ -215,7 +266,9 @@ def compare(arguments):
     if failed:
         print(f"port_equivalence: FAIL {len(failed)} of {len(runs)} runs differ or failed: {' '.join(failed)}")
         return 1
-    print(f"port_equivalence: PASS {len(runs)} runs, {len(outputs['base'])} outputs")
+    known = sum(1 for _, _, fault in runs if fault is not None)
+    print(f"port_equivalence: PASS {len(runs)} runs, {len(outputs['base'])} outputs"
+          + (f", {known} of them differing by a known base fault" if known else ""))
     return 0
 
 
@@ -225,6 +278,7 @@ def main():
 
     runs = commands.add_parser("runs", help="name and plusargs of each bench run")
     runs.add_argument("design_json")
+    runs.add_argument("--faults", help="cases that the base RTL is known to fail")
     runs.set_defaults(action=list_runs)
 
     files = commands.add_parser("files", help="RTL files of a design folder")
@@ -236,6 +290,7 @@ def main():
     check.add_argument("work", help="folder with runs/base and runs/design")
     check.add_argument("base", help="folder with the base design.json and rtl/")
     check.add_argument("design", help="folder with the compared design.json and rtl/")
+    check.add_argument("--faults", help="cases that the base RTL is known to fail")
     check.set_defaults(action=compare)
 
     arguments = parser.parse_args()
