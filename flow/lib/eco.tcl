@@ -131,6 +131,7 @@ proc net_pins {} {
 
 set changed_cells 0
 set rerouted_nets 0
+set macro_repeaters 0
 set found $before
 for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} {
     set places_before [cell_places]
@@ -207,6 +208,86 @@ for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} 
         }
     }
     puts "eco round $round: $upsized clock tree buffers and gates upsized"
+
+    # A macro clock buffer is already the largest tree buffer, so a macro
+    # clock pin over the clock slew limit gets a second buffer of its size
+    # halfway between the buffer and the pin, outside every macro's halo. It
+    # takes over the pin and the loads nearer the pin than the buffer. On
+    # layout run L53b sample bank 2's clock wire ran about 600 um round the
+    # macro's halo and read 0.54 ns at sign-off.
+    foreach inst [$block getInsts] {
+        if {![string match macro_clock_buffer_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set macro_term ""
+        foreach term [$net getITerms] {
+            if {[[[$term getInst] getMaster] isBlock]} {
+                set macro_term $term
+            }
+        }
+        if {$macro_term eq ""} {
+            continue
+        }
+        set macro_pin_name "[[$macro_term getInst] getName]/[[$macro_term getMTerm] getName]"
+        set slew 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            if {[string map {\\ {}} [get_full_name $pin]] eq [string map {\\ {}} $macro_pin_name]} {
+                set slew [get_property $pin slew_max]
+            }
+        }
+        if {$slew <= $eco_clock_slew_limit} {
+            continue
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        lassign [$macro_term getAvgXY] located pin_x pin_y
+        set x [expr {($driver_x + $pin_x) / 2}]
+        set y [expr {($driver_y + $pin_y) / 2}]
+        # 10 um of halo and 10 um beyond it
+        set clearance [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+        foreach macro [$block getInsts] {
+            if {![[$macro getMaster] isBlock]} {
+                continue
+            }
+            set box [$macro getBBox]
+            set x0 [expr {[$box xMin] - $clearance}]
+            set y0 [expr {[$box yMin] - $clearance}]
+            set x1 [expr {[$box xMax] + $clearance}]
+            set y1 [expr {[$box yMax] + $clearance}]
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+                lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+            }
+        }
+        set repeater [odb::dbInst_create $block [$inst getMaster] macro_clock_repeater_$macro_repeaters]
+        set far_net [odb::dbNet_create $block [$net getName]_far]
+        $far_net setSigType CLOCK
+        foreach term [$net getITerms] {
+            if {$term eq [$inst findITerm X]} {
+                continue
+            }
+            lassign [$term getAvgXY] located term_x term_y
+            set to_pin [expr {abs($term_x - $pin_x) + abs($term_y - $pin_y)}]
+            set to_driver [expr {abs($term_x - $driver_x) + abs($term_y - $driver_y)}]
+            if {$to_pin < $to_driver} {
+                $term disconnect
+                $term connect $far_net
+            }
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $far_net
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        $repeater setDoNotTouch 1
+        puts [format "eco round %d: %s repeats %s (%.3f ns at %s) at (%.1f, %.1f) um" $round [$repeater getName] \
+            [$net getName] $slew $macro_pin_name \
+            [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+        incr macro_repeaters
+    }
 
     # Each repair only where its own check fails: on L20 hold repair with
     # 95 ps of slack left still added 64 buffers on nets that the repair
