@@ -577,7 +577,9 @@ and the estimates from the extraction rules of layout run L27 57.2%, which
 layout runs L29, L34, L39, L40 and L41, the layouts of releases 1.2 to 1.6,
 keep. The local clock gates of release 2.0 removed the hold multiplexers,
 and the 2710 x 2240 um die then placed 50.1% (L47), so the outline shrank
-at 1.2:1 to 2655 x 2195 um, which places 55.9% (L50, R22).
+at 1.2:1 to 2655 x 2195 um, which places 55.9% (L50, R22). With the
+stages estimating from the fitted wire RC, layout run L53c places 54.99%,
+under the 55% aim, which is open in signoff/pending (R26).
 
 Pins stand on their interface's edge: rx_*, sample_clk and sample_rst_n on
 the west edge of the middle band (met3), host_*, clk and rst_n on the north

@@ -81,6 +81,11 @@ L49a  73,557    final         -0.110     -0.110    +0.096                       
 L50   73,557    final         +0.103     0         +0.097                     55.9%         r22_local_clock_gates
 L51   72,919    final         +0.071     0         +0.093                                   r24_clock_trunk
 L52   72,907    final         +0.347     0         +0.094    2474      0      55.4%         r25_release_2_1
+L53a  75,236    final         +0.280                                                        r26_reference_and_wire_fit
+L53   74,142    final         +0.074                                                        r26_reference_and_wire_fit
+L53b  74,617    final         +0.345                                          54.99%        r26_reference_and_wire_fit
+L54   74,512    final         +0.049                                                        r26_reference_and_wire_fit
+L53c  74,617    final         +0.475     0         +0.087               0      54.99%        r26_reference_and_wire_fit
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -143,4 +148,12 @@ r24_clock_trunk on its placement and one before it; its overflow was not
 kept. L52 is the layout of release 2.1, built on a clean clone at 8 threads
 by the sign-off run of r25_release_2_1; the gate split trials of that record
 ran in separate work trees on L51's placement. Its overflow is the global
-route's, which detailed routing cleared.
+route's, which detailed routing cleared. L53a to L54 carry the tracker's
+reference mend and ran at 8 threads, each from synthesis: L53a on the main
+checkout with the previous set-up, L53 and L54 on the main checkout with
+the fits of r26_reference_and_wire_fit, and L53b in a separate work tree
+with the fit that the set-up keeps. Their setup slack is the final stage's,
+and their hold and overflow were not kept. L53c is L53b's routed database
+with the ECO stage's repeater on sample bank 2's clock, built on a clean
+clone by the sign-off run of that record; a clean clone rebuilt L53b's final
+DEF byte for byte before.

@@ -17,52 +17,67 @@ and the plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 2.1 is declared on commit 512afda, layout run L52, and the block
-is **not signed off**. `make signoff` from a clean checkout of commit
-4cd81f8 ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, the power goals and
-the rtl check among them, and the all-module mutant bar is open in
-`signoff/pending` (25 of 30 caught against 26). The release run on 512afda
-(`signoff run --release`) passes 29 checks, the lock and the record among
-them, and fails on that mutant bar, since a release allows no open item
-(`runs/r25_release_2_1.rst`).
-Release 1.7 (commit d98e6ef, layout run L41) was signed off and stays
-buildable from its commit. Release 2.0 (commit 3c089a5, layout run L50)
-is superseded by 2.1, as are releases 1.6 (commit 70bd427), 1.5 (b72d31a,
-L40), 1.4 (a358349, L39), 1.3 (f74eece, L34), 1.2 (619750c, L29), 1.1
-(172237a, L27) and 1.0 (48d02fd, L24).
+The present layout is layout run L53c on commit e950c64, and the block is
+**not signed off**. `make signoff` from a clean checkout of e950c64 ends
+SIGNOFF OPEN: 28 checks pass, DRC, LVS, the power goals and the rtl
+check among them, and the all-module mutant bar is open in
+`signoff/pending` (25 of 30 caught against 26). That run is recorded in
+`runs/signoff.csv` (`signoff run --record`), and its figures and the own
+checks' are in `runs/r26_reference_and_wire_fit.rst`. No release has been
+declared on it. Release 2.1 (commit 512afda, layout run L52) is the last
+declared release, and release 1.7 (commit d98e6ef, layout run L41) the last
+signed-off one; both stay buildable from their commits. Release 2.0 (commit
+3c089a5, L50) is superseded by 2.1, as are releases 1.6 (commit 70bd427),
+1.5 (b72d31a, L40), 1.4 (a358349, L39), 1.3 (f74eece, L34), 1.2 (619750c,
+L29), 1.1 (172237a, L27) and 1.0 (48d02fd, L24).
 
 Release 2.0 cut full-load power by local clock gating. Every register
 group of eight bits or more that loads in a minority of cycles has a clock
 gate of its own under the root gate of its branch, enabled by its load
-condition, and its hold multiplexers are gone (337 local gates, 12,891 of
-15,938 registers behind them). The standard cells' power fell from 150.1 to
-56.1 mW at tt_025C_1v80 on the workload. The outline is 2655 x 2195 um
-(5.83 mm2), with every pin on its edge and in its order of release 1.7
-([doc/integration.rst](doc/integration.rst) gives what moved).
+condition (337 local gates, 12,891 of 15,938 registers behind them). The
+outline is 2655 x 2195 um (5.83 mm2), with every pin on its edge and in its
+order of release 1.7 ([doc/integration.rst](doc/integration.rst) gives what
+moved). Release 2.1 reworked the clock tree: a trunk buffer in the
+root-gate block, tree spans up to 1,000 um, delay buffers on early leaves,
+and lockup latches only where a scan chain changes root branch
+(`runs/r25_release_2_1.rst`).
 
-Release 2.1 keeps 2.0's function, outline and pins, and reworks the clock
-tree and the gates' enables (`runs/r24_clock_trunk.rst`,
-`runs/r25_release_2_1.rst`):
+L53c keeps 2.1's outline, pins and clock tree, and differs from it as
+follows (`runs/r26_reference_and_wire_fit.rst`):
 
-- No clock gate enable carries a reset term, since a register's clear needs
-  no clock edge. The testbench starts its first core reset after three clk
-  edges with rst_n high.
-- The testbench can run a further case after a run's own case (`+next`),
-  and three runs carry one (`reset_rounds`, `queue` and `strength`), written
-  for mutant survivors. Every output port still carries the same value as
-  release 1.7's RTL at every clk edge in all twelve runs (`make
-  port_equivalence`).
-- A trunk buffer in the root-gate block drives the root gates and the
-  always-on branch, tree spans reach 1,000 um, and local gates and leaves of
-  ungated registers that come early get delay buffers. Sign-off's mean clk
-  arrival at ss_100C_1v60 is 5.178 ns against 6.369 ns on L50, and the clock
-  network draws 26.48 mW against 32.47 mW.
-- Lockup latches stand only where a scan chain changes root branch (288
-  against 983).
+- The tracker's reference ends when its finger stops being assigned, by a
+  host release or a timeline break, so a finger assigned again becomes the
+  reference only at one of its decisions. The new case `rereference` (run
+  after `seed`) reads `REFERENCE` between the new assignment and the
+  finger's first decision. Release 1.7's and 2.1's RTL read 0x103 there
+  where 0 is right, so `make port_equivalence` runs the case on its own and
+  requires it to differ from release 1.7: it differs at that read
+  (`host_out_data` 0x00000103 on 1.7, 0 now), and the other 12 runs,
+  `seed` among them, are identical at every clk edge.
+- Every stage and every own check estimates wires from the fitted values
+  per layer of `flow/tech/rc_fit.tcl`, and the kit's extraction rules no
+  longer replace them. The capacitance is fitted on the global-route
+  lengths of layout run L53a's routed nets, on which the stages estimate,
+  and the resistance on their routed lengths and vias. The stage margins
+  come from that estimate's error on L53a's global routes (0.252) and the
+  wire delay of the worst paths (1.51 ns): 0.39 ns at global route, 0.44 ns
+  at the tree and 0.54 ns at placement
+  ([doc/correlation.rst](doc/correlation.rst)).
+- The ECO stage puts a repeater on a macro clock wire whose pin is over the
+  clock slew limit; on L53c it serves sample bank 2.
+- The interface and the specification state twelve rules that a reader had
+  to guess (start of the sample count, flush counts, common steps, range
+  checks, CTRL.TRACK, report and queue counts, host_in_ready bounds, finger
+  registers, WINDOW writes).
 
-The clean checkout rebuilt L52's final DEF byte for byte. The own checks on
-L52 (`make checks`) pass but for `clock_balance` and `stage_correlation`,
-both open in `signoff/pending`.
+Every correlation figure below rests on the set-up's estimate, the fit of
+L53a, on L53c's own global routes and stage databases: the wire delay
+figures compare that estimate with L53c's extraction, and the stage figures
+compare each stage's estimate with a fresh extraction of L53c's final DEF.
+
+The clean checkout rebuilt the final DEF of the trial build on which the
+own checks ran byte for byte (MD5 ef82aa2e). The own checks on L53c (`make
+checks`) pass but for `clock_balance`, `stage_correlation`, `floorplan_rules` and `utilization`, each open in `signoff/pending`.
 
 The following items are open in `signoff/pending`:
 
@@ -71,22 +86,39 @@ The following items are open in `signoff/pending`:
   reason that no port test reaches it; the design is not changed to remove
   a mutant.
 - `clock_insertion_delay`: sign-off's mean clk arrival at ss_100C_1v60 is
-  5.178 ns against release 1.7's 5.23 ns, so that figure is met. The slow
-  view's largest clk tree path, the second figure, is 5.28 ns against
-  5.19 ns (6.48 ns on L50).
-- `clock_balance`: the worst register clock stands 0.389 ns from the mean
-  arrival at the slow corner (a register behind finger 6's despread gate)
-  against a window of 0.3 ns; the fast corner passes (0.142 ns). Cutting
-  the widely spread local gates into copies met the window, but raised the
-  clock network above release 2.0's 32.47 mW, so it is not used.
-- `stage_correlation`: 2 of the 200 worst endpoints after global route lie
-  more than 0.25 ns from their sign-off slack (largest 0.268 ns); no
-  endpoint that meets a stage's margin fails sign-off. Shorter tree spans
-  did not mend it; a tree without clkbuf_4 did, but drew 33.60 mW in the
-  clock network, above release 2.0's 32.47 mW.
+  5.406 ns against release 1.7's 5.23 ns (5.178 ns on L52), and the slow
+  view's largest clk tree path is 5.70 ns against 5.19 ns.
+- `clock_balance`: the worst register clock stands 0.305 ns from the mean
+  arrival at the slow corner (a register behind finger 3's chip gate)
+  against a window of 0.3 ns; the fast corner passes.
+- `stage_correlation`: 9 of the 200 worst endpoints after global route lie
+  more than 0.25 ns from their sign-off slack (largest 0.433 ns, recovery
+  checks behind a 29-buffer reset chain); no endpoint that meets a stage's
+  margin fails sign-off. Three fits of the estimate were tried
+  (`runs/r26_reference_and_wire_fit.rst`).
+- `floorplan_rules` and `utilization`: 54.99% of the free rows are placed
+  against the specification's 55%, on release 2.0's outline.
 
 The following weaknesses are known and recorded:
 
+- The met4 wire delay figure (1.075) rests on a fit of the layout before
+  L53c's (L53a). A fit of a layout's own nets reads met4 1.13 to 1.16 on
+  its global routes, so the figure holds only for a set-up one layout
+  behind.
+- The stage margins use L53a's wire delay of the worst paths (1.51 ns at
+  the 90th percentile); L53c's is 1.84 ns, which would give 0.47 ns at
+  global route in place of 0.39 ns.
+- The mean clk arrival at ss_100C_1v60 rose from 5.178 to 5.406 ns between
+  L52 and L53c, with the same clock scripts; the change of estimate is the
+  only flow change before the tree, and the cause was not traced.
+- The `rereference` case releases the reference by a host command. Neither
+  a timeline break nor another finger's decision against the released
+  finger's old strength is tested.
+- The reference model differs from the RTL in three rules that the
+  documents now state: it counts a start's samples from the resampler's
+  next chip boundary, clears F_STRENGTH at an assignment, and has no
+  step-in-flight condition. Whether any case depends on them was not
+  examined.
 - The mutant survivors' reasons rest on reading the RTL; the proof that
   would set them aside does not decide within its limit.
 - The block's power rests on the SRAMs' typical-only Liberty, which charges
@@ -107,36 +139,36 @@ The following weaknesses are known and recorded:
 
 The following table gives the specification's targets and those of
 releases 2.0 and 2.1 against the figures of the sign-off run of layout run
-L52 from a clean checkout (commit 4cd81f8, SIGNOFF OPEN, recorded in
-`runs/signoff.csv`) and of the own checks on L52, unless another run is
-named (`runs/r25_release_2_1.rst`).
+L53c from a clean checkout (commit e950c64, SIGNOFF OPEN, recorded in
+`runs/signoff.csv`) and of the own checks on L53c, unless another run is
+named (`runs/r26_reference_and_wire_fit.rst`).
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV, 0.28 ns uncertainty | 106 MHz (9.433 ns) | +0.465 ns worst slack (func; shift +5.23) | met |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.085 ns worst (shift +0.085) | met |
+| Core clock, setup at ss_100C_1v60 with 5% OCV, 0.28 ns uncertainty | 106 MHz (9.433 ns) | +0.475 ns worst slack (func; shift +5.04) | met |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.087 ns worst (shift +0.087) | met |
 | Sample clock, asynchronous | 15.36 MHz | timed, crossings through synchronizers | met |
 | Scan shift mode | 25 MHz, 8 chains | slack met; shift test 8 of 8 chains on the final netlist | met |
 | I/O budgets at the mean clock arrival | rx 29 ns in; host 4.2 in / 3.8 out; sym 4.7 out, ready 4.2 in | in the SDC, sign-off's sdc check | met |
-| Outline | 1.2:1, 55% utilization, under 7 mm2; goal at most 6,150,000 um2 | 2655 x 2195 um, 5.83 mm2; 55.4% placed | met |
+| Outline | 1.2:1, 55% utilization, under 7 mm2; goal at most 6,150,000 um2 | 2655 x 2195 um, 5.83 mm2; 54.99% placed | open (utilization) |
 | Layers | signals met1-met4, power met4-met5 | routing and layer rules pass | met |
-| Static IR drop, 8 mW per SRAM | 3% per rail | 0.171% (3.07 mV), fed at both ends of every met5 strap | met |
-| DRX idle standard-cell power | at most 15% of full load | 7.322 mW against 55.414 mW, 13.2% (typical corner, netlist activity) | met |
-| Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.921, met2 0.939, met3 0.916, met4 0.959 | met |
-| Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 2 of 200 beyond 0.25 ns (largest 0.268 ns) | open |
+| Static IR drop, 8 mW per SRAM | 3% per rail | 0.169% (3.05 mV), fed at both ends of every met5 strap | met |
+| DRX idle standard-cell power | at most 15% of full load | 12.4% of 56.804 mW (typical corner, netlist activity) | met |
+| Estimated wire delay, routed nets over 100 um | within 10% of extracted per layer | median ratio met1 0.945, met2 0.966, met3 0.905, met4 1.075, on the estimate fitted to L53a's nets | met |
+| Stage margins | no endpoint meeting a margin fails; 200 worst after global route within 0.25 ns | none fails; 9 of 200 beyond 0.25 ns (largest 0.433 ns) | open |
 | Throughput | at most 27.6 core cycles per chip | 26.292 (capacity run) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 18 of 20 (90%) | open |
-| Coverage | 90% of lines and branches | 98.37% of lines, 96.81% of branches | met |
+| Coverage | 90% of lines and branches | 98.37% of lines, 96.83% of branches | met |
 | DRC and LVS | no marker | KLayout DRC and Magic/Netgen LVS pass | met |
-| Power of the block (release 2.0 goal) | at most 240 mW | 177.76 mW (estimate; 1.7: 277.75) | met |
-| Standard-cell power (release 2.0 goal) | at most 112.6 mW | 50.13 mW (1.7: 150.1; 2.0: 56.10) | met |
-| clk insertion delay at ss_100C_1v60 (release 2.0) | no longer than 1.7: mean 5.23 ns, view max 5.19 ns | mean 5.178 ns, view 4.56 / 5.28 ns | open (view max) |
-| Clock network power (release 2.1) | no more than release 2.0's 32.47 mW | 26.48 mW | met |
-| Placed utilization (release 2.0) | at least 55%, outline at 1.2:1 if shrunk | 55.4% on 2655 x 2195 um, pins on their edges in 1.7's order | met |
-| Port function (release 2.0) | every port as release 1.7 in every cycle | 12 of 12 bench runs identical (`make port_equivalence`) | met |
-| Clock balance (own check, not a limit of the specification) | every register within 0.3 ns of the mean arrival | 0.389 ns at ss_100C_1v60, 0.142 ns at ff_n40C_1v95 | open |
-| Supply current density (own check, not a limit of the specification) | the kit's average DC limits per layer and per via cut | worst via4 crossing 1.434 mA a cut, 57.6% of 2.49 mA (`make current_density`) | met |
-| Trial top on the views (own check) | routed to the pins with no violation, timed at every corner | 0 violations, 318 of 318 supply pins fed; setup +0.385 ns, hold +0.236 ns worst | met |
+| Power of the block (release 2.0 goal) | at most 240 mW | 178.82 mW (estimate; 1.7: 277.75) | met |
+| Standard-cell power (release 2.0 goal) | at most 112.6 mW | 51.19 mW (1.7: 150.1; 2.1: 50.13) | met |
+| clk insertion delay at ss_100C_1v60 (release 2.0) | no longer than 1.7: mean 5.23 ns, view max 5.19 ns | mean 5.406 ns, view 4.59 / 5.70 ns | open |
+| Clock network power (release 2.1) | no more than release 2.0's 32.47 mW | 26.69 mW | met |
+| Placed utilization (release 2.0) | at least 55%, outline at 1.2:1 if shrunk | 54.99% on 2655 x 2195 um, pins on their edges in 1.7's order | open |
+| Port function (release 2.0) | every port as release 1.7 in every cycle | 12 of 13 runs identical; the `rereference` run differs by 1.7's reference fault (`make port_equivalence`) | met, but for 1.7's fault |
+| Clock balance (own check, not a limit of the specification) | every register within 0.3 ns of the mean arrival | 0.305 ns at ss_100C_1v60; fast corner passes | open |
+| Supply current density (own check, not a limit of the specification) | the kit's average DC limits per layer and per via cut | worst via4 crossing 1.416 mA a cut, 56.9% of 2.49 mA (`make current_density`) | met |
+| Trial top on the views (own check) | routed to the pins with no violation, timed at every corner | not run on L53c's views; last run on L52's (0 violations, setup +0.385 ns, hold +0.236 ns) | not run |
 
 ## Building
 
