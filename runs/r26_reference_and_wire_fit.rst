@@ -33,7 +33,7 @@ the RTL before the change and after it.
 
 Release 1.7's RTL has the same fault, so ``make port_equivalence`` now runs
 the case on its own and requires it to differ. The following lines are from
-the run on commit 9aaeb1b.
+the run on the clean checkout of commit e950c64.
 
 .. code-block:: text
 
