@@ -8,7 +8,12 @@ proc router_options {step} {
     switch -- $step {
         clock_tree_synthesis {
             # Bound on all skew; without it the tree spends skew on timing.
-            return [list -max_skew $::clock_max_skew]
+            # The slew aim at register clock pins, where the flow sets one.
+            set options [list -max_skew $::clock_max_skew]
+            if {[info exists ::clock_max_slew] && $::clock_max_slew ne ""} {
+                lappend options -max_slew $::clock_max_slew
+            }
+            return $options
         }
         repair_design {
             # Nets of ports under case analysis (scan_en, test_mode) are
