@@ -142,5 +142,6 @@ checks: ci-checks
 	@$(call own_check,wire_correlation,$(MAKE) --no-print-directory wire_correlation)
 	@$(call own_check,stage_correlation,$(MAKE) --no-print-directory stage_correlation)
 	@$(call own_check,views,$(MAKE) --no-print-directory views_check)
+	@$(call own_check,clock_insertion_delay,$(MAKE) --no-print-directory clock_insertion_delay)
 	@$(call own_check,current_density,$(MAKE) --no-print-directory current_density)
 	@$(call own_check,port_equivalence,$(MAKE) --no-print-directory port_equivalence)

@@ -16,7 +16,7 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set tech_dir    [setting TECH_DIR [file join $project_dir build tech]]
 set block_name  [setting BLOCK lugo_rake]
 
-foreach path [list [file join $tech_dir kit.tcl] [file join $tech_dir set_rc.tcl]] {
+foreach path [list [file join $tech_dir kit.tcl] [file join $tech_dir set_rc.tcl] [file join $tech_dir set_rc_placement.tcl]] {
     if {![file exists $path]} {
         error "missing $path: run make tech"
     }
@@ -24,6 +24,7 @@ foreach path [list [file join $tech_dir kit.tcl] [file join $tech_dir set_rc.tcl
 source [file join $tech_dir kit.tcl]
 source [file join $project_dir flow $block_name setup.tcl]
 set rc_tcl [file join $tech_dir set_rc.tcl]
+set placement_rc_tcl [file join $tech_dir set_rc_placement.tcl]
 
 set router_hook [file join $project_dir tools layout_options.tcl]
 if {[file exists $router_hook]} {
@@ -34,9 +35,10 @@ if {[file exists $router_hook]} {
     }
 }
 
-# Estimates as the flow makes them, from the fitted values per layer
-proc load_wire_values {} {
-    source $::rc_tcl
+# Estimates as the flow makes them: on placed nets as placement and the
+# clock tree do, else on the global routes
+proc load_wire_values {{estimate global_route}} {
+    source [expr {$estimate eq "placement" ? $::placement_rc_tcl : $::rc_tcl}]
 }
 
 set macro_lefs {}

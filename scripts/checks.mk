@@ -152,7 +152,7 @@ WIRE_LIMIT ?= 1800
 
 wire_correlation:
 	@mkdir -p $(WIRE_DIR)
-	@$(call need_files,$@,$(WIRE_DB) $(WIRE_SPEF) $(TECH_DIR)/set_rc.tcl $(TECH_DIR)/rc_kit.txt \
+	@$(call need_files,$@,$(WIRE_DB) $(WIRE_SPEF) $(TECH_DIR)/set_rc.tcl $(TECH_DIR)/set_rc_placement.tcl $(TECH_DIR)/rc_kit.txt \
 	    scripts/wire_parasitics.tcl scripts/wire_correlation.tcl scripts/check_setup.tcl)
 	@echo "database: $(WIRE_DB)"
 	@rm -f $(WIRE_DIR)/*.spef $(WIRE_DIR)/*.txt $(WIRE_DIR)/correlation.rst
@@ -162,11 +162,12 @@ wire_correlation:
 	    || echo "$@: FAIL the parasitics run failed: $$(grep -m1 -E '^(Error|\[ERROR)' $(WIRE_DIR)/parasitics.out || echo status $$status)"; exit 1; }
 	@timeout $(WIRE_LIMIT) tclsh scripts/wire_correlation.tcl -run '$(WIRE_RUN)' -fit $(WIRE_FIT) $(WIRE_DIR) $(WIRE_DB) $(WIRE_SPEF)
 
-# Writes the fit of the last wire_correlation into the technology set-up's source
+# Writes the fit of the last wire_correlation into the technology set-up's
+# source; RC_FIT_OPTIONS=-steiner takes only its values on placed nets.
 .PHONY: rc_fit
 rc_fit:
 	@$(call need_files,$@,$(WIRE_DIR)/correlation.rst flow/tech/fit_rc.tcl)
-	@tclsh flow/tech/fit_rc.tcl $(WIRE_DIR)/correlation.rst flow/tech/rc_fit.tcl
+	@tclsh flow/tech/fit_rc.tcl $(RC_FIT_OPTIONS) $(WIRE_DIR)/correlation.rst flow/tech/rc_fit.tcl
 
 STAGE_DIR     ?= $(CHECKS_DIR)/stage_correlation
 STAGE_DBS     ?= placement=build/layout/3_place/place.odb cts=build/layout/4_cts/cts.odb \
@@ -214,6 +215,20 @@ path_wire_delay:
 	      echo "$@: FAIL the $$stage timing run $$([ $$status = 124 ] && echo timed out || grep -m1 -E '^(Error|\[ERROR)' $(PATH_DIR)/$$stage.log || echo failed with status $$status)"; exit 1; }; \
 	done
 	@tclsh scripts/path_wire_delay.tcl $(PATH_DIR)/signoff.txt $(PATH_DIR)/no_wires.txt
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay
+# ----------------------------------------------------------------------------
+
+# Sign-off's mean clk arrival and the slow view's largest clk tree path, from
+# the sign-off run and the views of the same layout
+DELAY_REPORT ?= $(SIGNOFF_DIR)/lugo_rake/report.json
+DELAY_LIB    ?= $(VIEWS_DIR)/lugo_rake.slow.lib
+
+.PHONY: clock_insertion_delay
+clock_insertion_delay:
+	@$(call need_files,$@,$(DELAY_REPORT) $(DELAY_LIB) scripts/clock_insertion_delay.py)
+	@python3 scripts/clock_insertion_delay.py $(DELAY_REPORT) $(DELAY_LIB)
 
 # ----------------------------------------------------------------------------
 # Supply current density

@@ -59,9 +59,9 @@ if {[is_routed $block]} {
     extract_for_timing $corner [file join [setting CHECK_WORK build/checks/clock_balance] $corner.spef]
     puts "parasitics extracted with [file tail $rc_rules]"
 } else {
-    load_wire_values
+    load_wire_values placement
     estimate_parasitics -placement
-    puts "parasitics estimated from [file tail $rc_tcl] and the slow rules (placed database, no wires)"
+    puts "parasitics estimated from [file tail $placement_rc_tcl] (placed database, no wires)"
 }
 
 # ---------------------------------------------------------------------------

@@ -35,7 +35,7 @@ if {[is_routed $block]} {
     extract_for_timing $corner [file join $work $corner.spef]
     puts "parasitics extracted with [file tail [corner_rules $corner]]"
 } else {
-    load_wire_values
+    load_wire_values placement
     estimate_parasitics -placement
     puts "parasitics estimated (placed database, no wires)"
 }

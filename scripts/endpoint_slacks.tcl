@@ -37,7 +37,7 @@ if {$tree_built} {
     set ::clock_tree_built 1
 }
 read_sdc [setting CHECK_SDC $sdc_file]
-load_wire_values
+load_wire_values [expr {$stage in {placement cts} ? "placement" : "global_route"}]
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }

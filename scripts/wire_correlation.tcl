@@ -40,7 +40,8 @@ if {[llength $argv] != 3 || $fit_lengths ni {routed global}} {
     verdict 0 "usage: wire_correlation.tcl \[-run NAME\] \[-fit routed|global\] DIR DATABASE SPEF"
 }
 lassign $argv work_dir database spef_path
-foreach path [concat [lmap name {estimated.spef routes.txt global_lengths.txt pin_caps.txt layer_rc.txt} {
+foreach path [concat [lmap name {estimated.spef placement.spef steiner.spef steiner_double.spef routes.txt
+        global_lengths.txt pin_caps.txt layer_rc.txt} {
         file join $work_dir $name }] [list $spef_path]] {
     if {![file exists $path]} {
         verdict 0 "missing $path"
@@ -198,8 +199,9 @@ proc elmore {caps edges driver loads} {
     return $worst
 }
 
-# Per selected net: {total capacitance pF, resistance sum ohm, Elmore ps}
-proc read_spef {path selected pin_caps} {
+# Per selected net: {total capacitance pF, resistance sum ohm, Elmore ps}.
+# factors gives a net's wire capacitance a factor.
+proc read_spef {path selected pin_caps {factors {}}} {
     set channel [open $path]
     set names [dict create]
     set result [dict create]
@@ -236,7 +238,8 @@ proc read_spef {path selected pin_caps} {
                 set net [plain $name]
                 set section [expr {[dict exists $selected $net] ? "net" : "skip"}]
                 if {$section eq "net"} {
-                    set total [expr {[lindex $fields 2] * $c_scale}]
+                    set factor [expr {[dict exists $factors $net] ? [dict get $factors $net] : 1.0}]
+                    set total [expr {[lindex $fields 2] * $c_scale * $factor}]
                     set caps [dict create]
                     set edges [dict create]
                     set driver ""
@@ -288,7 +291,7 @@ proc read_spef {path selected pin_caps} {
         }
         if {$part eq "*CAP" && [llength $fields] in {3 4} && [string is double -strict [lindex $fields end]]} {
             set node [lindex $fields 1]
-            set value [expr {[lindex $fields end] * $c_scale}]
+            set value [expr {[lindex $fields end] * $c_scale * $factor}]
             dict set caps $node [expr {([dict exists $caps $node] ? [dict get $caps $node] : 0.0) + $value}]
         } elseif {$part eq "*RES" && [llength $fields] == 4 && [string is double -strict [lindex $fields 3]]} {
             lassign $fields id from to value
@@ -306,6 +309,46 @@ proc read_spef {path selected pin_caps} {
         error "$path: net $net has no *END"
     }
     return $result
+}
+
+# Total capacitance in pF of each selected net
+proc spef_totals {path selected} {
+    set channel [open $path]
+    set names [dict create]
+    set totals [dict create]
+    set c_scale ""
+    set in_names 0
+    while {[gets $channel line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        switch -- [lindex $fields 0] {
+            *C_UNIT {
+                if {[lindex $fields 2] ni {PF FF}} { error "$path: capacitance unit [lindex $fields 2]" }
+                set c_scale [expr {[lindex $fields 1] * ([lindex $fields 2] eq "FF" ? 1e-3 : 1.0)}]
+            }
+            *NAME_MAP { set in_names 1 }
+            *D_NET {
+                set in_names 0
+                set name [lindex $fields 1]
+                if {[dict exists $names $name]} {
+                    set name [dict get $names $name]
+                }
+                set net [plain $name]
+                if {[dict exists $selected $net]} {
+                    if {$c_scale eq "" || ![string is double -strict [lindex $fields 2]]} {
+                        error "$path: unparsed line $line"
+                    }
+                    dict set totals $net [expr {[lindex $fields 2] * $c_scale}]
+                }
+            }
+            default {
+                if {$in_names && [llength $fields] == 2 && [string index [lindex $fields 0] 0] eq "*"} {
+                    dict set names [lindex $fields 0] [lindex $fields 1]
+                }
+            }
+        }
+    }
+    close $channel
+    return $totals
 }
 
 if {[catch {
@@ -516,6 +559,103 @@ proc least_squares {rows} {
     return $solution
 }
 
+# Placement and the clock tree estimate on Steiner trees. At 1e-3 pF per um
+# of tree a net's total gives its tree length; the clock trunks, which the
+# estimate prices by the per-layer values in use, keep their total when the
+# unit doubles.
+set unit 1e-3
+if {[catch {
+    set unit_totals [spef_totals [file join $work_dir steiner.spef] $selected]
+    set double_totals [spef_totals [file join $work_dir steiner_double.spef] $selected]
+} message]} {
+    verdict 0 $message
+}
+set tree_lengths [dict create]
+set trunks [dict create]
+dict for {net total} $unit_totals {
+    if {![dict exists $double_totals $net] || ![dict exists $extracted $net] || $total <= 0.0} {
+        continue
+    }
+    set double [dict get $double_totals $net]
+    if {abs($double - $total) <= 1e-3 * $total} {
+        dict set trunks $net $total
+    } elseif {abs($double - 2.0 * $total) <= 2e-3 * $total} {
+        dict set tree_lengths $net [expr {$total / $unit}]
+    } else {
+        verdict 0 "net $net reads $total pF at the unit and $double pF at twice it"
+    }
+}
+if {[dict size $tree_lengths] < $layer_nets_min || [dict size $trunks] < $layer_nets_min} {
+    verdict 0 "[dict size $tree_lengths] tree nets and [dict size $trunks] clock trunks, too few to fit"
+}
+
+# Tree nets: capacitance per um of tree by least squares. Clock trunks: a
+# factor on the per-layer values, from the totals.
+set rows {}
+dict for {net length} $tree_lengths {
+    lappend rows [list [list $length] [lindex [dict get $extracted $net] 0]]
+}
+if {[catch {set tree_capacitance [lindex [least_squares $rows] 0]} message]} {
+    verdict 0 $message
+}
+set trunk_estimated 0.0
+set trunk_extracted 0.0
+dict for {net total} $trunks {
+    set trunk_estimated [expr {$trunk_estimated + $total}]
+    set trunk_extracted [expr {$trunk_extracted + [lindex [dict get $extracted $net] 0]}]
+}
+set trunk_capacitance [expr {$trunk_extracted / $trunk_estimated}]
+
+# Clock trunk resistance: the factor that brings their median Elmore delay,
+# with the fitted capacitance, to that of extraction. It is close, not
+# exact, since the resistance of the vias at a trunk's pins stays. Tree
+# nets take no fitted resistance: the estimate prices a long one by the
+# per-layer values and a short one by a value that hardly counts.
+set factors [dict create]
+dict for {net total} $trunks {
+    dict set factors $net $trunk_capacitance
+}
+proc delay_ratios {parasitics nets} {
+    set values {}
+    foreach net $nets {
+        set estimated_delay [lindex [dict get $parasitics $net] 2]
+        set extracted_delay [lindex [dict get $::extracted $net] 2]
+        if {$estimated_delay > 0.0 && $extracted_delay > 0.0} {
+            lappend values [expr {$estimated_delay / $extracted_delay}]
+        }
+    }
+    return $values
+}
+proc capacitance_ratios {parasitics nets} {
+    lmap net $nets { expr {[lindex [dict get $parasitics $net] 0] / [lindex [dict get $::extracted $net] 0]} }
+}
+if {[catch {
+    set unit_parasitics [read_spef [file join $work_dir steiner.spef] $selected $pin_caps $factors]
+    set placement [read_spef [file join $work_dir placement.spef] $selected $pin_caps]
+} message]} {
+    verdict 0 $message
+}
+set trunk_resistance [expr {1.0 / [percentile [delay_ratios $unit_parasitics [dict keys $trunks]] 0.5]}]
+puts [format "Steiner fit: tree nets %.4e pF/um of tree over %d nets, clock trunks x %.3f and x %.3f over %d" \
+    $tree_capacitance [dict size $tree_lengths] $trunk_capacitance $trunk_resistance [dict size $trunks]]
+
+# The flow's estimate on placed nets against extraction. The median
+# capacitance, the load that repair and the clock tree see, is judged like
+# a layer's delay; the delay is reported.
+set placement_rows {}
+foreach {kind nets} [list tree [dict keys $tree_lengths] trunk [dict keys $trunks]] {
+    set capacitance [percentile [capacitance_ratios $placement $nets] 0.5]
+    set delays [delay_ratios $placement $nets]
+    set middle [percentile $delays 0.5]
+    set state [expr {abs($capacitance - 1.0) <= $tolerance ? "PASS" : "FAIL"}]
+    lappend placement_rows [list $kind [llength $nets] $capacitance $middle [percentile $delays 0.1] [percentile $delays 0.9] $state]
+    puts [format "%-6s %5d nets on the placement estimate: capacitance median %.3f  %s; delay median %.3f, 10%% %.3f, 90%% %.3f" \
+        $kind [llength $nets] $capacitance $state $middle [percentile $delays 0.1] [percentile $delays 0.9]]
+    if {$state eq "FAIL"} {
+        lappend failed [format "placement %s nets at capacitance %.3f" $kind $capacitance]
+    }
+}
+
 # Layers and via layers that the selected nets use enough to be fitted
 set totals [lrepeat [llength [concat $routing_layers $cut_layers]] 0.0]
 dict for {net values} $selected {
@@ -641,6 +781,9 @@ puts $channel ":Route excess: [join [lmap {layer value} $excess { format {%s %.4
 puts $channel [format ":Misfit: capacitance %.4f %.4f resistance %.4f %.4f" \
     [percentile $cap_misfit 0.5] [percentile $cap_misfit 0.9] [percentile $res_misfit 0.5] [percentile $res_misfit 0.9]]
 puts $channel [format ":Estimate: delay ratio %.4f %.4f %.4f" {*}$pooled]
+puts $channel [format ":Steiner fit: tree capacitance %.4e trunk capacitance %.4f resistance %.4f" \
+    $tree_capacitance $trunk_capacitance $trunk_resistance]
+puts $channel ":Placement estimate: [join [lmap row $placement_rows { format {%s capacitance %.4f delay %.4f} {*}[lrange $row 0 0] {*}[lrange $row 2 3] }]]"
 puts $channel ""
 puts $channel "The estimate on the global routes with the technology set-up's RC is compared"
 puts $channel "with extraction by the kit's max rules. Delay is the Elmore delay to the"
@@ -682,6 +825,25 @@ foreach entry $global_summary {
     }
 }
 puts $channel $rule
+puts $channel ""
+puts $channel "Placement and the clock tree estimate on Steiner trees, with the values of"
+puts $channel "set_rc_placement.tcl. Tree nets take one capacitance per um of tree, and"
+puts $channel "clock trunks, which the estimate prices by the per-layer values, take factors"
+puts $channel "on those. The table compares that estimate with extraction, as the median"
+puts $channel "ratio of capacitance, which is judged, and the ratios of delay."
+puts $channel ""
+set rule [format "%-6s  %5s  %11s  %7s  %7s  %7s  %5s" ====== ===== =========== ======= ======= ======= =====]
+puts $channel $rule
+puts $channel [format "%-6s  %5s  %11s  %7s  %7s  %7s  %5s" Nets Count Capacitance Median "10%" "90%" State]
+puts $channel $rule
+foreach row $placement_rows {
+    puts $channel [format "%-6s  %5d  %11.3f  %7.3f  %7.3f  %7.3f  %5s" {*}$row]
+}
+puts $channel $rule
+puts $channel ""
+puts $channel [format "Fitted on these nets: tree nets %.4e pF per um of tree, by least squares on" $tree_capacitance]
+puts $channel [format "the tree length, and clock trunks x %.3f on capacitance, from the totals, and" $trunk_capacitance]
+puts $channel [format "x %.3f on resistance, to the median delay." $trunk_resistance]
 puts $channel ""
 puts $channel "Least-squares fit of each net's extracted capacitance on its $fit_lengths length per"
 puts $channel "layer, and of its extracted resistance on its routed length and vias per cut"

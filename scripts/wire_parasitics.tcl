@@ -3,7 +3,10 @@
 # ===========================================================================
 
 # Writes into CHECK_OUT: estimated.spef (the flow's estimate on the global
-# routes that CHECK_DB keeps), routes.txt (detailed-routed length per layer
+# routes that CHECK_DB keeps), placement.spef (its estimate on the placed
+# nets, as placement and the clock tree make it), steiner.spef and
+# steiner_double.spef (estimates on the placed nets at one and two units
+# per um of tree), routes.txt (detailed-routed length per layer
 # and vias per cut layer of every net), global_lengths.txt (the same lengths
 # on the global routes), pin_caps.txt (input pin capacitance by cell) and
 # layer_rc.txt (the RC that the estimate took, beside the kit's). The
@@ -40,6 +43,20 @@ if {![is_routed $block]} {
 load_wire_values
 estimate_parasitics -global_routing -spef_file [file join $out_dir estimated.spef]
 report_wire_length -net [get_nets *] -global_route -verbose -file [file join $out_dir global_lengths.txt]
+
+# Estimates on the placed nets. At 1e-3 pF and kilohm per um of tree a
+# net's capacitance in fF is its Steiner length in um, except on the clock
+# trunks, which the estimate prices by the per-layer values; these keep
+# their total when the unit doubles.
+load_wire_values placement
+estimate_parasitics -placement -spef_file [file join $out_dir placement.spef]
+load_wire_values
+foreach {name unit} {steiner 1e-3 steiner_double 2e-3} {
+    set_wire_rc -signal -capacitance $unit -resistance $unit
+    set_wire_rc -clock -capacitance $unit -resistance $unit
+    estimate_parasitics -placement -spef_file [file join $out_dir $name.spef]
+}
+load_wire_values
 
 # ---------------------------------------------------------------------------
 # Routed lengths and vias

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 set timing_corners {slow fast}
+set wire_estimate placement
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db [stage_path 3_place place.odb]

@@ -26,7 +26,9 @@ foreach {layer share} $layer_adjustments {
 # Long nets on late paths are kept to the upper layers, to which detailed
 # routing would move them anyway. Without it the global routes put them on
 # met1 and met2, whose resistance is seven times larger, and every stage up
-# to global route timed them as slower than they are routed.
+# to global route timed them as slower than they are routed. The slack is
+# read on the placement's estimate, before any net has a global route.
+source $placement_rc_tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -75,6 +77,7 @@ route_on_layers $clock_upper_nets {*}$upper_layers
 global_route -allow_congestion -verbose \
     -congestion_report_file [file join $reports congestion.rpt]
 
+source $rc_tcl
 estimate_parasitics -global_routing
 report_scene_slacks
 

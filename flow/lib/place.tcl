@@ -2,6 +2,7 @@
 # place.tcl  timing-driven global and detailed placement
 # ===========================================================================
 
+set wire_estimate placement
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db [stage_path 2_floorplan pins.odb]

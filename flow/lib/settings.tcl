@@ -73,7 +73,13 @@ set tap_cell     [read_list [file join $tech_dir tap_cell.txt]]
 set tie_cell     [read_list [file join $tech_dir tie_cell.txt]]
 set dont_use     [read_list [file join $tech_dir dont_use.txt]]
 set tracks_tcl   [file join $tech_dir make_tracks.tcl]
-set rc_tcl       [file join $tech_dir set_rc.tcl]
+# Wire values: placement and the clock tree, which estimate on placed nets
+# alone, set wire_estimate to placement before they source this file.
+if {![info exists wire_estimate]} {
+    set wire_estimate global_route
+}
+set placement_rc_tcl [file join $tech_dir set_rc_placement.tcl]
+set rc_tcl [expr {$wire_estimate eq "placement" ? $placement_rc_tcl : [file join $tech_dir set_rc.tcl]}]
 set tap_distance 14.0
 set rail_width   0.48
 

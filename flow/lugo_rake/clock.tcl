@@ -43,6 +43,15 @@ set clock_always_on_stages 2
 # registers' allowance of 300 ps, with room for routing.
 set clock_max_skew 0.25
 
+# Slew aimed at on register clock pins, in ns at the slow corner; empty
+# leaves the tree builder's own aim. With the clock trunks priced at their
+# extracted load, the builder's own aim took 4,833 buffers and 19 levels to
+# keep the registers' edges near 0.17 ns, and the clock network drew 32.67
+# mW, over the bound of 32.47 mW. At 0.22 ns it takes 4,036 buffers and
+# 31.67 mW. Aims over 0.22 ns leave register clock pins over sign-off's
+# 150 ps at tt_025C_1v80 (run record R27).
+set clock_max_slew 0.22
+
 # The clock wires carry no non-default rule, since a widened root net has
 # stopped later repairs on this kit (ODB-0445, GRT-0183).
 set clock_ndr none

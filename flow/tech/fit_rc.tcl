@@ -4,13 +4,16 @@
 # Fitted wire RC from the wire correlation record
 # ============================================================================
 
-# Usage: tclsh flow/tech/fit_rc.tcl [-values] CORRELATION_RST OUTPUT_TCL
+# Usage: tclsh flow/tech/fit_rc.tcl [-values | -steiner] CORRELATION_RST OUTPUT_TCL
 # The record is the correlation.rst that scripts/wire_correlation.tcl
 # writes. A fitted value below the kit's is taken only within the bound that
 # below_kit gives with its cause. The estimate's error on the global routes
 # is taken only from a record whose estimate used the fitted values; -values
 # writes a new fit with that error unmeasured, and the stage margins then
-# stay unset until the estimate has been measured with it.
+# stay unset until the estimate has been measured with it. -steiner takes
+# only the values of the estimate on placed nets from the record into the
+# existing OUTPUT_TCL, whose per-layer values the record's estimate must
+# have used, since the clock trunk factors apply to them.
 
 proc fail {message} {
     puts stderr "fit_rc.tcl: $message"
@@ -40,11 +43,15 @@ set below_kit [dict create \
     via3,resistance [list 0.97 $pad_cause]]
 
 set values_only 0
+set steiner_only 0
 if {[lindex $argv 0] eq "-values"} {
     set values_only 1
     set argv [lrange $argv 1 end]
+} elseif {[lindex $argv 0] eq "-steiner"} {
+    set steiner_only 1
+    set argv [lrange $argv 1 end]
 }
-if {[llength $argv] != 2} { fail "usage: fit_rc.tcl \[-values\] CORRELATION_RST OUTPUT_TCL" }
+if {[llength $argv] != 2} { fail "usage: fit_rc.tcl \[-values | -steiner\] CORRELATION_RST OUTPUT_TCL" }
 lassign $argv source output
 if {![file readable $source]} { fail "cannot read $source" }
 
@@ -56,7 +63,7 @@ close $channel
 # Record
 # ----------------------------------------------------------------------------
 
-foreach field {Database Run Nets {Fit lengths} Misfit Estimate} {
+foreach field {Database Run Nets {Fit lengths} Misfit Estimate {Steiner fit}} {
     if {![regexp -line "^:$field: (.+)\$" $text -> value]} { fail "$source has no $field field" }
     set record($field) [string trim $value]
 }
@@ -71,6 +78,65 @@ if {![regexp {^delay ratio (\S+) (\S+) (\S+)$} $record(Estimate) -> ratio_low ra
 }
 
 if {$record(Fit lengths) ni {routed global}} { fail "unparsed Fit lengths field in $source" }
+
+if {![regexp {^tree capacitance (\S+) trunk capacitance (\S+) resistance (\S+)$} $record(Steiner fit) \
+        -> tree_capacitance trunk_capacitance trunk_resistance]} {
+    fail "unparsed Steiner fit field in $source"
+}
+foreach value [list $tree_capacitance $trunk_capacitance $trunk_resistance] {
+    if {![string is double -strict $value] || $value <= 0} { fail "unparsed Steiner fit field in $source" }
+}
+set steiner_marker "# Estimates on placed nets"
+set steiner_text "$steiner_marker, fitted on the wire correlation of\n# $record(Database)"
+if {$record(Run) ne "-"} { append steiner_text " (layout run $record(Run))" }
+append steiner_text ":\n# tree nets in pF per um of tree, clock trunks as factors on the per-layer\n"
+append steiner_text "# values, which the estimate of that run used.\n"
+append steiner_text [format "set rc_fit(steiner)       %.4e\n" $tree_capacitance]
+append steiner_text [format "set rc_fit(steiner,trunk) {%.3f %.3f}\n" $trunk_capacitance $trunk_resistance]
+
+# The record's values in use: {capacitance resistance} by layer
+set in_use [dict create]
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+layer\s+\S+\s+\S+\s+\S+\s+\S+\s+(\S+)\s+(\S+)\s*$} $line -> name capacitance resistance]} {
+        dict set in_use $name [list $capacitance $resistance]
+    }
+}
+
+if {$steiner_only} {
+    if {![file readable $output]} { fail "cannot read $output" }
+    set channel [open $output]
+    set existing [read $channel]
+    close $channel
+    set cut [string first "\n$steiner_marker" $existing]
+    if {$cut >= 0} {
+        set existing [string range $existing 0 $cut]
+    }
+    if {[catch {
+        set check [interp create -safe]
+        $check eval $existing
+        set layers [$check eval {set rc_fit(layers)}]
+        foreach layer $layers {
+            set values($layer) [$check eval [list set rc_fit($layer)]]
+        }
+        interp delete $check
+    } message]} {
+        fail "$output: $message"
+    }
+    foreach layer $layers {
+        if {![dict exists $in_use $layer]} { fail "$source has no values in use for $layer" }
+        foreach value $values($layer) used [dict get $in_use $layer] {
+            if {![string is double -strict $used] || abs($value / $used - 1.0) > 0.01} {
+                fail "the estimate of $source used other values on $layer than $output"
+            }
+        }
+    }
+    set channel [open $output.tmp w]
+    puts -nonewline $channel "[string trimright $existing \n]\n\n$steiner_text"
+    close $channel
+    file rename -force $output.tmp $output
+    puts "fit_rc.tcl: the values on placed nets of $output from $source"
+    exit 0
+}
 
 # A capacitance per um of global route reads below the wire's by the layer's
 # route excess (global over routed length), so only that share accounts for
@@ -167,6 +233,7 @@ if {$values_only} {
 } else {
     append out [format "set rc_fit(route_error) %.3f\n" [expr {max(0.0, 1.0 - $ratio_low)}]]
 }
+append out "\n$steiner_text"
 
 set channel [open $output.tmp w]
 puts -nonewline $channel $out

@@ -311,6 +311,12 @@ foreach name [concat $rc_fit(layers) $rc_fit(vias)] {
 foreach layer $rc_fit(layers) {
     if {[llength $rc_fit($layer)] != 2} { fail "$rc_fit_file: no capacitance and resistance for $layer" }
 }
+foreach {key size} {steiner 1 steiner,trunk 2} {
+    if {![info exists rc_fit($key)] || [llength $rc_fit($key)] != $size} { fail "$rc_fit_file: no rc_fit($key)" }
+    foreach value $rc_fit($key) {
+        if {![string is double -strict $value] || $value <= 0} { fail "$rc_fit_file: unparsed rc_fit($key)" }
+    }
+}
 
 # The extractor takes a via's resistance from the database, which
 # set_layer_rc -via overwrites, while sign-off takes the kit's. Vias therefore
@@ -329,9 +335,38 @@ foreach layer $routing {
 foreach cut {mcon via via2 via3 via4} {
     append text [format "set_layer_rc -via %-4s -resistance %.4e\n" $cut [lindex $kit_rc($cut) 1]]
 }
-append text "set_wire_rc -signal -layers {met2 met3}\n"
+
+# Estimates on placed nets follow Steiner trees, which are shorter than the
+# routes, so a signal net takes a capacitance per um of tree fitted on its
+# own. Its resistance is the mean of met2 and met3, as before the fit: the
+# estimate takes it only on short nets and prices longer ones by the
+# per-layer values. The clock values stay those of met3 and met4, where
+# long clock nets are routed.
+set signal_resistance [expr {([lindex $rc_fit(met2) 1] + [lindex $rc_fit(met3) 1]) / 2.0}]
+append text "# Steiner estimates, per um of tree\n"
+append text [format "set_wire_rc -signal -capacitance %.4e -resistance %.4e\n" $rc_fit(steiner) $signal_resistance]
 append text "set_wire_rc -clock -layers {met3 met4}\n"
 write_file [file join $out set_rc.tcl] $text
+
+# The stages that estimate on placed nets alone (placement and clock tree)
+# take set_rc_placement.tcl. Their estimate prices a clock trunk by the
+# per-layer values of the layers that it will be routed on, and these are
+# scaled there by the trunk factors of the fit.
+lassign $rc_fit(steiner,trunk) capacitance_factor resistance_factor
+set text "$banner\n"
+append text "# Wire RC of the stages that estimate on placed nets: set_rc.tcl, with the per-layer values\n"
+append text [format "# scaled for clock trunks by %.3f (capacitance) and %.3f (resistance), the factors of [file tail $rc_fit_file].\n" \
+    $capacitance_factor $resistance_factor]
+append text "source \[file join \[file dirname \[info script\]\] set_rc.tcl\]\n"
+foreach layer $routing {
+    lassign $kit_rc($layer) capacitance resistance
+    if {$layer in $rc_fit(layers)} {
+        lassign $rc_fit($layer) capacitance resistance
+    }
+    append text [format "set_layer_rc -layer %-4s -capacitance %.4e -resistance %.4e\n" $layer \
+        [expr {$capacitance * $capacitance_factor}] [expr {$resistance * $resistance_factor}]]
+}
+write_file [file join $out set_rc_placement.tcl] $text
 
 # ----------------------------------------------------------------------------
 # Setup margin per stage

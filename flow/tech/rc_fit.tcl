@@ -28,3 +28,10 @@ set rc_fit(misfit) 0.335
 # Share of a net's extracted delay that the estimate on the global routes
 # misses, 10th percentile over every net over 100 um
 set rc_fit(route_error) 0.252
+
+# Estimates on placed nets, fitted on the wire correlation of
+# /var/cache/lugo_rake/rel_build/layout/final/lugo_rake.odb (layout run L53c):
+# tree nets in pF per um of tree, clock trunks as factors on the per-layer
+# values, which the estimate of that run used.
+set rc_fit(steiner)       2.2765e-04
+set rc_fit(steiner,trunk) {1.352 0.682}
