@@ -86,6 +86,12 @@ L53   74,142    final         +0.074                                            
 L53b  74,617    final         +0.345                                          54.99%        r26_reference_and_wire_fit
 L54   74,512    final         +0.049                                                        r26_reference_and_wire_fit
 L53c  74,617    final         +0.475     0         +0.087               0      54.99%        r26_reference_and_wire_fit
+L55a  76,082    final         +0.688     0         +0.083                      57.9%         r27_placed_estimate_and_tree
+L55b  76,082    final         +0.472     0         +0.095                      57.9%         r27_placed_estimate_and_tree
+L55c  76,082    final         +0.301     0         +0.049                      57.9%         r27_placed_estimate_and_tree
+L55d  76,082    final         +0.228     0         +0.047                      57.9%         r27_placed_estimate_and_tree
+L55e  76,082    final         +0.528     0         +0.048                      57.9%         r27_placed_estimate_and_tree
+L55   76,082    final         +0.346     0         +0.059    2054      0      57.9%         r27_placed_estimate_and_tree
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -156,4 +162,13 @@ with the fit that the set-up keeps. Their setup slack is the final stage's,
 and their hold and overflow were not kept. L53c is L53b's routed database
 with the ECO stage's repeater on sample bank 2's clock, built on a clean
 clone by the sign-off run of that record; a clean clone rebuilt L53b's final
-DEF byte for byte before.
+DEF byte for byte before. L55a to L55 carry the estimates on placed nets of
+r27_placed_estimate_and_tree, each from synthesis, with sign-off's setup and
+hold on the final DEF: L55a in a separate work tree at 8 threads with the
+trunk load factor alone, L55b at 4 threads with the trunk resistance factor
+too, and L55c, L55d and L55e at 4 or 8 threads on L55b's placement with tree
+slew aims of 0.30, 0.25 and 0.24 ns; L55e's figures are those after the
+register clock ECO of that record. L55 has the aim of 0.22 ns and was built
+in a separate work tree at 8 threads; the sign-off run of that record, on a
+clean clone, built its final DEF once more. Of these only L55's overflow was
+kept.
