@@ -11,20 +11,35 @@ Wire RC of the flow
 ===================
 
 Every stage from synthesis to global route, and every own check that
-estimates wires, times the block on an estimate that takes one capacitance
-and one resistance per um for each routing layer and one resistance per cut
-for each via layer. These values are set in the technology set-up
-(``set_rc.tcl``), which ``flow/tech/generate.tcl`` writes from the kit and
-from the fit in ``flow/tech/rc_fit.tcl``. Placement and the clock tree take
-them on Steiner lengths (signal nets from met2 and met3, clock nets from met3
-and met4), and global route on the global routes. Sign-off and the flow's
-final extraction use OpenRCX with the kit's max rules at the slow corner.
+estimates wires, times the block on the estimates of the technology set-up,
+which ``flow/tech/generate.tcl`` writes from the kit and from the fit in
+``flow/tech/rc_fit.tcl``. Synthesis takes the signal values of
+``set_rc.tcl`` for its own wire estimate. Sign-off and the flow's final
+extraction use OpenRCX with the kit's max rules at the slow corner.
 
-The signal layers met1 to met4 take the fitted values. Every via layer keeps
-the kit's resistance, because the extractor reads a via's resistance from the
-database, where ``set_layer_rc -via`` writes it, while sign-off reads the
-kit's. A fitted via value would therefore move the flow's own extraction away
-from sign-off.
+Global route, and the checks that read global routes, estimate on the
+global routes with one capacitance and one resistance per um for each
+routing layer and one resistance per cut for each via layer
+(``set_rc.tcl``). The signal layers met1 to met4 take the fitted values.
+Every via layer keeps the kit's resistance, because the extractor reads a
+via's resistance from the database, where ``set_layer_rc -via`` writes it,
+while sign-off reads the kit's. A fitted via value would therefore move the
+flow's own extraction away from sign-off.
+
+Placement and the clock tree estimate on Steiner trees of the placed pins
+(``set_rc_placement.tcl``), which are shorter than the routes and carry no
+layers. The router's estimate prices them as follows, as read from its
+estimates at unit values (run record R27):
+
+- A signal net, and a clock net at the registers, takes its capacitance from
+  ``set_wire_rc -signal``, one value per um of tree fitted on its own
+  (section 2.4). Its resistance is the signal value on a short net and the
+  per-layer values of the layers that the router expects on a long one.
+- A clock trunk, a clock net above the leaves, takes both from the per-layer
+  values. ``set_rc_placement.tcl`` scales these by the trunk factors of the
+  fit, which global route does not take.
+- ``set_wire_rc -clock`` keeps the values of met3 and met4, where the long
+  clock nets are routed.
 
 Fit
 ===
@@ -38,8 +53,8 @@ capacitance and resistance are read from the flow's final extraction
 per via layer from the final database, and its length per layer on the global
 routes from the same database. The resistance is fitted by least squares on
 the routed lengths and the cut counts together, so that via resistance is not
-charged to the layers. The capacitance is fitted on the global-route lengths,
-because the stages estimate on global routes, and these run longer than the
+charged to the layers. The per-layer capacitance is fitted on the global-route lengths,
+because global route estimates on them, and these run longer than the
 detailed routes on every layer (route excess, the global over routed length
 of all the nets together). ``make wire_correlation WIRE_FIT=global`` makes
 the fit and writes its record, and ``make rc_fit`` copies it into
@@ -96,12 +111,49 @@ the routed lengths), since a net's global route differs from its detailed
 route by more than the layer's average excess. The resistance fit meets
 each net within 0.2% and 0.5%.
 
-A fit made on the nets of layout run L53b, which the set-up built, gives met1
+A fit made on the nets of layout run L53b, which the per-layer fit built, gives met1
 2.8% and met2 3.3% less capacitance, and met3 6.4% and met4 10.7% more. L53b
 carries more of its long nets on met4 than L53a, whose met4 is thus less
 crowded. The fit therefore holds within about 11% from one layout to the
 next, not within the 3% of the routed-length fit. The crowding of met4 is
 inferred from the net counts per layer and was not measured.
+
+Estimates on placed nets
+------------------------
+
+``make wire_correlation`` also estimates the routed layout's nets as placement
+does, once with the set-up's values and twice at unit values per um of tree
+(1e-3 and 2e-3 pF and kilohm). At the unit a tree net's total gives its tree
+length, and a clock trunk, which the estimate prices by the per-layer values,
+keeps its total when the unit doubles. The tree nets' capacitance per um of
+tree is fitted by least squares on the tree lengths. The trunks' capacitance
+factor is their extracted over estimated total, and the resistance factor
+brings their median Elmore delay, with the fitted capacitance, to that of
+extraction. ``make rc_fit RC_FIT_OPTIONS=-steiner`` copies these values into
+``flow/tech/rc_fit.tcl`` and keeps its per-layer values, which the record's
+estimate must have used, since the trunk factors apply to them.
+
+The set-up holds the fit of layout run L53c (12,513 tree nets and 797
+trunks, routed nets over 100 um): 0.2277 fF per um of tree, and factors of
+1.352 on capacitance and 0.682 on resistance for the trunks. The following
+table gives the estimate on placed nets against extraction on L55, which
+the present set-up built, as the median ratio of capacitance and of Elmore
+delay.
+
+==========  ======  ===========  ======================
+Nets        Count   Capacitance  Delay (10%, 90%)
+==========  ======  ===========  ======================
+tree        11,934  1.018        0.480 (0.314, 0.699)
+trunk       899     1.026        1.215 (0.685, 1.500)
+==========  ======  ===========  ======================
+
+The capacitance is judged like a layer's delay, with a median within 10% of
+1, because it is the load that placement repair and the clock tree size
+cells for. The delay is reported and not judged. The
+trunk factors apply to every per-layer value of these stages, so a long
+signal net, whose resistance the estimate takes from those values, reads
+its wire delay about half of extraction at placement; no values of the
+set-up set the trunks and the long signal nets right together.
 
 Estimated against extracted delay
 =================================
@@ -113,25 +165,28 @@ that carries at least half of its routed length. The target is a median
 ratio within 10% of 1 on every layer, for routed nets over 100 um.
 
 The following table gives the median ratio (estimated over extracted) with
-its 10th and 90th percentiles on layout run L53b, which the set-up built and
+its 10th and 90th percentiles on layout run L55, which the set-up built and
 which the sign-off record of this release rebuilt.
 
 =======  ======  ====================  ==========================
-Layer    Nets    Ratio on L53b         Global over routed length
+Layer    Nets    Ratio on L55          Global over routed length
 =======  ======  ====================  ==========================
-met1     3,361   0.945 (0.738, 1.262)  1.298
-met2     4,333   0.966 (0.800, 1.233)  1.274
-met3     4,015   0.905 (0.677, 1.153)  1.200
-met4     3,285   1.074 (0.879, 1.298)  1.102
+met1     3,197   0.951 (0.742, 1.238)  1.242
+met2     3,696   0.966 (0.787, 1.252)  1.222
+met3     4,297   0.913 (0.665, 1.167)  1.180
+met4     3,300   1.080 (0.893, 1.300)  1.105
 =======  ======  ====================  ==========================
 
-Every layer lies within 10%, and met3 keeps the least room. The met4 figure
-rests on a fit of the layout before. The estimate that the same scripts make
-with a fit of a layout's own nets reads met4 slow by more than 10% (1.145 on
-L53, 1.158 on L53b's routes with L53b's fit, 1.140 on L54), because a met4
-net's delay grows with both the resistance and the capacitance of its longer
-global route, which one capacitance per layer cannot take up for every
-layout at once.
+Every layer lies within 10%, and met3 keeps the least room: its signal nets
+alone read 0.889 and its clock nets 0.993. A layout from the same placement
+with another clock tree (run record R27) read met3 at 0.894, because its
+signal nets on met3 read 0.861, so the figure moves by about 2% with the
+routes of one placement. The fit of the set-up was made on L53a, two layouts
+before. The estimate that the same scripts make with a fit of a layout's
+own nets reads met4 slow by more than 10% (1.145 on L53, 1.158 on L53b's
+routes with L53b's fit, 1.140 on L54), because a met4 net's delay grows with
+both the resistance and the capacitance of its longer global route, which
+one capacitance per layer cannot take up for every layout at once.
 
 Stage margins
 =============
@@ -163,11 +218,12 @@ synthesis      0.74 ns      floorplan + 0.10 ns allowance
 hold, every    0.10 ns      no derivation
 =============  ===========  ==========================================
 
-On L53b, which the set-up built, the wire delay of the 200 worst endpoints
-is longer (1.222 ns at the median, 1.843 ns at the 90th percentile), and the
-same derivation would give 0.47 ns. The set-up keeps the figure of L53a, on
+On L55, which the set-up built, the estimate's error on the global routes is
+also 0.252 (10th percentile 0.748), and the wire delay of the 200 worst
+endpoints is 0.850 ns at the median and 1.332 ns at the 90th percentile, so
+the same derivation gives 0.34 ns. The set-up keeps the figure of L53a, on
 which it was derived. The stage correlation below shows that no endpoint
-that meets the margin fails sign-off on L53b.
+that meets a margin fails sign-off on L55.
 
 Stage correlation
 =================
@@ -177,32 +233,33 @@ clock tree and after global route, each on its own estimate, and at sign-off
 on a fresh extraction of the final DEF. No endpoint that meets a stage's
 margin may fail sign-off, and the 200 worst endpoints after global route must
 lie within 0.25 ns of their sign-off slack. The following table gives the
-results on L53b.
+results on L55.
 
 ===============  ===========  ==========  =========================================
 Stage            Worst slack  Margin      Endpoints that meet it and fail sign-off
 ===============  ===========  ==========  =========================================
-placement        0.708 ns     0.54 ns     0 of 38,678
-clock tree       0.554 ns     0.44 ns     0 of 38,678
-global route     0.377 ns     0.39 ns     0 of 38,677
-sign-off         0.345 ns
+placement        0.253 ns     0.54 ns     0 of 38,678
+clock tree       0.474 ns     0.44 ns     0 of 38,685
+global route     0.382 ns     0.39 ns     0 of 38,683
+sign-off         0.374 ns
 ===============  ===========  ==========  =========================================
 
-Of the 200 worst endpoints after global route, 9 lie more than 0.25 ns from
-their sign-off slack (mean difference -0.036 ns, largest -0.433 ns), so that
-target is missed. All 9 are recovery checks of the read sequencer's bank
-address registers, reached from the core reset synchronizer through a chain
-of 29 buffers that repair built across the block. On the worst of them the
-synchronizer's clock arrives 0.30 ns later on the global routes than on the
-extracted ones, the chain takes 0.28 ns longer (about 10 ps a stage), and
-the capture clock arrives 0.15 ns later, so the global route reads 0.43 ns
-below sign-off.
+Placement left 7 endpoints below its margin. Of the 200 worst endpoints
+after global route, 14 lie more than 0.25 ns from their sign-off slack (mean
+difference -0.063 ns, largest -0.439 ns), so that target is missed. All 14
+are data inputs of registers in the fingers' taps, which global route reads
+slower than sign-off (the worst at 0.793 ns against 1.232 ns). On the worst,
+launched by the read sequencer's ``bcast_late[17]``, the launch clock
+arrives 0.46 ns later on the global routes than on the extracted ones
+(6.013 against 5.556 ns), the capture clock 0.12 ns later and the data 0.06
+ns later. The other 13 paths were not read.
 
 Layouts
 =======
 
 The following table lists the layouts of this record. Each ran at 8
-threads. Run record R26 gives their figures and what was decided.
+threads but L55b (4 threads). Run records R26 and R27 give their figures and
+what was decided.
 
 =======  =====================================================  ===========================
 Run      Set-up                                                 Final setup, func slow (ns)
@@ -211,6 +268,10 @@ L53a     present RTL, estimate from the kit's extraction rules  +0.280
 L53      capacitance fitted on L53a's routed lengths            +0.074
 L53b     capacitance fitted on L53a's global-route lengths      +0.345
 L54      capacitance fitted on L53b's global-route lengths      +0.049
+L53c     L53b with the ECO stage's macro clock repeater         +0.475 (sign-off)
+L55a     L53b's values, placed nets fitted, trunk load factor   +0.688 (sign-off)
+L55b     L55a with the trunk resistance factor                  +0.472 (sign-off)
+L55      L55b with a tree slew aim of 0.22 ns                   +0.346 (sign-off)
 =======  =====================================================  ===========================
 
 Earlier set-ups, from the fit of layout run L21 to the estimates from the

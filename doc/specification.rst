@@ -578,8 +578,10 @@ layout runs L29, L34, L39, L40 and L41, the layouts of releases 1.2 to 1.6,
 keep. The local clock gates of release 2.0 removed the hold multiplexers,
 and the 2710 x 2240 um die then placed 50.1% (L47), so the outline shrank
 at 1.2:1 to 2655 x 2195 um, which places 55.9% (L50, R22). With the
-stages estimating from the fitted wire RC, layout run L53c places 54.99%,
-under the 55% aim, which is open in signoff/pending (R26).
+stages estimating from the fitted wire RC, placement and the tree stage
+read the nets' load light at first and layout run L53c placed 54.99%
+(R26); with values fitted to the placed nets, layout run L55 places 57.9%
+(R27).
 
 Pins stand on their interface's edge: rx_*, sample_clk and sample_rst_n on
 the west edge of the middle band (met3), host_*, clk and rst_n on the north
@@ -749,20 +751,28 @@ upper tree. Cutting those gates into copies near their registers brought
 every register within 0.3 ns of the mean, but only at a clock network power
 above release 2.0's, so the gates are not cut (run record R25).
 
-The following table gives the depth budget of a register's clock path at
-ss_100C_1v60, in cells and in delay from the pin, against the tree stage of
-L50. The figures are the tree stage's estimates (run record R24).
+The tree builder aims at 0.22 ns of slew at the register clock pins, which
+keeps them within sign-off's 150 ps at tt_025C_1v80. Once the tree stage
+priced the clock trunks at their routed load, the builder's own aim took
+4,833 tree buffers and 19 levels, and the clock network drew more than
+release 2.0's 32.47 mW (run record R27).
 
-================  ==================  ==================  ================
-Stage             L50 cells / ns      Budget cells / ns   Trunk tree stage
-================  ==================  ==================  ================
-Trunk             6 to 9 / 2.73       3 / 1.6             3 / 1.56
-Root gate         1 / 0.38            1 / 0.45            1 / 0.41
-Upper tree        4 to 15 / 2.14      5 / 2.0             2 to 12 / 2.01
-Local gate        1 / 0.38            1 / 0.45            1 / 0.40
-Leaf tree         0 to 7 / 1.17       3 / 1.0             0 to 6 / 1.04
-Mean arrival      6.61                5.2                 5.24
-================  ==================  ==================  ================
+The following table gives the depth budget of a register's clock path at
+ss_100C_1v60, in cells and in delay from the pin, against the tree stages of
+L50, of the trunk's first layout and of L55. The figures are the tree
+stage's estimates (run records R24 and R27); only L55's stage estimated the
+clock trunks at their routed load.
+
+================  ==================  ==================  ================  ================
+Stage             L50 cells / ns      Budget cells / ns   Trunk tree stage  L55 tree stage
+================  ==================  ==================  ================  ================
+Trunk             6 to 9 / 2.73       3 / 1.6             3 / 1.56          3 / 1.36
+Root gate         1 / 0.38            1 / 0.45            1 / 0.41          1 / 0.44
+Upper tree        4 to 15 / 2.14      5 / 2.0             2 to 12 / 2.01    3 to 16 / 2.29
+Local gate        1 / 0.38            1 / 0.45            1 / 0.40          1 / 0.39
+Leaf tree         0 to 7 / 1.17       3 / 1.0             0 to 6 / 1.04     0 to 8 / 1.09
+Mean arrival      6.61                5.2                 5.24              5.40
+================  ==================  ==================  ================  ================
 
 The clk insertion delay at ss_100C_1v60 must be no longer than that of
 release 1.7, because the modem top balances its tree to it. It is judged
