@@ -314,8 +314,8 @@ the margin. Every one of the 314 top nets was routed to its block pin on
 met1 to met4 with no router violation and no open net.
 
 Met5 straps of the top on the block's 27.2 um pitch, carried 4 um over each
-strap end, cover all 324 supply pins, and the router reports no violation
-at them. The router's own grid check, however, joins a block's pin only
+strap end, cover all 318 supply pins (324 on release 1.7's outline), and
+the router reports no violation at them. The router's own grid check, however, joins a block's pin only
 through a via or a port inside the pin's shape, and it takes all pins of one
 net as one part. A met5 pin under closed met4 takes neither, so the check
 reports every supply pin of the block as unconnected. A top that checks its
@@ -326,20 +326,18 @@ into the block's clock pins. Each port budget of the func SDC is taken from
 the block's clock pin, with the block's insertion delay added to each input
 delay and taken from each output delay. The insertion delay is the middle of
 the model's least and greatest clock tree path. The following table gives
-the worst slack at the top on the views of L24 and of L41, the layout of
-release 1.7 (trial top of R12, run again on L41 as in run record R19). The
-trial top was not run on the views of L50, whose outline, pin places and
-318 supply pins differ; a top must build its margin and straps for them
-afresh.
+the worst slack at the top on the views of L24, of L41, the layout of
+release 1.7 (trial top of R12, run again on L41 as in run record R19), and
+of L55 (run record R27), whose outline and pin places are release 2.0's.
 
-=========  ==================  ==================  ===================================
-Corner     Setup ns L24 / L41  Hold ns L24 / L41   Insertion delay clk / sample_clk ns
-                                                   (L24)
-=========  ==================  ==================  ===================================
-slow       +0.493 / +0.594     +0.695 / +0.613     5.059 / 1.207
-typical    +2.660 / +2.741     +0.311 / +0.275     2.762 / 0.677
-fast       +3.507 / +3.557     +0.174 / +0.155     1.818 / 0.458
-=========  ==================  ==================  ===================================
+=========  ==========================  ==========================  ===================================
+Corner     Setup ns L24 / L41 / L55    Hold ns L24 / L41 / L55     Insertion delay clk / sample_clk ns
+                                                                   (L24)
+=========  ==========================  ==========================  ===================================
+slow       +0.493 / +0.594 / +0.336    +0.695 / +0.613 / +0.681    5.059 / 1.207
+typical    +2.660 / +2.741 / +2.571    +0.311 / +0.275 / +0.306    2.762 / 0.677
+fast       +3.507 / +3.557 / +3.439    +0.174 / +0.155 / +0.172    1.818 / 0.458
+=========  ==========================  ==========================  ===================================
 
 On L24, each port's slack differs from its flat figure by the delay of the
 top's driver, buffer and wires and the derates of its clock path, to within

@@ -240,10 +240,20 @@ stay open in ``signoff/pending``. current_density passes on the clean
 checkout's sign-off run (worst via4 crossing 1.427 mA a cut, 57.3% of the
 limit).
 
+``make views_top`` on L55's views, built by the clean checkout, routed the
+trial top with no violation and timed it at every corner:
+
+.. code-block:: text
+
+   layout: die 2717.56 x 2257.56 um, 314 nets, 0 violations, 0 unrouted
+   slow: worst setup 0.336 ns, hold 0.681 ns
+   typical: worst setup 2.571 ns, hold 0.306 ns
+   fast: worst setup 3.439 ns, hold 0.172 ns
+   views_top: PASS
+
 Not done
 ========
 
-- The views of L55 were not read by the trial top (``make views_top``).
 - Of the 14 endpoints that global route reads more than 0.25 ns slower than
   sign-off, only the worst path was read: its launch clock arrives 0.46 ns
   later on the global routes than on the extracted ones.

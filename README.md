@@ -196,7 +196,7 @@ named (`runs/r27_placed_estimate_and_tree.rst`).
 | Port function (release 2.0) | every port as release 1.7 in every cycle | 12 of 13 runs identical; the `rereference` run differs by 1.7's reference fault (`make port_equivalence`) | met, but for 1.7's fault |
 | Clock balance (own check, not a limit of the specification) | every register within 0.3 ns of the mean arrival | 0.389 ns at ss_100C_1v60; fast corner passes | open |
 | Supply current density (own check, not a limit of the specification) | the kit's average DC limits per layer and per via cut | worst via4 crossing 1.427 mA a cut, 57.3% of 2.49 mA (`make current_density`) | met |
-| Trial top on the views (own check) | routed to the pins with no violation, timed at every corner | not run on L55's views; last run on L52's (0 violations, setup +0.385 ns, hold +0.236 ns) | not run |
+| Trial top on the views (own check) | routed to the pins with no violation, timed at every corner | 0 violations; worst setup +0.336 ns and hold +0.172 ns over the three corners (`make views_top` on L55's views) | met |
 
 ## Building
 
