@@ -20,8 +20,9 @@ repair_tie_fanout
 # A buffer at every switching port, held, since setup and hold repair took
 # out some of them. Held, it keeps its size, so it is the kit's port buffer
 # and not the smallest, which left the output wires too slow.
+set port_buffer [read_list [file join $tech_dir port_buffer.txt]]
 set before [instance_names]
-buffer_ports -inputs -outputs -buffer_cell [read_list [file join $tech_dir port_buffer.txt]]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 puts "port buffers held: [hold_new_cells $before]"
 
 # Some cells beside a tie cell break npc.2 in the kit's rules.
@@ -44,6 +45,25 @@ if {$scan_insertion} {
         }
     }
 }
+
+# A port whose only cell is a buffer from synthesis got no port buffer.
+# That buffer takes the port buffer's size and is held too: left free, setup
+# repair moved its loads onto the port net (run record R28).
+set adopted 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[$inst isDoNotTouch] || ![regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $port_buffer]
+    $inst setDoNotTouch 1
+    incr adopted
+}
+puts "port buffers from synthesis held: $adopted"
 
 # A port's net is held too where it joins only its held buffer: hold repair
 # put its delay cells on the port net beside the buffer, and the port then
