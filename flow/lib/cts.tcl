@@ -124,6 +124,59 @@ puts [format "trunk: %d root gates and the always-on branch (%d clock pins behin
     [llength $root_gates] $moved [llength $always_on_cells] [$trunk getName]]
 
 # ---------------------------------------------------------------------------
+# Feed from the pin to the trunk buffer
+# ---------------------------------------------------------------------------
+
+# The pin stands far from the trunk buffer. Left to the tree builder, this
+# feed got a buffer at the pin and one more on the way, whose place and size
+# moved from run to run, and took 1.39 to 1.70 ns (run record R28). The flow
+# places clock_feed_count buffers itself, the first at the pin and the rest
+# evenly along the way, so that the feed is the same in every run.
+set pin_x ""
+foreach bpin [[$block findBTerm $clock_port] getBPins] {
+    foreach box [$bpin getBoxes] {
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+if {$pin_x eq ""} {
+    error "the $clock_port pin has no shape"
+}
+set core [$block getCoreArea]
+set feed_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - round(20 * $dbu))}]
+set feed_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - round(2 * $row_h * $dbu))}]
+lassign [$trunk getLocation] trunk_dbu_x trunk_dbu_y
+$trunk setDoNotTouch 0
+[$trunk findITerm A] disconnect
+set feed_net $port_net
+set feed_cells {}
+for {set index 0} {$index < $clock_feed_count} {incr index} {
+    set share [expr {double($index) / $clock_feed_count}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_feed_buffer] clock_feed_$index]
+    set net [odb::dbNet_create $block clock_feed_${index}_x]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $feed_net
+    [$cell findITerm X] connect $net
+    $cell setLocation [expr {round($feed_x + $share * ($trunk_dbu_x - $feed_x))}] \
+        [expr {round($feed_y + $share * ($trunk_dbu_y - $feed_y))}]
+    $cell setPlacementStatus PLACED
+    lappend feed_cells $cell
+    set feed_net $net
+}
+[$trunk findITerm A] connect $feed_net
+detailed_placement
+foreach cell [concat $feed_cells [list $trunk]] {
+    $cell setPlacementStatus FIRM
+    $cell setDoNotTouch 1
+    [[$cell findITerm X] getNet] setDoNotTouch 1
+}
+$port_net setDoNotTouch 1
+foreach cell $feed_cells {
+    lassign [$cell getLocation] x y
+    puts [format "feed: %s %s at %.1f %.1f" [$cell getName] [[$cell getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ---------------------------------------------------------------------------
 # Local gates split by where their registers stand
 # ---------------------------------------------------------------------------
 

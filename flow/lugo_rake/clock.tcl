@@ -34,6 +34,13 @@ set clock_port             clk
 set clock_trunk_buffer     sky130_fd_sc_hd__clkbuf_16
 set clock_always_on_stages 2
 
+# The clk pin stands on the top edge, about 1,450 um of wire from the trunk
+# buffer. One buffer at the pin driving all of it gave the trunk buffer's
+# input 0.52 ns of slew on the placement estimate, over the 0.5 ns limit, so
+# a second one stands halfway.
+set clock_feed_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_feed_count  2
+
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
@@ -67,16 +74,18 @@ set clock_ndr none
 set clock_buffer_distance 1000
 
 # Local gates whose registers' box (width plus height) is larger than this,
-# in microns, can be cut into copies that each serve a part no larger than
-# it, with no part smaller than clock_gate_split_smallest registers; empty
-# splits none. On layout run L51 the groups of a finger's gates spanned up to
-# 2,400 um, and their trees ran spans of up to 1,280 um below the gate. Cut
-# at 600 um into 250 more copies, every register came within 0.284 ns of the
-# mean at ss_100C_1v60, but the copies' clock pins join the tree that runs in
-# every cycle, and the clock network drew 34.87 mW against 26.20 mW; fewer
-# copies (110 and 183) left registers 0.434 and 0.378 ns from the mean at
-# 29.35 and 32.46 mW (run record R25). No gate is split.
-set clock_gate_split_span     ""
+# in microns, are cut into copies that each serve a part no larger than it,
+# with no part smaller than clock_gate_split_smallest registers; empty
+# splits none. The tree is balanced to its latest branch, and that was the
+# leaf tree below the widest groups: the carry and despread gates of the
+# fingers, whose registers spread over 1,800 to 2,500 um, took up to 1.8 ns
+# below the gate, and the tree delayed the other groups to match (layout run
+# L55). Cut at 1,800 um, 25 gates get 27 more copies and sign-off's mean clk
+# arrival at ss fell from 5.343 to 5.159 ns, for 0.68 mW more clock network;
+# at 1,600 um it fell to 5.019 ns but the clock network drew 32.51 mW, over
+# its bound of 32.47 mW (run record R28). At 600 um on layout run L51, 250
+# copies drew 34.87 mW (run record R25).
+set clock_gate_split_span     1800
 set clock_gate_split_smallest 8
 
 # Local gates whose groups arrive more than this before the clock's mean get
