@@ -72,6 +72,53 @@ proc with_cases_lifted {script} {
     return $result
 }
 
+# Register clock pins whose clock arrives later (or earlier) than the mean
+# of their clock by more than the stage's limit, at the first scene (the
+# slow corner), with their arrival and that mean
+proc late_register_clocks {} {
+    lmap entry [register_clocks_off_mean late] {lindex $entry 0}
+}
+
+proc early_register_clocks {} {
+    register_clocks_off_mean early
+}
+
+proc register_clocks_off_mean {side} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[llength $clocks] != 1 || ![string is double -strict $arrival]} {
+            continue
+        }
+        dict lappend arrivals [get_name [lindex $clocks 0]] [list $pin $arrival]
+    }
+    set found {}
+    dict for {clock entries} $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / double([llength $entries])}]
+        foreach entry $entries {
+            lassign $entry pin arrival
+            if {($side eq "late" && $arrival > $mean + $::eco_clock_balance_limit)
+                    || ($side eq "early" && $arrival < $mean - $::eco_clock_balance_limit)} {
+                lappend found [list $pin $arrival $mean]
+            }
+        }
+    }
+    return $found
+}
+
+# Register clock pins over the stage's register clock slew limit
+proc slow_register_clocks {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $::eco_register_clock_slew_limit} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 # Violations at the stage's trigger levels, as a dict; limits count on every
 # net, the constant ones included
 proc violations {} {
@@ -83,17 +130,47 @@ proc violations {} {
         setup [worst_of max] \
         hold [worst_of min] \
         slew [lindex $limits 0] \
-        capacitance [lindex $limits 1]
+        capacitance [lindex $limits 1] \
+        late_clock [llength [late_register_clocks]] \
+        early_clock [llength [early_register_clocks]] \
+        register_clock [llength [slow_register_clocks]]
 }
 
 proc report_violations {when found} {
-    puts [format "eco %-6s setup %7.3f ns  hold %7.3f ns  slew %d  capacitance %d" $when \
-        [dict get $found setup] [dict get $found hold] [dict get $found slew] [dict get $found capacitance]]
+    puts [format "eco %-6s setup %7.3f ns  hold %7.3f ns  slew %d  capacitance %d  register clocks late %d early %d slow %d" \
+        $when [dict get $found setup] [dict get $found hold] [dict get $found slew] [dict get $found capacitance] \
+        [dict get $found late_clock] [dict get $found early_clock] [dict get $found register_clock]]
 }
 
 proc needs_repair {found} {
     expr {[dict get $found setup] < $::eco_trigger_setup || [dict get $found hold] < $::eco_trigger_hold
-          || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}
+          || [dict get $found slew] > 0 || [dict get $found capacitance] > 0 || [dict get $found late_clock] > 0
+          || [dict get $found early_clock] > 0 || [dict get $found register_clock] > 0}
+}
+
+# Output pin of a cell, as an odb term
+proc output_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+# Slowest edge at the input pins that a cell's output drives
+proc load_slew {inst} {
+    set output [output_term $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        return 0.0
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [[$output getNet] getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
 }
 
 read_extraction before
@@ -132,6 +209,9 @@ proc net_pins {} {
 set changed_cells 0
 set rerouted_nets 0
 set macro_repeaters 0
+set clock_splits 0
+set clock_delays 0
+set tree_buffers [read_list [file join $tech_dir cts_buffers.txt]]
 set found $before
 for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} {
     set places_before [cell_places]
@@ -181,33 +261,172 @@ for {set round 1} {$round <= $eco_rounds && [needs_repair $found]} {incr round} 
 
     # Limit repair leaves clock nets alone, so a tree buffer or clock gate
     # whose loads see more than the clock slew limit takes the next size up.
-    set upsized 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(.*__(?:clkbuf_(?=4|8)|sdlclkp_(?=1|2)))(1|2|4|8)$} [[$inst getMaster] getName] -> stem size]} {
-            continue
-        }
-        set output ""
-        foreach term [$inst getITerms] {
-            if {[$term isOutputSignal]} {
-                set output $term
+    # So does one on the clock path of a late register whose loads see more
+    # than the late path's slew: a detour of the detailed route, which the
+    # tree's estimate did not foresee, slows the edge there and every stage
+    # below it (run record R28).
+    set late_path_cells [dict create]
+    foreach pin [late_register_clocks] {
+        set term [sta::sta_to_db_pin $pin]
+        while {$term ne "" && $term ne "NULL" && [$term getNet] ne "NULL"} {
+            set driver [[$term getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
             }
-        }
-        if {$output eq "" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set net [$output getNet]
-        set worst 0.0
-        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-            if {[get_property $pin direction] eq "input"} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set inst [$driver getInst]
+            if {[dict exists $late_path_cells [$inst getName]]
+                    || ![regexp {__(clkbuf|sdlclkp)_} [[$inst getMaster] getName]]} {
+                break
             }
-        }
-        if {$worst > $eco_clock_slew_limit} {
-            replace_cell [$inst getName] ${stem}[expr {2 * $size}]
-            incr upsized
+            dict set late_path_cells [$inst getName] 1
+            set term [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
         }
     }
-    puts "eco round $round: $upsized clock tree buffers and gates upsized"
+    # Drivers of register clock pins over the register clock slew limit take
+    # the next size up too.
+    set register_drivers [dict create]
+    foreach pin [slow_register_clocks] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            dict set register_drivers [[[$net getFirstOutput] getInst] getName] 1
+        }
+    }
+    set upsized 0
+    set late_upsized 0
+    set upsized_names [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*__(?:clkbuf_(?=4|8)|sdlclkp_(?=1|2)))(1|2|4|8)$} [[$inst getMaster] getName] -> stem size]
+                || [$inst isDoNotTouch]} {
+            continue
+        }
+        set worst [load_slew $inst]
+        if {$worst > $eco_clock_slew_limit || [dict exists $register_drivers [$inst getName]]} {
+            replace_cell [$inst getName] ${stem}[expr {2 * $size}]
+            dict set upsized_names [$inst getName] 1
+            incr upsized
+        } elseif {[dict exists $late_path_cells [$inst getName]] && $worst > $eco_clock_late_slew} {
+            replace_cell [$inst getName] ${stem}[expr {2 * $size}]
+            incr late_upsized
+        }
+    }
+    puts "eco round $round: $upsized clock tree buffers and gates upsized, $late_upsized more on the paths of [dict size $late_path_cells] cells to late registers"
+
+    # A leaf buffer that is already the largest tree buffer and leaves
+    # register clock pins over their limit gets a copy from the same input,
+    # which takes the half of its loads beyond the median along the longer
+    # side of their box and stands at their centre.
+    set split 0
+    dict for {name flag} $register_drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $tree_buffers end]
+                || [dict exists $upsized_names $name] || [string match macro_clock_* $name] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set net [[$inst findITerm X] getNet]
+        set loads {}
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} {
+                lassign [$term getAvgXY] located x y
+                lappend loads [list $term $x $y]
+            }
+        }
+        if {$input eq "NULL" || [llength $loads] < 2} {
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $loads]
+        set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        if {[lindex [$inst getLocation] [expr {$axis - 1}]] > [lindex $sorted [expr {[llength $sorted] / 2}] $axis]} {
+            set far [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] clock_leaf_split_$clock_splits]
+        set copy_net [odb::dbNet_create $block clock_leaf_split_${clock_splits}_x]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            lassign $load term x y
+            $term disconnect
+            $term connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        incr clock_splits
+        incr split
+    }
+    puts "eco round $round: $split leaf buffers split"
+
+    # A tree buffer whose register clock pins are all early gets delay
+    # buffers ahead of its input, beside it, one for each step of their
+    # delay by which its earliest pin is early, as the tree stage gives
+    # early leaves. Moving only the early pins behind a buffer of their own
+    # left their edges slow (layout run L56g).
+    set early_pins [dict create]
+    foreach entry [early_register_clocks] {
+        lassign $entry pin arrival mean
+        dict set early_pins [sta::sta_to_db_pin $pin] [expr {$mean - $arrival}]
+    }
+    set early_drivers [dict create]
+    dict for {term early} $early_pins {
+        if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set driver [[[$term getNet] getFirstOutput] getInst]
+        if {[regexp {__clkbuf_} [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
+            dict set early_drivers [$driver getName] 1
+        }
+    }
+    set delay_master [[ord::get_db] findMaster $eco_clock_delay_buffer]
+    set delayed 0
+    dict for {name flag} $early_drivers {
+        set driver [$block findInst $name]
+        set earliest ""
+        set all_early 1
+        foreach term [[[$driver findITerm X] getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            if {![dict exists $early_pins $term]} {
+                set all_early 0
+                break
+            }
+            set early [dict get $early_pins $term]
+            if {$earliest eq "" || $early > $earliest} {
+                set earliest $early
+            }
+        }
+        set input [$driver findITerm A]
+        set feed [$input getNet]
+        if {!$all_early || $earliest eq "" || $feed eq "NULL" || [$feed isDoNotTouch]} {
+            continue
+        }
+        set steps [expr {max(1, int(round($earliest / $eco_clock_delay_step)))}]
+        $input disconnect
+        for {set step 0} {$step < $steps} {incr step} {
+            set cell [odb::dbInst_create $block $delay_master eco_clock_delay_$clock_delays]
+            set net [odb::dbNet_create $block eco_clock_delay_${clock_delays}_x]
+            $net setSigType CLOCK
+            [$cell findITerm A] connect $feed
+            [$cell findITerm X] connect $net
+            $cell setLocation {*}[$driver getLocation]
+            $cell setPlacementStatus PLACED
+            $cell setDoNotTouch 1
+            set feed $net
+            incr clock_delays
+        }
+        $input connect $feed
+        incr delayed
+        puts [format "eco round %d: %s %.3f ns early: %d delay buffers" $round $name $earliest $steps]
+    }
+    puts "eco round $round: $delayed tree buffers delayed"
 
     # A macro clock buffer is already the largest tree buffer, so a macro
     # clock pin over the clock slew limit gets a second buffer of its size
