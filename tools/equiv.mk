@@ -17,6 +17,7 @@ EQUIV_BUDGET       ?= 900
 EQUIV_MEMORY_GB    ?= 16
 EQUIV_DIR           = $(BUILD)/equiv/$(EQUIV_RUN)
 EQUIV_HELPER       := tools/equiv.py
+EQUIV_MERGE        := scripts/merge_gate_copies.py
 
 .PHONY: equiv
 
@@ -27,7 +28,7 @@ EQUIV_HELPER       := tools/equiv.py
 # eqcheck refuses a path through a link and inputs in its working folder, so
 # it runs in the resolved run folder and reads everything from inputs/ below.
 equiv:
-	@for path in $(DESIGN_JSON) $(EQUIV_NETLIST) $(EQUIV_HINTS)/hints.lec $(TECH_DIR)/kit.tcl $(EQUIV_SOURCES); do \
+	@for path in $(DESIGN_JSON) $(EQUIV_NETLIST) $(EQUIV_HINTS)/hints.lec $(TECH_DIR)/kit.tcl $(EQUIV_MERGE) $(EQUIV_SOURCES); do \
 	  test -f "$$path" || { echo "equiv: FAIL missing $$path"; exit 1; }; \
 	done
 	@for tool in $(SYNTHESIS) $(EQUIVALENCE) python3 tclsh timeout; do \
@@ -41,7 +42,9 @@ equiv:
 	cp $(EQUIV_NETLIST) $$run/inputs/netlist_full.v; \
 	sha256sum $$run/inputs/netlist_full.v | sed 's|  .*|  $(EQUIV_NETLIST)|' > $$run/netlist.sha256; \
 	python3 $(EQUIV_HELPER) remove-ports --top $(EQUIV_TOP) $(foreach port,$(EQUIV_SCAN_OUTPUTS),--port $(port)) \
-	    $$run/inputs/netlist_full.v $$run/inputs/netlist.v; \
+	    $$run/inputs/netlist_full.v $$run/inputs/netlist_ports.v; \
+	python3 $(EQUIV_MERGE) $$run/inputs/netlist_ports.v $$run/inputs/netlist.v || exit 1; \
+	rm -f $$run/inputs/netlist_ports.v; \
 	cp -r $(EQUIV_HINTS) $$run/inputs/stages; \
 	\
 	read -r slow_library sram_library <<< "$$(tclsh <<< 'source $(TECH_DIR)/kit.tcl; puts "$$tech(lib_slow) $$tech(sram_lib_run)"')"; \
