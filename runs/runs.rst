@@ -92,6 +92,14 @@ L55c  76,082    final         +0.301     0         +0.049                      5
 L55d  76,082    final         +0.228     0         +0.047                      57.9%         r27_placed_estimate_and_tree
 L55e  76,082    final         +0.528     0         +0.048                      57.9%         r27_placed_estimate_and_tree
 L55   76,082    final         +0.346     0         +0.059    2054      0      57.9%         r27_placed_estimate_and_tree
+L56a            final         +0.358     0         +0.040                                    r28_clock_feed_split_balance
+L56b            final         +0.101     0         +0.059                                    r28_clock_feed_split_balance
+L56c            final                                                                        r28_clock_feed_split_balance
+L56d  76,082    final         +0.400     0         +0.067                      57.9%         r28_clock_feed_split_balance
+L56e  76,082    final         +0.268     0         +0.071                      57.9%         r28_clock_feed_split_balance
+L56f  76,082    final         +0.492     0         +0.083                      57.9%         r28_clock_feed_split_balance
+L56g  76,082    final         +0.410     0         +0.040                      57.9%         r28_clock_feed_split_balance
+L56   76,082    final         +0.416     0         +0.043                      57.9%         r28_clock_feed_split_balance
 ====  ========  ============  =========  ========  ========  ========  =====  ============  ====================
 
 The sign-off runs are recorded in r06_signoff_and_freeze, and the RC fit in
@@ -171,4 +179,12 @@ slew aims of 0.30, 0.25 and 0.24 ns; L55e's figures are those after the
 register clock ECO of that record. L55 has the aim of 0.22 ns and was built
 in a separate work tree at 8 threads; the sign-off run of that record, on a
 clean clone, built its final DEF once more. Of these only L55's overflow was
-kept.
+kept. L56a to L56 carry the clock mend of r28_clock_feed_split_balance,
+with sign-off's setup and hold on the final DEF, at 4 threads in separate
+work trees: L56a to L56c from synthesis with estimates refitted on L55's
+nets (their cell counts and placements were not kept, and L56c's sign-off
+run was stopped once electrical had failed), L56d to L56g on L55's
+placement, and L56 as L56g's routed database with the routed clock repair,
+whose ECO stage ran at 8 threads. The sign-off run of that record, on a
+clean clone at 8 threads, built L56's final DEF once more, byte for byte.
+L56e's figures are after the first form of the routed repair.
