@@ -136,15 +136,15 @@ estimate must have used, since the trunk factors apply to them.
 The set-up holds the fit of layout run L53c (12,513 tree nets and 797
 trunks, routed nets over 100 um): 0.2277 fF per um of tree, and factors of
 1.352 on capacitance and 0.682 on resistance for the trunks. The following
-table gives the estimate on placed nets against extraction on L55, which
-the present set-up built, as the median ratio of capacitance and of Elmore
-delay.
+table gives the estimate on placed nets against extraction on layout run
+L56, which the present set-up built, as the median ratio of capacitance and
+of Elmore delay.
 
 ==========  ======  ===========  ======================
 Nets        Count   Capacitance  Delay (10%, 90%)
 ==========  ======  ===========  ======================
-tree        11,934  1.018        0.480 (0.314, 0.699)
-trunk       899     1.026        1.215 (0.685, 1.500)
+tree        12,057  1.014        0.478 (0.312, 0.695)
+trunk       895     1.011        1.156 (0.682, 1.462)
 ==========  ======  ===========  ======================
 
 The capacitance is judged like a layer's delay, with a median within 10% of
@@ -153,7 +153,12 @@ cells for. The delay is reported and not judged. The
 trunk factors apply to every per-layer value of these stages, so a long
 signal net, whose resistance the estimate takes from those values, reads
 its wire delay about half of extraction at placement; no values of the
-set-up set the trunks and the long signal nets right together.
+set-up set the trunks and the long signal nets right together. The clock
+nets at the registers take their resistance from ``set_wire_rc -signal``
+alone, and signal nets take none of it. Values fitted on L55's own nets to
+the summed delay of trunks and of the clock nets at registers (x 0.571 on
+the trunks' resistance) made the tree later and its edges slower, so the
+set-up keeps the fit above (run record R28).
 
 Estimated against extracted delay
 =================================
@@ -165,23 +170,22 @@ that carries at least half of its routed length. The target is a median
 ratio within 10% of 1 on every layer, for routed nets over 100 um.
 
 The following table gives the median ratio (estimated over extracted) with
-its 10th and 90th percentiles on layout run L55, which the set-up built and
-which the sign-off record of this release rebuilt.
+its 10th and 90th percentiles on layout run L56, which the set-up built and
+which the sign-off record rebuilt.
 
 =======  ======  ====================  ==========================
-Layer    Nets    Ratio on L55          Global over routed length
+Layer    Nets    Ratio on L56          Global over routed length
 =======  ======  ====================  ==========================
-met1     3,197   0.951 (0.742, 1.238)  1.242
-met2     3,696   0.966 (0.787, 1.252)  1.222
-met3     4,297   0.913 (0.665, 1.167)  1.180
-met4     3,300   1.080 (0.893, 1.300)  1.105
+met1     3,217   0.946 (0.732, 1.236)  1.253
+met2     3,693   0.969 (0.794, 1.249)  1.223
+met3     4,368   0.910 (0.664, 1.170)  1.179
+met4     3,385   1.072 (0.881, 1.290)  1.098
 =======  ======  ====================  ==========================
 
-Every layer lies within 10%, and met3 keeps the least room: its signal nets
-alone read 0.889 and its clock nets 0.993. A layout from the same placement
-with another clock tree (run record R27) read met3 at 0.894, because its
-signal nets on met3 read 0.861, so the figure moves by about 2% with the
-routes of one placement. The fit of the set-up was made on L53a, two layouts
+Every layer lies within 10%, and met3 keeps the least room. A layout from
+L55's placement with another clock tree (run record R27) read met3 at
+0.894, because its signal nets on met3 read 0.861, so the figure moves by
+about 2% with the routes of one placement. The fit of the set-up was made on L53a, two layouts
 before. The estimate that the same scripts make with a fit of a layout's
 own nets reads met4 slow by more than 10% (1.145 on L53, 1.158 on L53b's
 routes with L53b's fit, 1.140 on L54), because a met4 net's delay grows with
@@ -218,12 +222,12 @@ synthesis      0.74 ns      floorplan + 0.10 ns allowance
 hold, every    0.10 ns      no derivation
 =============  ===========  ==========================================
 
-On L55, which the set-up built, the estimate's error on the global routes is
-also 0.252 (10th percentile 0.748), and the wire delay of the 200 worst
-endpoints is 0.850 ns at the median and 1.332 ns at the 90th percentile, so
-the same derivation gives 0.34 ns. The set-up keeps the figure of L53a, on
-which it was derived. The stage correlation below shows that no endpoint
-that meets a margin fails sign-off on L55.
+On L56, which the set-up built, the estimate's error on the global routes is
+0.256 (10th percentile 0.744), and the wire delay of the 200 worst
+endpoints is 1.046 ns at the median and 1.496 ns at the 90th percentile, so
+the same derivation gives 0.39 ns, the set-up's figure. The stage
+correlation below shows that no endpoint that meets a margin fails sign-off
+on L56.
 
 Stage correlation
 =================
@@ -233,33 +237,32 @@ clock tree and after global route, each on its own estimate, and at sign-off
 on a fresh extraction of the final DEF. No endpoint that meets a stage's
 margin may fail sign-off, and the 200 worst endpoints after global route must
 lie within 0.25 ns of their sign-off slack. The following table gives the
-results on L55.
+results on L56.
 
 ===============  ===========  ==========  =========================================
 Stage            Worst slack  Margin      Endpoints that meet it and fail sign-off
 ===============  ===========  ==========  =========================================
 placement        0.253 ns     0.54 ns     0 of 38,678
-clock tree       0.474 ns     0.44 ns     0 of 38,685
-global route     0.382 ns     0.39 ns     0 of 38,683
-sign-off         0.374 ns
+clock tree       0.440 ns     0.44 ns     0 of 38,712
+global route     0.454 ns     0.39 ns     0 of 38,712
+sign-off         0.334 ns
 ===============  ===========  ==========  =========================================
 
 Placement left 7 endpoints below its margin. Of the 200 worst endpoints
-after global route, 14 lie more than 0.25 ns from their sign-off slack (mean
-difference -0.063 ns, largest -0.439 ns), so that target is missed. All 14
-are data inputs of registers in the fingers' taps, which global route reads
-slower than sign-off (the worst at 0.793 ns against 1.232 ns). On the worst,
-launched by the read sequencer's ``bcast_late[17]``, the launch clock
-arrives 0.46 ns later on the global routes than on the extracted ones
-(6.013 against 5.556 ns), the capture clock 0.12 ns later and the data 0.06
-ns later. The other 13 paths were not read.
+after global route, 2 lie more than 0.25 ns from their sign-off slack
+(0.303 and 0.298 ns), so that target is missed. Both are launched by the
+tracker's ``intake_antenna``. On each, the ECO stage sized the launch clock
+buffer up from clkbuf_4 to clkbuf_8 after global route, which accounts for
+0.19 ns, and three long met4 data nets that the estimate on the global
+routes charges 1.27 to 1.36 times their extracted capacitance add 0.12 ns.
+Only the worst path to each was read.
 
 Layouts
 =======
 
 The following table lists the layouts of this record. Each ran at 8
-threads but L55b (4 threads). Run records R26 and R27 give their figures and
-what was decided.
+threads but L55b, L56a and L56 (4 threads). Run records R26 to R28 give
+their figures and what was decided.
 
 =======  =====================================================  ===========================
 Run      Set-up                                                 Final setup, func slow (ns)
@@ -272,6 +275,8 @@ L53c     L53b with the ECO stage's macro clock repeater         +0.475 (sign-off
 L55a     L53b's values, placed nets fitted, trunk load factor   +0.688 (sign-off)
 L55b     L55a with the trunk resistance factor                  +0.472 (sign-off)
 L55      L55b with a tree slew aim of 0.22 ns                   +0.346 (sign-off)
+L56a     L55 with placed nets refitted on L55's own nets        +0.358 (sign-off)
+L56      L55's values, clock feed, split gates, routed balance  +0.416 (sign-off)
 =======  =====================================================  ===========================
 
 Earlier set-ups, from the fit of layout run L21 to the estimates from the

@@ -9,16 +9,16 @@ LUGO-RAKE is the resampling finger tracker of the modem's WCDMA receiver. It
 is delivered to the modem top as one hard block with its own clock trees,
 power grid and scan chains. Its ports and registers are specified in the
 LUGO-RAKE interface document, and its floorplan and clocking in the
-LUGO-RAKE specification. The figures below are those of layout run L55,
+LUGO-RAKE specification. The figures below are those of layout run L56,
 of its sign-off run from a clean checkout, and of the views built from its
-final database (run records R25 to R27), as each row names. L55 is
-release 2.1's block with the tracker's reference mend and estimates from the
-fitted wire RC, on no release yet. Release 2.0 put local clock gates under the root gates of release
+final database (run records R25 to R28), as each row names. L56 is
+release 2.1's block with the tracker's reference mend, estimates from the
+fitted wire RC and a reworked clock tree, on no release yet. Release 2.0 put local clock gates under the root gates of release
 1.7, and its smaller cell area shrank the outline at 1.2:1 from 2710 x 2240
 to 2655 x 2195 um; release 2.1 keeps that outline and its pins and reworks
 the clock tree. Every pin keeps its edge and its order along the edge of
 release 1.7; its place moved with the interface spans, as the tables below
-give. The block is not signed off on L55: sign-off ends SIGNOFF OPEN on the
+give. The block is not signed off on L56: sign-off ends SIGNOFF OPEN on the
 mutant bar alone (signoff/pending).
 
 .. sectnum::
@@ -66,16 +66,16 @@ following table gives its outline.
 =====================  =================  ==========================
 Figure                 Value              Source
 =====================  =================  ==========================
-Width x height         2655 x 2195 um     layout run L55, LEF SIZE
-Area                   5.8277 mm2         sign-off of L55
+Width x height         2655 x 2195 um     layout run L56, LEF SIZE
+Area                   5.8277 mm2         sign-off of L56
 Aspect                 1.21:1
-Cell utilization       57.9% placed       layout run L55
+Cell utilization       57.9% placed       layout run L56
 =====================  =================  ==========================
 
 Every signal pin lies on the die edge of its interface. Pins on the north and
 south edges are met2 (0.14 x 0.485 um), pins on the west and east edges are
 met3 (0.8 x 0.3 um). The following table gives the pins by interface, with
-the span that they take along the edge on L50, L52, L53c and L55 (the same), and on
+the span that they take along the edge on L50, L52, L53c, L55 and L56 (the same), and on
 L41 for release 1.7.
 
 ==============  ======  =====  ============================================  ===========================
@@ -117,16 +117,16 @@ VSS    met5    160     80 straps, y 27.2 to 2176.0 um    4 x 4.8 um at x 0 and 2
 =====  ======  ======  ================================  ===========================
 
 The top's grid must join every strap at both ends, at the west and the east
-edge of the block. Sign-off of L55 fed the supplies at exactly these pins,
+edge of the block. Sign-off of L56 fed the supplies at exactly these pins,
 with 8 mW for each SRAM, and the block then takes the following share of
 the specification's static IR drop limit of 3% per rail.
 
 =====================================  ================================
-Figure                                 Value (sign-off of L55)
+Figure                                 Value (sign-off of L56)
 =====================================  ================================
-Static IR drop, worst rail             3.06 mV (0.170%)
-Share left to the top's grid           2.83% (50.9 mV) per rail
-Block power (estimate)                 183.7 mW
+Static IR drop, worst rail             3.30 mV (0.183%)
+Share left to the top's grid           2.82% (50.7 mV) per rail
+Block power (estimate)                 184.6 mW
 =====================================  ================================
 
 The drops of the two levels add, so the top's own drop, from its supply
@@ -139,14 +139,14 @@ the kit's average current limits (``make current_density``, run record
 R19). The most loaded parts are the met4 to met5 crossings on the SRAM
 rings next to the supply pins, where the sign-off's solver draws each
 SRAM's current. The following table gives the worst segment of each kind
-on L55 (``make current_density`` on the clean checkout's sign-off run).
+on L56 (``make current_density`` on the clean checkout's sign-off run).
 
 =====================  ==========================  ==================
 Layer                  Worst current               Share of the limit
 =====================  ==========================  ==================
-via4 (three cuts)      4.28 mA, 1.43 mA a cut      57%
-met4                   2.42 mA/um                  36%
-met5                   0.93 mA/um                  9%
+via4 (three cuts)      3.02 mA, 1.01 mA a cut      40%
+met4                   2.30 mA/um                  34%
+met5                   0.70 mA/um                  7%
 =====================  ==========================  ==================
 
 A top that feeds fewer strap ends draws more current through each of them
@@ -171,7 +171,7 @@ two-stage synchronizers. The top must treat the clocks as asynchronous.
 The timing models give the insertion delay from each clock pin to the
 block's registers as the minimum and maximum clock tree path, which a top's
 tree builder can balance against. The following table gives them for a
-clock edge of 0 ns slew at the pin (views of layout run L55, built from the
+clock edge of 0 ns slew at the pin (views of layout run L56, built from the
 trial build whose final DEF the clean checkout of its sign-off run rebuilt
 byte for byte), with the
 clk minimum period as the period less the worst setup slack of sign-off at
@@ -181,9 +181,9 @@ that corner, and sign-off's mean clk arrival at the registers in func mode.
 Corner    clk min / max ns      sample_clk min /      clk mean        clk minimum
                                 max ns                arrival ns      period ns
 ========  ====================  ====================  ==============  ====================
-slow      4.66 / 5.54           1.23 / 1.36           5.38            9.087
-typical   2.56 / 3.01           0.69 / 0.77           2.93            6.872 (estimate)
-fast      1.70 / 2.01           0.46 / 0.52           1.92            6.234 (estimate)
+slow      4.47 / 5.31           1.23 / 1.37           5.17            9.017
+typical   2.45 / 2.88           0.69 / 0.77           2.82            6.821 (estimate)
+fast      1.63 / 1.90           0.46 / 0.52           1.85            6.139 (estimate)
 ========  ====================  ====================  ==============  ====================
 
 The shift mode has the same trees, as every gate is open in shift. At the
@@ -193,21 +193,22 @@ the minimum period there rests on the SRAM's typical view.
 What moved since release 1.7 (L41: views 4.75 / 5.19 ns at the slow
 corner, mean arrival 5.23 ns; sample_clk 1.08 / 1.11 ns):
 
-- The clk mean arrival at the slow corner is 0.15 ns later (5.38 ns), and
-  the view's largest path 0.35 ns later (5.54 ns), against the
-  specification's aim of no later, which is open in signoff/pending (run
-  record R27). The smallest path is 0.09 ns earlier, so the spread of the
-  block's clk insertion grew from 0.44 to 0.88 ns; a top that balanced its
-  tree to release 1.7 should check its hold margins at the block's ports
-  against the new minimum and its setup margins against the new maximum.
+- The clk mean arrival at the slow corner is 0.06 ns earlier (5.17 ns),
+  within the specification's aim of no later, but the view's largest path
+  is 0.12 ns later (5.31 ns), which is open in signoff/pending (run record
+  R28). The smallest path is 0.28 ns earlier, so the spread of the block's
+  clk insertion grew from 0.44 to 0.84 ns; a top that balanced its tree to
+  release 1.7 should check its hold margins at the block's ports against
+  the new minimum and its setup margins against the new maximum.
 - Release 2.0 (L50) had made clk 1.1 ns later (views 5.39 / 6.48 ns, mean
-  6.37 ns), release 2.1 (L52) 4.56 / 5.28 ns with a mean of 5.18 ns, and
-  L53c 4.59 / 5.70 ns with a mean of 5.41 ns.
+  6.37 ns), release 2.1 (L52) 4.56 / 5.28 ns with a mean of 5.18 ns, L53c
+  4.59 / 5.70 ns with a mean of 5.41 ns, and L55 4.66 / 5.54 ns with a mean
+  of 5.38 ns.
 - The sample_clk tree is about 0.2 ns later than on L41 at the slow corner
   (1.23 / 1.36 against 1.08 / 1.11 ns): the FIFO's storage registers stand
   farther into the die on the smaller outline (run record R24).
-- Sign-off's register clock skew is 0.941 ns on L55 (1.007 ns on L53c,
-  1.099 ns on L52, 1.100 ns on L50).
+- Sign-off's register clock skew is 0.815 ns on L56 (0.941 ns on L55,
+  1.007 ns on L53c, 1.099 ns on L52, 1.100 ns on L50).
 
 Resets
 ======
@@ -328,15 +329,15 @@ delay and taken from each output delay. The insertion delay is the middle of
 the model's least and greatest clock tree path. The following table gives
 the worst slack at the top on the views of L24, of L41, the layout of
 release 1.7 (trial top of R12, run again on L41 as in run record R19), and
-of L55 (run record R27), whose outline and pin places are release 2.0's.
+of L56 (run record R28), whose outline and pin places are release 2.0's.
 
 =========  ==========================  ==========================  ===================================
-Corner     Setup ns L24 / L41 / L55    Hold ns L24 / L41 / L55     Insertion delay clk / sample_clk ns
+Corner     Setup ns L24 / L41 / L56    Hold ns L24 / L41 / L56     Insertion delay clk / sample_clk ns
                                                                    (L24)
 =========  ==========================  ==========================  ===================================
-slow       +0.493 / +0.594 / +0.336    +0.695 / +0.613 / +0.681    5.059 / 1.207
-typical    +2.660 / +2.741 / +2.571    +0.311 / +0.275 / +0.306    2.762 / 0.677
-fast       +3.507 / +3.557 / +3.439    +0.174 / +0.155 / +0.172    1.818 / 0.458
+slow       +0.493 / +0.594 / +0.395    +0.695 / +0.613 / +0.674    5.059 / 1.207
+typical    +2.660 / +2.741 / +2.606    +0.311 / +0.275 / +0.302    2.762 / 0.677
+fast       +3.507 / +3.557 / +3.460    +0.174 / +0.155 / +0.168    1.818 / 0.458
 =========  ==========================  ==========================  ===================================
 
 On L24, each port's slack differs from its flat figure by the delay of the

@@ -578,10 +578,8 @@ layout runs L29, L34, L39, L40 and L41, the layouts of releases 1.2 to 1.6,
 keep. The local clock gates of release 2.0 removed the hold multiplexers,
 and the 2710 x 2240 um die then placed 50.1% (L47), so the outline shrank
 at 1.2:1 to 2655 x 2195 um, which places 55.9% (L50, R22). With the
-stages estimating from the fitted wire RC, placement and the tree stage
-read the nets' load light at first and layout run L53c placed 54.99%
-(R26); with values fitted to the placed nets, layout run L55 places 57.9%
-(R27).
+estimates on placed nets fitted to the block's routed nets, the present
+layout places 57.9% (layout run L56).
 
 Pins stand on their interface's edge: rx_*, sample_clk and sample_rst_n on
 the west edge of the middle band (met3), host_*, clk and rst_n on the north
@@ -733,45 +731,52 @@ every gate timed as a cell on the way: a local gate's pin is reached
 earlier than an ungated register of its branch by the gate's delay and its
 own tree. The skew bound of 0.25 ns holds over register clock pins only.
 
-The clock enters at the north pin and runs as a trunk of two tree buffers to
-one clkbuf_16 beside the root-gate block, which drives the 16 root gates and
-the always-on branch. The always-on branch starts behind two clkbuf_16 of
-its own in the block, the first of which stands in for a root gate's delay.
-Left to the tree builder, the port net's loads got a tree of the whole die,
-and the root gates stood 6 to 9 cells and 2.6 to 3.2 ns from the pin (layout
-run L50). Local gates whose groups still arrive more than 0.15 ns before the
-clock's mean get a clkbuf_4 ahead of their clock pin, and so do the leaf
-buffers of registers that hang on a root gate or the always-on branch with
-no local gate ahead of them, since their path has one gate fewer.
+The clock enters at the north pin, about 1,450 um of wire from the
+root-gate block. Two clkbuf_16 placed by the flow, one at the pin and one
+halfway, carry it to one clkbuf_16 beside the block, which drives the 16
+root gates and the always-on branch. The always-on branch starts behind two
+clkbuf_16 of its own in the block, the first of which stands in for a root
+gate's delay. Local gates whose groups still arrive more than 0.15 ns
+before the clock's mean get a clkbuf_4 ahead of their clock pin, and so do
+the leaf buffers of registers that hang on a root gate or the always-on
+branch with no local gate ahead of them, since their path has one gate
+fewer.
 
 A local gate's registers stand where the placer puts the logic that they
-serve, and a finger's gates serve registers over much of the finger field
-and the middle band, so the tree below such a gate runs long spans again after the
-upper tree. Cutting those gates into copies near their registers brought
-every register within 0.3 ns of the mean, but only at a clock network power
-above release 2.0's, so the gates are not cut (run record R25).
+serve. The fingers' carry and despread gates serve registers over 1,800 to
+2,500 um of width plus height, their trees ran up to 1.8 ns below the gate,
+and the tree builder balanced every other group to them. A local gate whose
+registers spread over more than 1,800 um is therefore cut into copies,
+each at the centre of a part of its registers no wider than that, with the
+same enable and test enable (25 gates, 27 copies). A wider cut brought the
+mean arrival lower still but drew more clock network power than release
+2.0's 32.47 mW (run record R28).
 
 The tree builder aims at 0.22 ns of slew at the register clock pins, which
-keeps them within sign-off's 150 ps at tt_025C_1v80. Once the tree stage
-priced the clock trunks at their routed load, the builder's own aim took
-4,833 tree buffers and 19 levels, and the clock network drew more than
-release 2.0's 32.47 mW (run record R27).
+keeps them within sign-off's 150 ps at tt_025C_1v80. After routing, the ECO
+stage evens out what the routes changed at the slow corner: tree buffers
+and gates with edges over 0.20 ns on the way to a register more than
+0.25 ns after the mean take the next size up, a tree buffer whose register
+clock pins are all more than 0.25 ns before the mean gets a clkbuf_4 ahead
+of it, and the driver of a register clock pin over 0.22 ns takes the next
+size up or is split.
 
 The following table gives the depth budget of a register's clock path at
 ss_100C_1v60, in cells and in delay from the pin, against the tree stages of
-L50, of the trunk's first layout and of L55. The figures are the tree
-stage's estimates (run records R24 and R27); only L55's stage estimated the
-clock trunks at their routed load.
+L50, of the trunk's first layout and of the present layout L56. The figures
+are the tree stage's estimates (run records R24 and R28). L56's are read
+from the stage's database, whose routing layer range the estimate takes,
+and its cell counts are means over the register paths.
 
 ================  ==================  ==================  ================  ================
-Stage             L50 cells / ns      Budget cells / ns   Trunk tree stage  L55 tree stage
+Stage             L50 cells / ns      Budget cells / ns   Trunk tree stage  L56 tree stage
 ================  ==================  ==================  ================  ================
-Trunk             6 to 9 / 2.73       3 / 1.6             3 / 1.56          3 / 1.36
-Root gate         1 / 0.38            1 / 0.45            1 / 0.41          1 / 0.44
-Upper tree        4 to 15 / 2.14      5 / 2.0             2 to 12 / 2.01    3 to 16 / 2.29
-Local gate        1 / 0.38            1 / 0.45            1 / 0.40          1 / 0.39
-Leaf tree         0 to 7 / 1.17       3 / 1.0             0 to 6 / 1.04     0 to 8 / 1.09
-Mean arrival      6.61                5.2                 5.24              5.40
+Trunk             6 to 9 / 2.73       3 / 1.6             3 / 1.56          3 / 1.42
+Root gate         1 / 0.38            1 / 0.45            1 / 0.41          1 / 0.40
+Upper tree        4 to 15 / 2.14      5 / 2.0             2 to 12 / 2.01    5.9 / 2.23
+Local gate        1 / 0.38            1 / 0.45            1 / 0.40          1 / 0.34
+Leaf tree         0 to 7 / 1.17       3 / 1.0             0 to 6 / 1.04     2.2 / 0.83
+Mean arrival      6.61                5.2                 5.24              5.55
 ================  ==================  ==================  ================  ================
 
 The clk insertion delay at ss_100C_1v60 must be no longer than that of
